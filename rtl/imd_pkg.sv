@@ -3,7 +3,7 @@
 package imd_pkg;
 
   // prediction lanes, 2 to 6, set from the placed instance count
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
   localparam int SAMPLE_BITS = 10;
   localparam int TILE_BITS = 160;

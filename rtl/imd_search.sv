@@ -51,7 +51,7 @@ module imd_search
   localparam int COST_WIDTH = 21;
 
   // lane tag: slot, round, first and last tile of the round
-  localparam int TAG_WIDTH = 8;
+  localparam int TAG_WIDTH = 9;
 
   logic accept;
   logic result_free;
@@ -101,7 +101,7 @@ module imd_search
   logic [2:0]                       lane_tx;
   logic [2:0]                       lane_ty;
   logic [1:0]                       lane_slot;
-  logic [3:0]                       lane_round;
+  logic [4:0]                       lane_round;
   logic                             lane_first;
   logic                             lane_last;
 
@@ -205,7 +205,7 @@ module imd_search
 
   // cost lanes
   logic [1:0]            cost_slot;
-  logic [3:0]            cost_round;
+  logic [4:0]            cost_round;
   logic                  cost_first;
   logic                  cost_last;
 
@@ -213,7 +213,7 @@ module imd_search
 
   logic [LANES-1:0]       cost_valid;
   logic [COST_WIDTH-1:0]  cost [LANES];
-  logic [5:0]             cost_tag;
+  logic [6:0]             cost_tag;
 
   // mode bits of a candidate, from the candidate indices of its block's MPM list
   function automatic logic [2:0] cand_bits(input logic [24:0] indices, input logic [4:0] cand);
@@ -237,7 +237,7 @@ module imd_search
 
   // look up lambda and the mode bits over the two cycles before the cost lanes take them
   logic [1:0]   term_slot;
-  logic [3:0]   term_round;
+  logic [4:0]   term_round;
   logic [15:0]  term_lambda;
   logic [2:0]   term_bits [LANES];
 
@@ -251,7 +251,7 @@ module imd_search
   end
 
   for (genvar i = 0; i < LANES; i++) begin : g_cost
-    localparam int WIDTH = (i == 0) ? 6 : 1;
+    localparam int WIDTH = (i == 0) ? 7 : 1;
 
     logic [WIDTH-1:0] tag_in;
     logic [WIDTH-1:0] tag_out;
@@ -297,8 +297,8 @@ module imd_search
     .clk           (clk),
     .rst           (rst),
     .in_valid      (cost_valid[0]),
-    .in_slot       (cost_tag[5:4]),
-    .in_round      (cost_tag[3:0]),
+    .in_slot       (cost_tag[6:5]),
+    .in_round      (cost_tag[4:0]),
     .in_lane_valid (cost_valid),
     .in_cost       (cost),
     .out_valid     (best_valid),

@@ -33,7 +33,7 @@ module imd_search_issue
   output logic [2:0]                       lane_tx,
   output logic [2:0]                       lane_ty,
   output logic [1:0]                       lane_slot,
-  output logic [3:0]                       lane_round,
+  output logic [4:0]                       lane_round,
   output logic                             lane_first,
   output logic                             lane_last,
 
@@ -69,7 +69,7 @@ module imd_search_issue
   logic [3:0]  current_shape;
   logic [3:0]  current_bx;
   logic [3:0]  current_by;
-  logic [3:0]  current_round;
+  logic [4:0]  current_round;
   logic [2:0]  current_x;
   logic [2:0]  current_y;
   logic [2:0]  current_x_last;
@@ -92,7 +92,7 @@ module imd_search_issue
   logic [3:0]  shape;
   logic [3:0]  bx;
   logic [3:0]  by;
-  logic [3:0]  round;
+  logic [4:0]  round;
   logic [2:0]  tile_x;
   logic [2:0]  tile_y;
   logic [2:0]  tile_x_last;
@@ -103,7 +103,7 @@ module imd_search_issue
   assign shape = current_valid ? current_shape : blk_shape;
   assign bx = current_valid ? current_bx : blk_bx;
   assign by = current_valid ? current_by : blk_by;
-  assign round = current_valid ? current_round : 4'd0;
+  assign round = current_valid ? current_round : 5'd0;
   assign tile_x = current_valid ? current_x : 3'd0;
   assign tile_y = current_valid ? current_y : 3'd0;
   assign tile_x_last = current_valid ? current_x_last : last_tile(shape_log2w(blk_shape));
@@ -119,7 +119,7 @@ module imd_search_issue
 
   assign round_first_tile = (tile_x == 3'd0) && (tile_y == 3'd0);
   assign round_last_tile = (tile_x == tile_x_last) && (tile_y == tile_y_last);
-  assign last_round = round == 4'(ROUNDS - 1);
+  assign last_round = round == 5'(ROUNDS - 1);
   assign block_done = issue && round_last_tile && last_round;
   assign load_next = block_done && next_valid;
   assign load_input = block_done && !next_valid && accept;
@@ -142,7 +142,7 @@ module imd_search_issue
       current_shape <= load_next ? next_shape : blk_shape;
       current_bx <= load_next ? next_bx : blk_bx;
       current_by <= load_next ? next_by : blk_by;
-      current_round <= 4'd0;
+      current_round <= 5'd0;
       current_x <= 3'd0;
       current_y <= 3'd0;
       current_x_last <= last_tile(shape_log2w(load_next ? next_shape : blk_shape));
@@ -163,7 +163,7 @@ module imd_search_issue
         current_x <= 3'd0;
         current_y <= tile_y + 3'd1;
       end else begin
-        current_round <= round + 4'd1;
+        current_round <= round + 5'd1;
         current_x <= 3'd0;
         current_y <= 3'd0;
       end

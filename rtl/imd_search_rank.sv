@@ -12,7 +12,7 @@ module imd_search_rank
 
   input  logic                         in_valid,
   input  logic [1:0]                   in_slot,
-  input  logic [3:0]                   in_round,
+  input  logic [4:0]                   in_round,
   input  logic [LANES-1:0]             in_lane_valid,
   input  logic [COST_WIDTH-1:0]        in_cost [LANES],
 
@@ -33,7 +33,7 @@ module imd_search_rank
   // compare every pair of lanes
   logic                 compare_valid;
   logic [1:0]           compare_slot;
-  logic [3:0]           compare_round;
+  logic [4:0]           compare_round;
   logic [KEY_BITS-1:0]  compare_key [LANES];
   logic [LANES-1:0]     beats [LANES];
 
@@ -98,8 +98,8 @@ module imd_search_rank
 
   always_ff @(posedge clk) begin
     round_slot <= compare_slot;
-    round_first <= compare_round == 4'd0;
-    round_last <= compare_round == 4'(ROUNDS - 1);
+    round_first <= compare_round == 5'd0;
+    round_last <= compare_round == 5'(ROUNDS - 1);
     round_best <= pick;
   end
 

@@ -8,7 +8,7 @@ build=${BUILD:-build/search/unit}
 mkdir -p "$build"
 
 # LANES_LIST gives the lane counts of the search and ranker benches
-lanes_list=${LANES_LIST:-"2 6"}
+lanes_list=${LANES_LIST:-"1 2 6"}
 
 # LANE_FILES can point at another prediction lane model
 lane_files=${LANE_FILES:-$(ls rtl/imd_pred_lane*.sv 2>/dev/null)}

@@ -16,7 +16,7 @@ module imd_search_rank_tb #(
 
   logic                   in_valid;
   logic [1:0]             in_slot;
-  logic [3:0]             in_round;
+  logic [4:0]             in_round;
   logic [LANES-1:0]       in_lane_valid;
   logic [COST_BITS-1:0]   in_cost [LANES];
   logic                   out_valid;
@@ -93,7 +93,7 @@ module imd_search_rank_tb #(
       end
       in_valid <= 1'b1;
       in_slot <= entry.slot;
-      in_round <= 4'(r);
+      in_round <= 5'(r);
       for (int i = 0; i < LANES; i++) begin
         int cand;
         cand = r * LANES + i;

@@ -447,7 +447,7 @@ module imd_search_tb #(
       if (reset_at >= 0 && cycle >= reset_at) begin
         break;
       end
-      if (cycle > 2000 + blocks * 400) begin
+      if (cycle > 2000 + blocks * 40 * ROUNDS) begin
         $error("watchdog: %0d ranked, %0d taken of %0d", ranked, taken, blocks);
         errors++;
         break;
