@@ -82,7 +82,7 @@ define equivalence_run
 	sed -e "s|@GOLDEN@|inputs/$(2)|g" -e "s|@CANDIDATE@|inputs/$(1).v|" -e "s|@TOP@|$(TOP)|g" \
 		-e "s|@LIBERTY@|$(call equivalence_quoted,$(realpath $(EQUIVALENCE_LIBS)))|" \
 		-e "s|@CLOCKS@|$(call equivalence_quoted,$(EQUIVALENCE_CLOCKS))|" -e "s|@CONSTANTS@|$(3)|" \
-		-e "s|@GOLDEN_X@|$$golden_x|" -e "s|@HINTS@|$(realpath $(SYNTH_DIR)/stages)|" -e "s|@WALL@|$(EQUIVALENCE_WALL)|" \
+		-e "s|@GOLDEN_X@|$$golden_x|" -e "s|@HINTS@|$(realpath $(SYNTH_DIR)/hints)|" -e "s|@WALL@|$(EQUIVALENCE_WALL)|" \
 		-e "s|@THREADS@|$(EQUIVALENCE_THREADS)|" -e "s|@NAME@|$(1)|g" tools/equivalence.yaml.in > $(EQUIVALENCE_DIR)/$(1).yaml
 	@cd -P $(EQUIVALENCE_DIR) && rm -f $(1).log $(1).json $(1).exit && start=$$(date +%s) && \
 	{ $(EQUIVALENCE_EXE) --config $(1).yaml; echo $$? > $(1).exit; } 2>&1 | tee $(1).out | grep --line-buffered "^eqcheck:"; \

@@ -42,8 +42,13 @@ set clock_gates [get_cells -of_objects [get_pins -hierarchical */GCLK]]
 puts "synth: keeping [llength $clock_gates] clock gates"
 set_dont_touch $clock_gates
 
-# Build, keeping the inner stages for the equivalence check
+# Gate the clocks of registers with an enable, four bits or more a gate. The gates' test enables are tied low
+# here and joined to the scan enable when the scan flops are swapped in.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+
+# Build, keeping the inner stages and the gating hints for the equivalence check
 synthesize -stages $out/stages
+write_hints $out/hints
 report_results
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -group_path_count 2000 -format end > $out/endpoints.txt
