@@ -90,3 +90,40 @@ puts "scan swap: [llength $swaps] flops swapped, [llength $kept] synchroniser fi
 foreach inst $kept {
   puts "scan swap: plain [$inst getName]"
 }
+
+# Join the test enable of every inferred clock gate
+# Synthesis ties the test enable of the gates it infers low, so in shift mode their flops would get no clock.
+# The wrappers' gates already carry the design's test enable, scan_en or scan_mode; the inferred ones take it
+# over here.
+set test_enable_net NULL
+set tied_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL"} {
+    lappend tied_gates $inst
+    continue
+  }
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {$tied} {
+    lappend tied_gates $inst
+  } elseif {[string match *u_icg.u_cell [$inst getName]]} {
+    set test_enable_net $net
+  }
+}
+if {$test_enable_net eq "NULL"} {
+  error "scan swap: no wrapper clock gate shows the test enable"
+}
+foreach inst $tied_gates {
+  set pin [$inst findITerm SE]
+  $pin disconnect
+  $pin connect $test_enable_net
+}
+puts "scan swap: [llength $tied_gates] inferred clock gates joined to test enable net [$test_enable_net getName]"
