@@ -26,11 +26,13 @@ FLOW_DIR = $(BUILD)/flow
 FLOW_RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/base
 PLACED_DEF = $(FLOW_DIR)/$(TOP)_place.def
 PICTURE = $(FLOW_DIR)/$(TOP)_place.png
+FINAL_DEF = $(FLOW_DIR)/final/$(TOP).def
+FINAL_GDS = $(FLOW_DIR)/final/$(TOP).gds
 FLOW_HOOKS = $(addprefix flow/,floorplan.tcl pins.tcl macros.tcl taps.tcl power.tcl layer_rc.tcl scan_swap.tcl scan_stitch.tcl \
 	place_repair.tcl slvt_share.tcl)
 PICTURE_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
-.PHONY: all cells synth floorplan place check-floorplan check-cells check-cells-bad check-placed-slack early picture bench ci
+.PHONY: all cells synth floorplan place cts route final check-floorplan check-cells check-cells-bad check-placed-slack early picture bench ci
 all: place
 
 include tools/tools.mk
@@ -38,7 +40,7 @@ include tools/tools.mk
 # The flow reads the netlist and the constraints as they stand, so it never synthesizes again.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(THREADS) $(FLOW_TOOLS) \
-	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) PROJECT_SDC=$(abspath $(FLOW_SDC)) \
 	MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE_CELLS="$$(tr '\n' ' ' < $(abspath $(DONT_USE)))" \
 	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
@@ -78,6 +80,36 @@ place: $(PLACED_DEF)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
 	$(FLOW_MAKE) place
 	$(FLOW_MAKE) elapsed
+
+# Clock tree, with timing repaired after it
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_repair.tcl
+	$(FLOW_MAKE) cts
+	$(FLOW_MAKE) elapsed
+
+# Global and detailed routing
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_MAKE) route
+	$(FLOW_MAKE) elapsed
+
+# Fill, final reports and the GDS, and the layout as DEF for sign-off
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) finish
+	$(FLOW_MAKE) elapsed
+
+$(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	$(FLOW_MAKE) 6_final.odb.def
+	cp $(FLOW_RESULTS)/6_final.odb.def $@
+
+$(FINAL_GDS): $(FLOW_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.gds $@
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --scan --def $(PLACED_DEF) --config flow/config.mk \

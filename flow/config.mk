@@ -58,3 +58,13 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SLVT_SHARE_TARGET = 0.24
+
+# Clock tree
+# The tree builder keeps skew under 40 ps, which leaves 20 ps of the 60 ps limit to routing, and aims the clock pins
+# at 50 ps of slew at the slow corner so that the typical corner stays under the 60 ps limit. Timing is repaired
+# only after the constraints are read again with the tree in place.
+export CTS_ARGS = -max_skew 40 -max_sink_slew 50
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
