@@ -135,6 +135,48 @@ check-placed-slack: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run signoff/lampanga_imd.toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
+# The final netlist, as the router wrote it
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+SCAN_CHAINS = $(FLOW_RESULTS)/scan_chains.txt
+FLOORPLAN_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(MACRO_LEFS) $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: scan-shift xcheck-final check-cells-final check-floorplan-final check-own signoff
+
+# Flush a pattern through every chain of the final netlist
+scan-shift: $(FINAL_DEF)
+	python3 scripts/scan_shift_sim.py $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --out $(BUILD)/scan/final --jobs $(THREADS)
+
+# No control output unknown after each reset, on the RTL and the final netlist
+xcheck-final: $(FINAL_DEF)
+	bash scripts/reset_xcheck.sh --rtl --netlist $(FINAL_NETLIST)
+
+# Approved cells and SLVT share of every netlist and layout
+check-cells-final: $(APPROVED) $(FINAL_DEF)
+	python3 scripts/cell_list.py check --table $(CELLS_DIR)/cells.tsv $(SYNTH_NETLIST) $(PLACED_DEF) $(FINAL_NETLIST) $(FINAL_DEF)
+
+# Outline, utilisation, pins, macros, chains and layers of the final layout
+check-floorplan-final: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --scan --def $(FINAL_DEF) --config flow/config.mk --lef $(FLOORPLAN_LEFS)
+
+# The project's own checks of the final layout, each run even if an earlier one fails
+check-own:
+	@failed=""; \
+	for target in scan-shift xcheck-final clock-check check-cells-final check-floorplan-final; do \
+		echo "own checks: $$target"; \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: FAILED:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
+
+# Whole sign-off of the final layout, then the project's own checks
+SIGNOFF_JOBS ?= 2
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run signoff/lampanga_imd.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full; \
+	status=$$?; \
+	$(MAKE) --no-print-directory check-own; \
+	own=$$?; \
+	test $$status -eq 0 -a $$own -eq 0
+
 # Continuous integration
 ci:
 	bash scripts/ci.sh

@@ -63,7 +63,8 @@ export SLVT_SHARE_TARGET = 0.24
 # The tree builder keeps skew under 40 ps, which leaves 20 ps of the 60 ps limit to routing, and aims the clock pins
 # at 50 ps of slew at the slow corner so that the typical corner stays under the 60 ps limit. Timing is repaired
 # only after the constraints are read again with the tree in place.
-export CTS_ARGS = -max_skew 40 -max_sink_slew 50
+export CTS_ARGS = -max_skew 40 -max_sink_slew 50 -root_buf BUFx24_ASAP7_75t_SL \
+	-buf_list "BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
