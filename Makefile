@@ -129,7 +129,7 @@ bench:
 
 # Placed setup slack by clock, against the open items
 check-placed-slack: $(PLACED_DEF)
-	python3 scripts/check_placed_slack.py --report $(FLOW_DIR)/reports/asap7/$(TOP)/base/3_detailed_place.rpt --pending signoff/pending
+	python3 scripts/check_slack.py --report $(FLOW_DIR)/reports/asap7/$(TOP)/base/3_detailed_place.rpt --pending signoff/pending
 
 # Constraints and taps of the placed layout, in both modes
 early: $(PLACED_DEF)
@@ -157,6 +157,33 @@ check-cells-final: $(APPROVED) $(FINAL_DEF)
 # Outline, utilisation, pins, macros, chains and layers of the final layout
 check-floorplan-final: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --scan --def $(FINAL_DEF) --config flow/config.mk --lef $(FLOORPLAN_LEFS)
+
+# Clock tree of the routed layout with its extracted parasitics, one corner a session
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+CLOCK_DIR = $(BUILD)/clock
+clock_run = CLOCK_DB=$(1) CLOCK_PARASITICS=$(2) CLOCK_CORNER=$(3) CLOCK_SDC=constraints/func.sdc CLOCK_KIT_DIR=$(KIT_DIR) \
+	CLOCK_MACRO_LIBS="$(MACRO_LIBS)" CLOCK_LAYER_RC=flow/layer_rc.tcl PLATFORM_DIR=$(KIT_DIR) CLOCK_REPORT=$(CLOCK_DIR)/$(4).rpt \
+	$(PNR_EXE) -exit scripts/clock_check.tcl > $(CLOCK_DIR)/$(4).log 2>&1
+
+.PHONY: clock-check clock-check-bad
+clock-check: $(FINAL_DEF)
+	@mkdir -p $(CLOCK_DIR)
+	@failed=0; \
+	for corner in ss tt ff; do \
+		$(call clock_run,$(FINAL_ODB),$(FINAL_SPEF),$$corner,clock_$$corner) || failed=1; \
+		cat $(CLOCK_DIR)/clock_$$corner.rpt 2>/dev/null || echo "clock check: no report at $$corner"; \
+	done; \
+	exit $$failed
+
+# The placed layout has no clock tree, so the check must fail there
+clock-check-bad: $(FLOW_RESULTS)/3_place.odb
+	@mkdir -p $(CLOCK_DIR)
+	@if $(call clock_run,$(FLOW_RESULTS)/3_place.odb,placement,ss,clock_bad); then \
+		echo "clock-check-bad: the placed layout passed"; exit 1; \
+	else \
+		grep FAIL $(CLOCK_DIR)/clock_bad.log | head -n 5; echo "clock-check-bad: the placed layout failed, as it must"; \
+	fi
 
 # The project's own checks of the final layout, each run even if an earlier one fails
 check-own:
