@@ -109,6 +109,7 @@ $(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
 
 $(FINAL_GDS): $(FLOW_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
+	$(FLOW_MAKE) gds
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
 check-floorplan: $(PLACED_DEF)

@@ -69,3 +69,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# GDS
+# The SRAMs are abstracts without layout, the kit's as well as the two-clock view, so their cells stay empty in
+# the merged GDS.
+export GDS_ALLOW_EMPTY = (fakeram|sram2clk).*

@@ -12,14 +12,22 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Round x to the site grid and y to the row grid, so that the rows end cleanly at the macros
+# Round x to the site grid and y to a grid of eight rows
+# Eight rows (2.16 um) are also 45 pitches of the M4 tracks. Every SRAM pin sits on M4 at a whole number of
+# track pitches above the macro's origin, so a macro on this grid has its pins on tracks, and the router can
+# reach them; the rows also end cleanly at the macros.
+set macro_grid [expr {8 * $row_height}]
 proc to_site {x} {
   global core_left site_width
   expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}
 }
 proc to_row {y} {
-  global core_bottom row_height
-  expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 1e-6) * $row_height}
+  global macro_grid
+  expr {floor($y / $macro_grid + 1e-6) * $macro_grid}
+}
+proc grid_up {length} {
+  global macro_grid
+  expr {ceil($length / $macro_grid - 1e-6) * $macro_grid}
 }
 
 proc macro_size {inst} {
@@ -91,15 +99,17 @@ if {$orig_gap < 0} {
   error [format "macros: %d original SRAMs of %.2f um do not fit in a core of %.2f um" \
     $per_column $orig_height $core_height]
 }
-set orig_gap [expr {floor($orig_gap / $row_height) * $row_height}]
+set orig_step [expr {floor(($core_height - $orig_height - $macro_grid) / ($per_column - 1) / $macro_grid) * $macro_grid}]
+if {$orig_step < $orig_height + 2 * $halo_y} {
+  error [format "macros: original SRAMs %.2f um apart, less than their height and halos" $orig_step]
+}
 set x [to_site [expr {$core_left + $ingest_channel}]]
 set previous_right {}
 foreach bank [lsort [dict keys $original]] {
-  set y $core_top
+  set y [to_row [expr {$core_top - $orig_height}]]
   foreach key [lsort [dict keys [dict get $original $bank]]] {
-    set y [to_row [expr {$y - $orig_height}]]
     lassign [put_macro [dict get $original $bank $key] $x $y R0] left bottom right
-    set y [expr {$y - $orig_gap}]
+    set y [expr {$y - $orig_step}]
   }
   if {$previous_right ne ""} {
     block_channel $previous_right $bottom $left $core_top
@@ -116,13 +126,13 @@ set used 0.0
 foreach key [lsort [dict keys $recon]] {
   set inst [dict get $recon $key]
   lassign [macro_size $inst] width height
-  if {$used + $height > $core_height} {
+  if {$used + $height + $macro_grid > $core_height} {
     lappend columns $column
     set column {}
     set used 0.0
   }
   lappend column $inst
-  set used [expr {$used + $height + $row_height}]
+  set used [expr {$used + [grid_up [expr {$height + $row_height}]]}]
 }
 lappend columns $column
 set right $core_right
