@@ -10,8 +10,8 @@ EQUIVALENCE_THREADS := $(shell echo $$(( $(THREADS) < 4 ? $(THREADS) : 4 )))
 # Folders and netlists
 EQUIVALENCE_DIR = $(BUILD)/equivalence
 EQUIVALENCE_INPUTS = $(EQUIVALENCE_DIR)/inputs
-EQUIVALENCE_ODB = $(FLOW_RESULTS)/3_place.odb
-EQUIVALENCE_PLACED = $(EQUIVALENCE_DIR)/$(TOP)_place.v
+EQUIVALENCE_ODB = $(FLOW_RESULTS)/6_final.odb
+EQUIVALENCE_ROUTED = $(EQUIVALENCE_DIR)/$(TOP)_final.v
 
 # Clocks and libraries
 EQUIVALENCE_CLOCKS := $(shell python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -52,21 +52,21 @@ $(EQUIVALENCE_INPUTS)/synth.v: $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Write the placed netlist from the router's database
-$(EQUIVALENCE_PLACED): $(EQUIVALENCE_ODB)
+# Write the routed netlist from the router's database
+$(EQUIVALENCE_ROUTED): $(EQUIVALENCE_ODB)
 	@mkdir -p $(@D)
 	@echo "equivalence: writing $@ from $<"
 	@ODB_FILE=$(abspath $<) VERILOG_FILE=$(abspath $@) $(PNR_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_verilog.tcl \
 		> $(@:.v=.log) 2>&1 || (tail -20 $(@:.v=.log); exit 1)
 
 # Copy it without tap cells, fill cells and scan outputs
-$(EQUIVALENCE_INPUTS)/place.v: $(EQUIVALENCE_PLACED) tools/equivalence_copy.py tools/equivalence.mk
+$(EQUIVALENCE_INPUTS)/routed.v: $(EQUIVALENCE_ROUTED) tools/equivalence_copy.py tools/equivalence.mk
 	@mkdir -p $(@D)
 	python3 tools/equivalence_copy.py $< $@ --top $(TOP) $(addprefix --drop ,$(EQUIVALENCE_PHYSICAL_CELLS)) \
 		$(addprefix --remove-port ,$(EQUIVALENCE_SCAN_OUTPUTS))
 
 # Change one gate of that copy
-$(EQUIVALENCE_INPUTS)/bad.v: $(EQUIVALENCE_INPUTS)/place.v tools/equivalence_copy.py tools/equivalence.mk
+$(EQUIVALENCE_INPUTS)/bad.v: $(EQUIVALENCE_INPUTS)/routed.v tools/equivalence_copy.py tools/equivalence.mk
 	python3 tools/equivalence_copy.py $< $@ --top $(TOP) --change-driver $(EQUIVALENCE_BAD_CHANGE)
 
 # Run one job and print its verdict and time
@@ -107,10 +107,10 @@ endef
 equivalence-synth: $(EQUIVALENCE_INPUTS)/rtl.v $(EQUIVALENCE_INPUTS)/synth.v
 	$(call equivalence_run,synth,rtl.v,,synthesized netlist,0)
 
-# Prove the placed netlist, scan flops and chains included
-equivalence: $(EQUIVALENCE_INPUTS)/rtl_functional.v $(EQUIVALENCE_INPUTS)/place.v $(SYNTH_NETLIST)
-	$(call equivalence_run,place,rtl_functional.v,$(EQUIVALENCE_SCAN_CONSTANTS),placed netlist in functional mode,0)
+# Prove the routed netlist, scan flops, chains, clock tree and repairs included
+equivalence: $(EQUIVALENCE_INPUTS)/rtl_functional.v $(EQUIVALENCE_INPUTS)/routed.v $(SYNTH_NETLIST)
+	$(call equivalence_run,routed,rtl_functional.v,$(EQUIVALENCE_SCAN_CONSTANTS),routed netlist in functional mode,0)
 
-# The placed netlist with one gate changed must fail, by a difference or by no answer
+# The routed netlist with one gate changed must fail, by a difference or by no answer
 equivalence-bad: $(EQUIVALENCE_INPUTS)/rtl_functional.v $(EQUIVALENCE_INPUTS)/bad.v $(SYNTH_NETLIST)
-	$(call equivalence_run,bad,rtl_functional.v,$(EQUIVALENCE_SCAN_CONSTANTS),placed netlist with one changed gate,1 2)
+	$(call equivalence_run,bad,rtl_functional.v,$(EQUIVALENCE_SCAN_CONSTANTS),routed netlist with one changed gate,1 2)
