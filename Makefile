@@ -32,7 +32,7 @@ FLOW_HOOKS = $(addprefix flow/,floorplan.tcl pins.tcl macros.tcl taps.tcl power.
 	place_repair.tcl slvt_share.tcl)
 PICTURE_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
-.PHONY: all cells synth floorplan place cts route final check-floorplan check-cells check-cells-bad check-placed-slack early picture bench ci
+.PHONY: all cells synth floorplan place cts route final check-routed-slack check-routed-slack-bad check-floorplan check-cells check-cells-bad check-placed-slack early picture bench ci
 all: place
 
 include tools/tools.mk
@@ -131,6 +131,21 @@ bench:
 # Placed setup slack by clock, against the open items
 check-placed-slack: $(PLACED_DEF)
 	python3 scripts/check_slack.py --report $(FLOW_DIR)/reports/asap7/$(TOP)/base/3_detailed_place.rpt --pending signoff/pending
+
+# Routed setup and hold by clock, and router violations, against the open items
+ROUTE_REPORTS = $(FLOW_DIR)/reports/asap7/$(TOP)/base
+check-routed-slack: $(FINAL_DEF)
+	python3 scripts/check_slack.py --stage routed --report $(ROUTE_REPORTS)/6_finish.rpt --drc $(ROUTE_REPORTS)/5_route_drc.rpt \
+		--pending signoff/pending
+
+# A violation report with one short must fail the check
+check-routed-slack-bad: $(FINAL_DEF)
+	@if python3 scripts/check_slack.py --stage routed --report $(ROUTE_REPORTS)/6_finish.rpt \
+			--drc tests/cases/route_bad/route_drc.rpt --pending signoff/pending; then \
+		echo "check-routed-slack-bad: the bad report passed"; exit 1; \
+	else \
+		echo "check-routed-slack-bad: the bad report failed, as it must"; \
+	fi
 
 # Constraints and taps of the placed layout, in both modes
 early: $(PLACED_DEF)

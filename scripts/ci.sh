@@ -36,8 +36,8 @@ step model python3 model/test_model.py
 step cells make cells
 step cells-bad make check-cells-bad
 
-# Sign-off of the sources: lock, design, bench and mutants
-step function signoff run signoff/lampanga_imd.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/function
+# Sign-off of the sources: lock, design, bench, coverage and mutants
+step function signoff run signoff/lampanga_imd.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/function
 
 # Synthesis and placement at full size
 step synth make synth THREADS="$threads"
@@ -50,7 +50,15 @@ step picture make picture
 # Constraints and taps of the placed layout
 step early make early
 
-# Equivalence of the placed netlist with the RTL
+# Clock tree, routing, fill and GDS at full size
+step route make final THREADS="$threads"
+step routed-slack make check-routed-slack
+step routed-slack-bad make check-routed-slack-bad
+step clock make clock-check
+step clock-bad make clock-check-bad
+step cells-final make check-cells-final
+
+# Equivalence of the routed netlist with the RTL
 step equivalence make equivalence THREADS="$threads"
 
 echo "ci: failed steps: ${failures[*]:-none}"
