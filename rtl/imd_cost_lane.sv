@@ -49,9 +49,14 @@ module imd_cost_lane
   always_ff @(posedge clk) begin
     first_pipe <= {first_pipe[STAGES-2:0], in_first};
     last_pipe <= {last_pipe[STAGES-2:0], in_last};
-    tag_pipe[0] <= in_tag;
+  end
+
+  // Invert the tag at every stage, because the flip-flops give only an inverted output
+  // and a plain chain would need an inverter between each pair.
+  always_ff @(posedge clk) begin
+    tag_pipe[0] <= ~in_tag;
     for (int s = 1; s < STAGES; s++) begin
-      tag_pipe[s] <= tag_pipe[s-1];
+      tag_pipe[s] <= ~tag_pipe[s-1];
     end
   end
 
@@ -118,21 +123,22 @@ module imd_cost_lane
   end
 
   // add the maxima in pairs, then into the tile SATD
+  // A pair is at most 2 * 8184 + 1, so it fits 14 bits.
   // The second magnitude's +1 waits for the SATD add, so that each pair add takes a
   // single carry in.
-  logic [14:0] pair [4];
+  logic [13:0] pair [4];
   logic [3:0]  pair_sign;
   logic [14:0] satd;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      pair[k] <= 15'(larger[2*k][13:1]) + 15'(larger[2*k+1][13:1]) + 15'(larger[2*k][0]);
+      pair[k] <= 14'(larger[2*k][13:1]) + 14'(larger[2*k+1][13:1]) + 14'(larger[2*k][0]);
       pair_sign[k] <= larger[2*k+1][0];
     end
   end
 
   always_ff @(posedge clk) begin
-    satd <= pair[0] + pair[1] + pair[2] + pair[3] + 15'(pair_sign[0]) + 15'(pair_sign[1]) + 15'(pair_sign[2]) + 15'(pair_sign[3]);
+    satd <= 15'(pair[0]) + 15'(pair[1]) + 15'(pair[2]) + 15'(pair[3]) + 15'(pair_sign[0]) + 15'(pair_sign[1]) + 15'(pair_sign[2]) + 15'(pair_sign[3]);
   end
 
   // Take the mode-bit term two stages behind the tile and carry it along, so it meets the
@@ -184,9 +190,11 @@ module imd_cost_lane
     end
   end
 
+  // The accumulator holds the finished cost while out_valid is high.
+  assign out_cost = accumulator;
+
   always_ff @(posedge clk) begin
-    out_cost <= sum[COST_WIDTH-1:0];
-    out_tag <= tag_pipe[STAGES-1];
+    out_tag <= STAGES % 2 == 0 ? tag_pipe[STAGES-1] : ~tag_pipe[STAGES-1];
   end
 
 endmodule

@@ -63,15 +63,17 @@ module imd_pred_lane
     end
   end
 
+  // Invert the tag at every stage, because the flip-flops give only an inverted output
+  // and a plain chain would need an inverter between each pair.
   always_ff @(posedge clk) begin
-    tag_pipe[0] <= in_tag;
+    tag_pipe[0] <= ~in_tag;
     for (int s = 1; s < PRED_LATENCY; s++) begin
-      tag_pipe[s] <= tag_pipe[s-1];
+      tag_pipe[s] <= ~tag_pipe[s-1];
     end
   end
 
   assign out_valid = valid_pipe[PRED_LATENCY-1];
-  assign out_tag = tag_pipe[PRED_LATENCY-1];
+  assign out_tag = PRED_LATENCY % 2 == 1 ? ~tag_pipe[PRED_LATENCY-1] : tag_pipe[PRED_LATENCY-1];
 
   // decoded tile, carried along the stages
   typedef struct packed {
@@ -427,8 +429,8 @@ module imd_pred_lane
     .weight_c    (weight_c_8)
   );
 
-  // filter the rows, cycles 8 and 9
-  logic [17:6] total_10 [4][4];
+  // filter and clip the rows, cycles 8 and 9
+  logic [SAMPLE_BITS-1:0] sample_10 [4][4];
 
   for (genvar r = 0; r < 4; r++) begin : g_row
     imd_pred_lane_filter u_filter (
@@ -440,7 +442,7 @@ module imd_pred_lane
       .weight_a (weight_a_8[r]),
       .weight_b (weight_b_8[r]),
       .weight_c (weight_c_8[r]),
-      .total    (total_10[r])
+      .sample   (sample_10[r])
     );
   end
 
@@ -455,10 +457,10 @@ module imd_pred_lane
     vertical_10 <= vertical_9;
   end
 
-  // clip and order the tile, cycle 10
+  // order the tile, cycle 10
   imd_pred_lane_output u_output (
     .clk      (clk),
-    .total    (total_10),
+    .sample   (sample_10),
     .vertical (vertical_10),
     .pred     (out_pred)
   );

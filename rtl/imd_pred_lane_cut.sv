@@ -100,12 +100,13 @@ module imd_pred_lane_cut
     end
   end
 
-  // Register halfway through the shift, as the array arrives late in the cycle. Each
-  // select gets a copy for every output it steers, to keep its fanout low.
+  // Register halfway through the shift, as the array arrives late in the cycle. The
+  // selects are held once and not copied for their fanout, because synthesis merges the
+  // copies anyway and each would only add an inverter.
   logic [SAMPLE_BITS-1:0] coarse_late [NEAR];
-  logic [30:0]            cut_late [4];
-  logic [23:0]            reverse_late;
-  logic [11:0]            planar_late;
+  logic [3:0]             cut_late;
+  logic                   reverse_late;
+  logic                   planar_late;
   logic                   far_side_late;
   logic [SAMPLE_BITS-1:0] left_late [6];
   logic [SAMPLE_BITS-1:0] below_late [3];
@@ -117,13 +118,9 @@ module imd_pred_lane_cut
     for (int p = 0; p < NEAR; p++) begin
       coarse_late[p] <= coarse[4][p];
     end
-    for (int k = 0; k < 4; k++) begin
-      for (int p = 0; p < 24 + (1 << k) - 1; p++) begin
-        cut_late[k][p] <= fine_cut[k];
-      end
-    end
-    reverse_late <= {24{reverse}};
-    planar_late <= {12{planar}};
+    cut_late <= fine_cut;
+    reverse_late <= reverse;
+    planar_late <= planar;
     far_side_late <= far_side;
     left_late <= left;
     below_late <= below;
@@ -143,9 +140,9 @@ module imd_pred_lane_cut
       for (int p = 0; p < NEAR; p++) begin
         if (p >= 24 + (1 << k) - 1) begin
           level[k][p] = '0;
-        end else if (cut_late[k][p] && p + (1 << k) < NEAR) begin
+        end else if (cut_late[k] && p + (1 << k) < NEAR) begin
           level[k][p] = level[k+1][p+(1<<k)];
-        end else if (cut_late[k][p]) begin
+        end else if (cut_late[k]) begin
           level[k][p] = '0;
         end else begin
           level[k][p] = level[k+1][p];
@@ -159,18 +156,16 @@ module imd_pred_lane_cut
 
   always_comb begin
     for (int p = 0; p < 24; p++) begin
-      placed[p] = reverse_late[p] ? level[0][23-p] : level[0][p];
+      placed[p] = reverse_late ? level[0][23-p] : level[0][p];
     end
     for (int i = 0; i < 6; i++) begin
-      if (planar_late[i]) begin
+      if (planar_late) begin
         placed[6+i] = left_late[i];
       end
     end
     for (int i = 0; i < 3; i++) begin
-      if (planar_late[6+i]) begin
+      if (planar_late) begin
         placed[12+i] = below_late[i];
-      end
-      if (planar_late[9+i]) begin
         placed[15+i] = right_late[i];
       end
     end

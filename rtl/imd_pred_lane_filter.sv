@@ -13,7 +13,7 @@ module imd_pred_lane_filter
   input  logic [8:0]           weight_b [4],
   input  logic [5:0]           weight_c [4],
 
-  output logic [17:6]          total [4]
+  output logic [SAMPLE_BITS-1:0] sample [4]
 );
 
   localparam int ROWS = 10;
@@ -86,35 +86,51 @@ module imd_pred_lane_filter
     end
   end
 
-  // Register the rows and add them in the next cycle, as the whole tree and the carry
-  // add do not fit one clock. Four levels leave the offset row untouched but for its two
-  // negative-digit bits, and the top bit of the sum row and the two low bits of the carry
-  // row are always zero, so none of these constant bits is registered.
-  logic [16:0] sum_late [4];
-  logic [17:2] carry_late [4];
-  logic [1:0]  negative_late [4];
-
-  always_ff @(posedge clk) begin
-    for (int x = 0; x < 4; x++) begin
-      sum_late[x] <= tree[x][LEVELS][0][16:0];
-      carry_late[x] <= tree[x][LEVELS][1][17:2];
-      negative_late[x] <= {tree[x][LEVELS][2][4], tree[x][LEVELS][2][2]};
-    end
-  end
-
-  // add the rows and keep the bits above the rounding point
-  logic [17:0] whole [4];
+  // Fold the offset row in and resolve the carry out of the six bits below the rounding
+  // point, so only the upper twelve bits of two rows and one carry are registered.
+  logic [17:0] sum_row [4];
+  logic [17:0] carry_row [4];
+  logic [6:0]  low [4];
 
   always_comb begin
     for (int x = 0; x < 4; x++) begin
-      whole[x] = {1'b0, sum_late[x]} + {carry_late[x], 2'b00}
-               + (OFFSET | {13'd0, negative_late[x][1], 1'b0, negative_late[x][0], 2'b00});
+      sum_row[x] = tree[x][LEVELS][0] ^ tree[x][LEVELS][1] ^ tree[x][LEVELS][2];
+      carry_row[x] = ((tree[x][LEVELS][0] & tree[x][LEVELS][1]) | (tree[x][LEVELS][0] & tree[x][LEVELS][2])
+                   | (tree[x][LEVELS][1] & tree[x][LEVELS][2])) << 1;
+      low[x] = {1'b0, sum_row[x][5:0]} + {1'b0, carry_row[x][5:0]};
+    end
+  end
+
+  logic [11:0] sum_late [4];
+  logic [11:0] carry_late [4];
+  logic [3:0]  round_late;
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 4; x++) begin
+      sum_late[x] <= sum_row[x][17:6];
+      carry_late[x] <= carry_row[x][17:6];
+      round_late[x] <= low[x][6];
+    end
+  end
+
+  // add the upper bits and clip to the sample range
+  logic [11:0] whole [4];
+
+  always_comb begin
+    for (int x = 0; x < 4; x++) begin
+      whole[x] = sum_late[x] + carry_late[x] + 12'(round_late[x]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int x = 0; x < 4; x++) begin
-      total[x] <= whole[x][17:6];
+      if (whole[x][11]) begin
+        sample[x] <= '0;
+      end else if (whole[x][10]) begin
+        sample[x] <= '1;
+      end else begin
+        sample[x] <= whole[x][9:0];
+      end
     end
   end
 
