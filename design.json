@@ -14,6 +14,7 @@
     "rtl/imd_neighbour_avail.sv",
     "rtl/imd_neighbour_buffer.sv",
     "rtl/imd_neighbour_dc.sv",
+    "rtl/imd_neighbour_chroma_dc.sv",
     "rtl/imd_neighbour_edges.sv",
     "rtl/imd_neighbour_gather.sv",
     "rtl/imd_neighbour_intake.sv",

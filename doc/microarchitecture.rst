@@ -111,6 +111,22 @@ signal                  dir   width          meaning
 ======================  ====  =============  ================================================
 
 A slot's arrays are stable from ``blk_valid`` until its ``slot_release``.
+Three slots exist, and they differ in size:
+
+====  ============  =================  ===========================
+slot  luma entries  Cb and Cr entries  shapes
+====  ============  =================  ===========================
+0     97            49                 every shape
+1     73            33                 every shape but 0, 2 and 3
+2     41            none               9 to 13
+====  ============  =================  ===========================
+
+The scheduler gives a block a free slot that can hold its arrays, in the
+order 2, 1, 0 for shapes 9 to 13 and 1, 0 for shapes 1 and 4 to 8, so that
+slot 0 stays free for shapes 0, 2 and 3. A ready shape for which no such
+slot is free is passed over for the next one. Entries that a slot does not
+hold, and the whole of slot 3, read as 0.
+
 L-array layout: entry ``i`` is ``p[-1][2H-1-i]`` for ``i < 2H``, the corner
 ``p[-1][-1]`` for ``i = 2H``, and ``p[i-2H-1][-1]`` for ``2H < i <= 2H+2W``,
 after substitution and before any filtering. Entries beyond ``2H+2W`` are 0.
@@ -184,7 +200,8 @@ Each shape keeps a window of its last eight issued blocks. A block is issued
 only when the block eight places back in its shape's z-scan order is
 reconstructed, so a shape can have at most eight blocks between gather and
 reconstruction. A ``recon_done`` in cycle t can give the dependent block's
-``gather_valid`` in cycle t+1 when a slot and the gather port are free. The
-first gather of a CTU follows ``ctu_start`` by three cycles, and ``ctu_end``
-follows the last ``recon_done`` by two. ``ctu_valid`` must be low, or show the
-next CTU's configuration, by the second cycle after ``ctu_release``.
+``gather_valid`` in cycle t+1 when a slot that can hold its arrays and the
+gather port are free. The first gather of a CTU follows ``ctu_start`` by three
+cycles, and ``ctu_end`` follows the last ``recon_done`` by two. ``ctu_valid``
+must be low, or show the next CTU's configuration, by the second cycle after
+``ctu_release``.

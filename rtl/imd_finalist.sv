@@ -32,8 +32,9 @@ module imd_finalist
   output logic [3:0]                       slot_release
 );
 
-  // Room for every tile on the lane keeps pred_* at one beat a cycle.
-  localparam int TILE_DEPTH = PRED_LATENCY + 2;
+  // Six tiles in flight give the finalist lane about 0.4 tiles a cycle,
+  // more than the finalists of a CTU need.
+  localparam int TILE_DEPTH = 6;
   localparam int BLOCK_DEPTH = 4;
 
   logic                             credit_return;

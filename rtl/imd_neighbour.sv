@@ -63,6 +63,7 @@ module imd_neighbour
   logic                 luma_push_row;
   logic [7:0]           luma_row_address;
   logic [TILE_BITS-1:0] luma_row_data;
+  logic [2:0]           luma_pending;
   logic                 luma_space_next;
   logic                 chroma_push_col;
   logic [6:0]           chroma_col_address;
@@ -159,6 +160,7 @@ module imd_neighbour
     .luma_push_row      (luma_push_row),
     .luma_row_address   (luma_row_address),
     .luma_row_data      (luma_row_data),
+    .luma_pending       (luma_pending),
     .luma_space_next    (luma_space_next),
     .chroma_push_col    (chroma_push_col),
     .chroma_col_address (chroma_col_address),
@@ -178,10 +180,18 @@ module imd_neighbour
     .recon_done_by      (recon_done_by)
   );
 
-  // Queue frontier writes
+  // Queue frontier writes. The intake pushes a beat's words two cycles after
+  // its ready, so the words of three beats can still arrive once ready is
+  // decided. The luma queue counts those of the beat in the intake and of the
+  // beat at the pin as pending and keeps room for two more. Three beats carry
+  // at most two chroma words, because the last Cb and Cr tiles of a block
+  // with split chroma words are four beats apart or more, so the chroma queue
+  // is two words deep and takes beats only while it drains to empty.
   imd_neighbour_port #(
     .ADDR_BITS (8),
-    .DATA_BITS (TILE_BITS)
+    .DATA_BITS (TILE_BITS),
+    .DEPTH     (4),
+    .ROOM      (2)
   ) u_luma_port (
     .clk          (clk),
     .rst          (rst),
@@ -191,6 +201,7 @@ module imd_neighbour
     .push_row     (luma_push_row),
     .row_address  (luma_row_address),
     .row_data     (luma_row_data),
+    .pending      (luma_pending),
     .space_next   (luma_space_next),
     .read         (luma_read),
     .read_address (luma_read_address),
@@ -204,7 +215,9 @@ module imd_neighbour
 
   imd_neighbour_port #(
     .ADDR_BITS (7),
-    .DATA_BITS (TILE_BITS + 7)
+    .DATA_BITS (TILE_BITS + 7),
+    .DEPTH     (2),
+    .ROOM      (2)
   ) u_chroma_port (
     .clk          (clk),
     .rst          (rst),
@@ -214,6 +227,7 @@ module imd_neighbour
     .push_row     (chroma_push_row),
     .row_address  (chroma_row_address),
     .row_data     (chroma_row_data),
+    .pending      (3'd0),
     .space_next   (chroma_space_next),
     .read         (chroma_read),
     .read_address (chroma_read_address),

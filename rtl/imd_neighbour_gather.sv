@@ -263,6 +263,8 @@ module imd_neighbour_gather
   logic [15:0]          dc_cr_left_mask;
   logic [15:0]          dc_cb_above_mask;
   logic [15:0]          dc_cr_above_mask;
+  logic [15:0]          chroma_dc_top_mask;
+  logic [15:0]          chroma_dc_left_mask;
 
   // DC inputs, decided a cycle ahead of their data
   logic                 luma_dc_top_valid;
@@ -1188,6 +1190,16 @@ module imd_neighbour_gather
     luma_dc_left_second <= luma_dc_left_second_next;
   end
 
+  // Join the chroma masks of the components that are summed, a cycle ahead
+  // of their data, so the shared sums start from registers. The masks hold
+  // still through a block.
+  always_ff @(posedge clk) begin
+    chroma_dc_top_mask <= (cb_dc_top_valid_next ? dc_cb_above_mask : 16'd0)
+                          | (cr_dc_top_valid_next ? dc_cr_above_mask : 16'd0);
+    chroma_dc_left_mask <= (cb_dc_left_valid_next ? dc_cb_left_mask : 16'd0)
+                           | (cr_dc_left_valid_next ? dc_cr_left_mask : 16'd0);
+  end
+
   imd_neighbour_dc u_luma_dc (
     .clk         (clk),
     .rst         (rst),
@@ -1209,46 +1221,29 @@ module imd_neighbour_gather
     .dc          (build_dc)
   );
 
-  imd_neighbour_dc u_cb_dc (
-    .clk         (clk),
-    .rst         (rst),
-    .clear       (started),
-    .top_valid   (cb_dc_top_valid),
-    .top_data    (chroma_top_word),
-    .top_mask    (dc_cb_above_mask),
-    .top_second  (1'b0),
-    .left_valid  (cb_dc_left_valid),
-    .left_data   (chroma_read_data[TILE_BITS-1:0]),
-    .left_mask   (dc_cb_left_mask),
-    .left_second (block_square),
-    .log2w       (dc_chroma_log2w),
-    .log2h       (dc_chroma_log2h),
-    .left_ok     (left_ok),
-    .above_ok    (above_ok),
-    .left_first  (chroma_left[0]),
-    .top_first   (chroma_top[0]),
-    .dc          (build_cb_dc)
-  );
-
-  imd_neighbour_dc u_cr_dc (
-    .clk         (clk),
-    .rst         (rst),
-    .clear       (started),
-    .top_valid   (cr_dc_top_valid),
-    .top_data    (chroma_top_word),
-    .top_mask    (dc_cr_above_mask),
-    .top_second  (1'b0),
-    .left_valid  (cr_dc_left_valid),
-    .left_data   (chroma_read_data[TILE_BITS-1:0]),
-    .left_mask   (dc_cr_left_mask),
-    .left_second (block_square),
-    .log2w       (dc_chroma_log2w),
-    .log2h       (dc_chroma_log2h),
-    .left_ok     (left_ok),
-    .above_ok    (above_ok),
-    .left_first  (chroma_left[32]),
-    .top_first   (chroma_top[32]),
-    .dc          (build_cr_dc)
+  imd_neighbour_chroma_dc u_chroma_dc (
+    .clk           (clk),
+    .rst           (rst),
+    .clear         (started),
+    .top_data      (chroma_top_word),
+    .top_mask      (chroma_dc_top_mask),
+    .top_cb_valid  (cb_dc_top_valid),
+    .top_cr_valid  (cr_dc_top_valid),
+    .left_data     (chroma_read_data[TILE_BITS-1:0]),
+    .left_mask     (chroma_dc_left_mask),
+    .left_cb_valid (cb_dc_left_valid),
+    .left_cr_valid (cr_dc_left_valid),
+    .left_second   (block_square),
+    .log2w         (dc_chroma_log2w),
+    .log2h         (dc_chroma_log2h),
+    .left_ok       (left_ok),
+    .above_ok      (above_ok),
+    .cb_left_first (chroma_left[0]),
+    .cb_top_first  (chroma_top[0]),
+    .cr_left_first (chroma_left[32]),
+    .cr_top_first  (chroma_top[32]),
+    .cb_dc         (build_cb_dc),
+    .cr_dc         (build_cr_dc)
   );
 
   // Find available neighbours

@@ -21,6 +21,7 @@ module imd_neighbour_intake
   output logic                  luma_push_row,
   output logic [7:0]            luma_row_address,
   output logic [TILE_BITS-1:0]  luma_row_data,
+  output logic [2:0]            luma_pending,
   input  logic                  luma_space_next,
 
   output logic                  chroma_push_col,
@@ -274,7 +275,12 @@ module imd_neighbour_intake
   assign mode_quarter_y = by[3:2];
   assign mode_value = mode;
 
-  // Hold beats back while a queue could not take the words of three more beats.
+  // Promise the luma words of the beat in hand and, while ready is high, of
+  // the beat at the pin, two at most.
+  assign luma_pending = 3'(take && is_luma && col_done) + 3'(take && is_luma && row_done)
+                        + (recon_ready ? 3'd2 : 3'd0);
+
+  // Hold beats back while a queue could not take the words of the next beat.
   always_ff @(posedge clk) begin
     if (rst) begin
       recon_ready <= 1'b0;

@@ -2,7 +2,9 @@
 
 module imd_neighbour_port #(
   parameter int ADDR_BITS = 8,
-  parameter int DATA_BITS = 160
+  parameter int DATA_BITS = 160,
+  parameter int DEPTH = 8,
+  parameter int ROOM = 6
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -13,6 +15,7 @@ module imd_neighbour_port #(
   input  logic                 push_row,
   input  logic [ADDR_BITS-1:0] row_address,
   input  logic [DATA_BITS-1:0] row_data,
+  input  logic [2:0]           pending,
   output logic                 space_next,
 
   input  logic                 read,
@@ -26,23 +29,21 @@ module imd_neighbour_port #(
   input  logic [DATA_BITS-1:0] sram_rdata
 );
 
-  localparam int DEPTH = 8;
-
-  // The intake pushes a beat's words two cycles after its ready, so three
-  // beats of two words each can still arrive once ready is decided.
-  localparam int ROOM = 6;
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = INDEX_BITS + 1;
+  localparam int ROOM_BITS = COUNT_BITS + 3;
 
   logic [ADDR_BITS-1:0] entry_address [DEPTH];
   logic [DATA_BITS-1:0] entry_data [DEPTH];
-  logic [2:0]           head;
-  logic [2:0]           tail;
-  logic [3:0]           count;
-  logic [3:0]           count_next;
+  logic [INDEX_BITS-1:0] head;
+  logic [INDEX_BITS-1:0] tail;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
   logic                 reading;
   logic                 writing;
   logic [ADDR_BITS-1:0] lookup_address;
   logic [ADDR_BITS-1:0] next_address;
-  logic [2:0]           next_head;
+  logic [INDEX_BITS-1:0] next_head;
   logic                 queued;
   logic [DEPTH-1:0]     entry_valid;
   logic [DEPTH-1:0]     match;
@@ -50,14 +51,14 @@ module imd_neighbour_port #(
   logic                 forwarding;
   logic [DEPTH-1:0]     forward;
   logic [DATA_BITS-1:0] forward_data;
-  logic [2:0]           second_slot;
+  logic [INDEX_BITS-1:0] second_slot;
 
   assign sram_wdata = entry_data[head];
 
   // Pick the next cycle's access, reads first. A word is written from the
   // cycle after its push on, so the address comes from the queue alone.
-  assign next_head = head + 3'(writing);
-  assign queued = writing ? count > 4'd1 : count != 4'd0;
+  assign next_head = head + INDEX_BITS'(writing);
+  assign queued = writing ? count > COUNT_BITS'(1) : count != '0;
   assign next_address = read ? read_address : entry_address[next_head];
 
   // Drive the SRAM from registers of its own, a cycle after the request
@@ -83,11 +84,11 @@ module imd_neighbour_port #(
       entry_valid <= '0;
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
-        if (push_col && tail == 3'(e)) begin
+        if (push_col && tail == INDEX_BITS'(e)) begin
           entry_valid[e] <= 1'b1;
-        end else if (push_row && second_slot == 3'(e)) begin
+        end else if (push_row && second_slot == INDEX_BITS'(e)) begin
           entry_valid[e] <= 1'b1;
-        end else if (writing && head == 3'(e)) begin
+        end else if (writing && head == INDEX_BITS'(e)) begin
           entry_valid[e] <= 1'b0;
         end
       end
@@ -125,18 +126,19 @@ module imd_neighbour_port #(
   end
 
   // Move queue pointers
-  assign count_next = count + 4'(push_col) + 4'(push_row) - 4'(writing);
-  assign space_next = count_next <= 4'(DEPTH - ROOM);
-  assign second_slot = push_col ? tail + 3'd1 : tail;
+  assign count_next = count + COUNT_BITS'(push_col) + COUNT_BITS'(push_row) - COUNT_BITS'(writing);
+  // Words that the intake has promised count as queued already.
+  assign space_next = ROOM_BITS'(count_next) + ROOM_BITS'(pending) <= ROOM_BITS'(DEPTH - ROOM);
+  assign second_slot = push_col ? tail + INDEX_BITS'(1) : tail;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head <= 3'd0;
-      tail <= 3'd0;
-      count <= 4'd0;
+      head <= '0;
+      tail <= '0;
+      count <= '0;
     end else begin
       head <= next_head;
-      tail <= tail + 3'(push_col) + 3'(push_row);
+      tail <= tail + INDEX_BITS'(push_col) + INDEX_BITS'(push_row);
       count <= count_next;
     end
   end
@@ -156,7 +158,7 @@ module imd_neighbour_port #(
   // A word written twice would make the lookup ambiguous.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (count_next <= 4'(DEPTH)) else $error("frontier write queue overflow");
+      assert (count_next <= COUNT_BITS'(DEPTH)) else $error("frontier write queue overflow");
       assert ($countones(match) <= 1) else $error("frontier word queued twice");
     end
   end

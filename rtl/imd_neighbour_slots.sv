@@ -49,8 +49,42 @@ module imd_neighbour_slots
     logic        last;
   } descriptor_t;
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 3;
 
+  // Slot 0 holds arrays of every length, slot 1 those of up to 73 luma and 33
+  // chroma entries (not shapes 0, 2 and 3), and slot 2 luma arrays of up to
+  // 41 entries (shapes 9 to 13). Slot 3 does not exist. The scheduler gives
+  // out slots accordingly, and absent entries read as zero.
+  localparam int LUMA_SLOTS = 3;
+  localparam int CHROMA_SLOTS = 2;
+
+  function automatic int luma_length(input int n);
+    case (n)
+      0: return REF_LEN;
+      1: return 73;
+      default: return 41;
+    endcase
+  endfunction
+
+  function automatic int chroma_length(input int n);
+    return n == 0 ? CREF_LEN : 33;
+  endfunction
+
+  // Shapes that only slot 0 holds, and those that slot 2 holds
+  function automatic logic first_slot_only(input logic [3:0] shape);
+    return shape == 4'd0 || shape == 4'd2 || shape == 4'd3;
+  endfunction
+
+  function automatic logic last_slot_fits(input logic [3:0] shape);
+    return shape >= 4'd9;
+  endfunction
+
+  logic [REF_LEN*SAMPLE_BITS-1:0]  luma_ref [LUMA_SLOTS];
+  sample_t                         luma_dc [LUMA_SLOTS];
+  logic [CREF_LEN*SAMPLE_BITS-1:0] cb_ref [CHROMA_SLOTS];
+  logic [CREF_LEN*SAMPLE_BITS-1:0] cr_ref [CHROMA_SLOTS];
+  sample_t                         cb_dc [CHROMA_SLOTS];
+  sample_t                         cr_dc [CHROMA_SLOTS];
   descriptor_t queue [DEPTH];
   descriptor_t incoming;
   descriptor_t behind [DEPTH];
@@ -61,25 +95,52 @@ module imd_neighbour_slots
 
   // Fill slot arrays
   always_ff @(posedge clk) begin
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < LUMA_SLOTS; n++) begin
       if (build && build_slot == 2'(n)) begin
-        for (int i = 0; i < REF_LEN; i++) begin
-          slot_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS] <= build_ref[i];
+        for (int i = 0; i < luma_length(n); i++) begin
+          luma_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS] <= build_ref[i];
         end
-        slot_dc[n] <= build_dc;
-        if (build_chroma) begin
-          for (int i = 0; i < CREF_LEN; i++) begin
-            slot_cr_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS] <= build_chroma_ref[i];
-          end
-          slot_cb_dc[n] <= build_cb_dc;
-          slot_cr_dc[n] <= build_cr_dc;
+        luma_dc[n] <= build_dc;
+      end
+    end
+    for (int n = 0; n < CHROMA_SLOTS; n++) begin
+      if (build && build_chroma && build_slot == 2'(n)) begin
+        for (int i = 0; i < chroma_length(n); i++) begin
+          cr_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS] <= build_chroma_ref[i];
         end
+        cb_dc[n] <= build_cb_dc;
+        cr_dc[n] <= build_cr_dc;
       end
       if (build_cb && build_slot == 2'(n)) begin
-        for (int i = 0; i < CREF_LEN; i++) begin
-          slot_cb_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS] <= build_chroma_ref[i];
+        for (int i = 0; i < chroma_length(n); i++) begin
+          cb_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS] <= build_chroma_ref[i];
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      slot_ref[n] = '0;
+      slot_dc[n] = '0;
+      slot_cb_ref[n] = '0;
+      slot_cr_ref[n] = '0;
+      slot_cb_dc[n] = '0;
+      slot_cr_dc[n] = '0;
+    end
+    for (int n = 0; n < LUMA_SLOTS; n++) begin
+      for (int i = 0; i < luma_length(n); i++) begin
+        slot_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS] = luma_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS];
+      end
+      slot_dc[n] = luma_dc[n];
+    end
+    for (int n = 0; n < CHROMA_SLOTS; n++) begin
+      for (int i = 0; i < chroma_length(n); i++) begin
+        slot_cb_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS] = cb_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS];
+        slot_cr_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS] = cr_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS];
+      end
+      slot_cb_dc[n] = cb_dc[n];
+      slot_cr_dc[n] = cr_dc[n];
     end
   end
 
@@ -142,6 +203,11 @@ module imd_neighbour_slots
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!build || !busy[build_slot]) else $error("reference slot %0d filled while in use", build_slot);
+      assert (!build || build_slot < 2'(LUMA_SLOTS)) else $error("reference slot %0d does not exist", build_slot);
+      assert (!build || !first_slot_only(build_block.shape) || build_slot == 2'd0)
+        else $error("reference slot %0d is too short for shape %0d", build_slot, build_block.shape);
+      assert (!build || build_slot != 2'd2 || last_slot_fits(build_block.shape))
+        else $error("reference slot 2 is too short for shape %0d", build_block.shape);
       assert (count_next <= 3'(DEPTH)) else $error("block descriptor queue overflow");
     end
   end

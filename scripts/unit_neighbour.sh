@@ -12,6 +12,7 @@ rtl=(
   "$root/rtl/imd_neighbour_avail.sv"
   "$root/rtl/imd_neighbour_buffer.sv"
   "$root/rtl/imd_neighbour_dc.sv"
+  "$root/rtl/imd_neighbour_chroma_dc.sv"
   "$root/rtl/imd_neighbour_edges.sv"
   "$root/rtl/imd_neighbour_gather.sv"
   "$root/rtl/imd_neighbour_intake.sv"

@@ -69,9 +69,16 @@ class Writer:
         self.line(COMMAND_CTU, cfg | (tag << 64))
 
     def gather(self, tag, shape, bx, by, last, expect):
-        slot = self.gathers % 4
-        self.gathers += 1
+        # Slot 0 alone holds the arrays of shapes 0, 2 and 3, slot 2 only those
+        # of shapes 9 to 13, and only slots 0 and 1 hold chroma arrays.
         chroma = 1 if model.shape_has_chroma(shape) else 0
+        if shape in (0, 2, 3):
+            slot = 0
+        elif shape <= 8:
+            slot = self.gathers % 2
+        else:
+            slot = self.gathers % 3
+        self.gathers += 1
         fields = (block_id(tag, shape, bx, by) | (slot << 20) | (last << 24)
                   | (chroma << 28))
         self.line(COMMAND_GATHER, fields)
