@@ -18,12 +18,8 @@ names itself in each folder's ``README`` line. Each folder holds:
 ``stream.hex``
     One stream beat a line, 42 hex digits: bits [165:164] ``tuser``, bit
     [160] ``tlast``, bits [159:0] ``tdata``; other bits 0. A line of all
-    ``f`` ends the stream.
-
-``orig.hex``
-    The original luma tiles of every CTU in stream order, one tile (40 hex
-    digits) a line, 256 lines a CTU. The stand-in reads them for the luma
-    reconstruction.
+    ``f`` ends the stream. The stand-in takes the original luma tiles that
+    it needs for the reconstruction from the tile beats of this stream.
 
 ``expect.hex``
     One block a line, 42 hex digits: bits [167:150] ``rank_info``, bits
@@ -50,16 +46,21 @@ run                 what it shows
                     (core cycles of the second CTU, between rank_last beats) and ``FIGURE lanes``;
                     the activity for power
 ``stalls``          random back-pressure on ``pred_ready`` and ``rank_ready``, a stalling
-                    ``recon_valid``, and a slow stream
+                    ``recon_valid``, a slow stream, and one long stall of each of ``pred_ready``
+                    (2,000 cycles) and ``rank_ready``
 ``core_reset``      a core reset alone in mid-traffic, then a new picture; a beat offered in the
                     first cycle after the reset ends
-``fabric_reset``    a fabric reset alone in mid-traffic, then a new picture
+``fabric_reset``    a fabric reset alone in mid-traffic, then a new picture; a second fabric
+                    reset once the core has returned its bank and gone idle, with the next CTU
+                    half written, after which both banks must be back on the fabric side
 ``reset_phases``    short and long resets of each domain at several phase offsets of the clocks
 ``edges``           a 24x112 picture: a right edge inside the CTU and the 48 lines of a 2160
                     picture's last CTU row
 ``bottom_1080``     a 16x120 picture: the 56 lines of a 1080 picture's last CTU row
-``two_pictures``    two pictures back to back, lambda changed between CTUs, a configuration
-                    beat inside a CTU and a reserved beat, both dropped
+``two_pictures``    two pictures back to back, lambda changed between CTUs, two lambda beats in
+                    a row (the last wins, its size fields ignored), a picture-start beat inside
+                    a CTU and a reserved beat between pictures, both dropped, and ``tlast`` away
+                    from a CTU's last tile
 ``wide``            the first CTUs of a 4,096-wide picture
 ``narrow``          a 16-wide picture, one CTU below the other, and a 128-wide one, with random
                     stalls
@@ -69,7 +70,7 @@ run                 what it shows
 
 Pictures are kept small, and most CTUs are only partly inside their picture,
 because the whole bench must run in under 40 seconds. A CTU takes about
-52,000 core cycles at two lanes, and the simulator runs about 14,000 core
+100,000 core cycles at one lane, and the simulator runs about 14,000 core
 cycles a second.
 
 The reconstruction stand-in returns each block 16 cycles after its last

@@ -36,6 +36,7 @@ module lampanga_imd_tb;
   localparam int TRIGGER_RETURNS = 6;
   localparam int TRIGGER_WAIT = 2000;
   localparam int FILL_WAIT = 100;
+  localparam int SETTLE_WAIT = 200;
   localparam int LATE_WAIT = 6000;
   localparam int RELEASE_WAIT = 400;
   localparam int FLUSH_WINDOW = 400;
@@ -44,6 +45,11 @@ module lampanga_imd_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int ERROR_WAIT = 2000;
   localparam int DRAIN_WAIT = 3000;
+
+  // long back-pressure in the stalls run, each once, after this many blocks on its port
+  localparam int LONG_STALL = 2000;
+  localparam int PRED_STALL_AFTER = 40;
+  localparam int RANK_STALL_AFTER = 120;
 
   // design ports
   logic core_clk;
@@ -114,6 +120,7 @@ module lampanga_imd_tb;
   real fabric_phase;
   bit workload_run;
   bit stall_run;
+  bit long_stall_run;
   bit reset_run;
   bit settings_ready;
   bit powered_up;
@@ -134,6 +141,7 @@ module lampanga_imd_tb;
   int picture_ctu [MAX_PICTURES];
   int picture_hold [MAX_PICTURES];
   bit picture_core_busy [MAX_PICTURES];
+  bit picture_core_done [MAX_PICTURES];
   int expect_index [BLOCK_IDS];
   int tag_expected [64];
   int tag_ranked [64];
@@ -146,11 +154,13 @@ module lampanga_imd_tb;
   bit reset_in_core [4];
   bit reset_is_long [4];
   bit reset_skips [4];
+  bit reset_after_release [4];
   int phase;
   int phase_epoch;
   bit phase_base_pending;
   int phase_base;
   int phase_pred_blocks;
+  int phase_ctus_ranked;
   bit reset_armed;
   bit reset_fire;
   int trigger_wait;
@@ -247,6 +257,12 @@ module lampanga_imd_tb;
   int late_gate_deadline;
   int pred_low_burst;
   int rank_low_burst;
+  bit pred_long_done;
+  bit rank_long_done;
+  int long_stall_ranked;
+  int long_stall_predicted;
+  int long_stall_pred_end;
+  int long_stall_rank_end;
   logic [31:0] core_random;
 
   // error reporting
@@ -321,16 +337,15 @@ module lampanga_imd_tb;
     end
 
     // check that the case folder is complete
-    if (!file_present({folder, "stream.hex"}) || !file_present({folder, "orig.hex"})
-        || !file_present({folder, "expect.hex"}) || !file_present({folder, "meta.hex"})) begin
-      report_error($sformatf("case folder %0s lacks stream.hex, orig.hex, expect.hex or meta.hex", folder));
+    if (!file_present({folder, "stream.hex"}) || !file_present({folder, "expect.hex"})
+        || !file_present({folder, "meta.hex"})) begin
+      report_error($sformatf("case folder %0s lacks stream.hex, expect.hex or meta.hex", folder));
       return;
     end
     foreach (meta_memory[i]) begin
       meta_memory[i] = '0;
     end
     $readmemh({folder, "stream.hex"}, stream_memory);
-    $readmemh({folder, "orig.hex"}, original_memory);
     $readmemh({folder, "expect.hex"}, expect_memory);
     $readmemh({folder, "meta.hex"}, meta_memory);
 
@@ -348,9 +363,8 @@ module lampanga_imd_tb;
     end
     for (int i = 0; i < stream_beats; i++) begin
       if (stream_memory[i][165:164] === 2'b00) begin
-        if (stream_tiles < MAX_TILES && original_memory[stream_tiles] !== stream_memory[i][TILE_BITS-1:0]) begin
-          report_error($sformatf("orig.hex line %0d differs from tile %0d of stream.hex", stream_tiles + 1, stream_tiles));
-          return;
+        if (stream_tiles < MAX_TILES) begin
+          original_memory[stream_tiles] = stream_memory[i][TILE_BITS-1:0];
         end
         stream_tiles = stream_tiles + 1;
       end else if (stream_memory[i][165:164] === 2'b11) begin
@@ -358,9 +372,10 @@ module lampanga_imd_tb;
           report_error("stream.hex holds more pictures than the bench can plan");
           return;
         end
+        // A picture start inside a CTU is dropped by the engine, so it starts no picture here.
         if (stream_tiles % 256 != 0) begin
-          report_error($sformatf("picture start at stream line %0d falls inside a CTU", i + 1));
-          return;
+          $display("[0] picture start at stream line %0d falls inside a CTU and must be dropped", i + 1);
+          continue;
         end
         picture_beat[pictures] = i;
         picture_ctu[pictures] = stream_tiles / 256;
@@ -384,14 +399,16 @@ module lampanga_imd_tb;
         tiles_seen = tiles_seen + (stream_memory[i][165:164] === 2'b00 ? 1 : 0);
       end
 
-      // choose the middle of the second CTU, or of the only CTU before a fabric reset
+      // Choose the middle of the second CTU, or of the only CTU before a fabric reset. A reset
+      // after a release waits there until the core has finished and returned the first bank.
       hold_tile = tiles_seen;
       if (tiles_seen >= 512) begin
         hold_tile = 384;
       end else if (tiles_seen >= 256 && !reset_in_core[p % 4]) begin
         hold_tile = 128;
       end
-      picture_core_busy[p] = (hold_tile >= 256);
+      picture_core_done[p] = reset_run && reset_after_release[p % 4] && hold_tile >= 256;
+      picture_core_busy[p] = (hold_tile >= 256) && !picture_core_done[p];
       picture_hold[p] = end_beat;
       tiles_seen = 0;
       for (int i = picture_beat[p]; i < end_beat; i++) begin
@@ -504,6 +521,7 @@ module lampanga_imd_tb;
     phase_base_pending = 1'b1;
     phase_base = -1;
     phase_pred_blocks = 0;
+    phase_ctus_ranked = 0;
     reset_armed = 1'b0;
     reset_fire = 1'b0;
     trigger_wait = 0;
@@ -560,16 +578,19 @@ module lampanga_imd_tb;
     // choose the run's behaviour
     workload_run = (test_name == "workload");
     stall_run = (test_name == "stalls") || (test_name == "narrow");
+    long_stall_run = (test_name == "stalls");
     reset_run = (test_name == "core_reset") || (test_name == "fabric_reset") || (test_name == "reset_phases");
     for (int r = 0; r < 4; r++) begin
       if (test_name == "reset_phases") begin
         reset_in_core[r] = (r % 2 == 0);
         reset_is_long[r] = (r >= 2);
         reset_skips[r] = 1'b0;
+        reset_after_release[r] = 1'b0;
       end else begin
         reset_in_core[r] = (test_name == "core_reset");
         reset_is_long[r] = 1'b1;
         reset_skips[r] = 1'b1;
+        reset_after_release[r] = (test_name == "fabric_reset") && (r % 2 == 1);
       end
     end
 
@@ -669,8 +690,9 @@ module lampanga_imd_tb;
       reset_armed = 1'b1;
       wait (reset_fire);
       reset_armed = 1'b0;
-      $display("[%0d] %0s %0s reset in picture %0d", core_cycle, reset_is_long[kind] ? "long" : "short",
-               reset_in_core[kind] ? "core" : "fabric", p);
+      $display("[%0d] %0s %0s reset in picture %0d%0s", core_cycle, reset_is_long[kind] ? "long" : "short",
+               reset_in_core[kind] ? "core" : "fabric", p,
+               picture_core_done[p] ? ", after the core returned a bank" : "");
       pulse_reset(reset_in_core[kind], reset_is_long[kind] ? LONG_RESET : SHORT_RESET);
 
       // wait for s_axis_tready to fall before the next beat is offered
@@ -815,6 +837,7 @@ module lampanga_imd_tb;
     phase_epoch = phase % 4;
     phase_base_pending = 1'b1;
     phase_pred_blocks = 0;
+    phase_ctus_ranked = 0;
     trigger_wait = 0;
     rank_sequence_valid = 1'b0;
     track_valid[phase_epoch] = 1'b0;
@@ -1212,6 +1235,9 @@ module lampanga_imd_tb;
     rank_sequence_valid = 1'b1;
     rank_sequence_tag = tag;
     rank_sequence_closed = (rank_last === 1'b1);
+    if (rank_last === 1'b1 && int'(tag[5:4]) == phase_epoch) begin
+      phase_ctus_ranked = phase_ctus_ranked + 1;
+    end
 
     if (!block_checked(block)) begin
       match_modes(block, {rank_data[31:25], rank_data[63:57], rank_data[95:89]}, 1'b1);
@@ -1310,6 +1336,31 @@ module lampanga_imd_tb;
     end
     core_random = next_random(core_random);
 
+    // Hold each ready low once for long enough to fill every queue behind its port.
+    // Report what the other port moved meanwhile.
+    if (long_stall_run && !pred_long_done && predicted_blocks >= PRED_STALL_AFTER) begin
+      pred_long_done = 1'b1;
+      pred_low_burst = LONG_STALL;
+      long_stall_ranked = ranked_blocks;
+      long_stall_pred_end = core_cycle + LONG_STALL;
+      $display("[%0d] pred_ready held low for %0d cycles", core_cycle, LONG_STALL);
+    end
+    if (long_stall_run && !rank_long_done && ranked_blocks >= RANK_STALL_AFTER && pred_low_burst == 0) begin
+      rank_long_done = 1'b1;
+      rank_low_burst = LONG_STALL;
+      long_stall_predicted = predicted_blocks;
+      long_stall_rank_end = core_cycle + LONG_STALL;
+      $display("[%0d] rank_ready held low for %0d cycles", core_cycle, LONG_STALL);
+    end
+    if (pred_long_done && core_cycle == long_stall_pred_end) begin
+      $display("[%0d] pred_ready rises, %0d blocks ranked during the stall", core_cycle,
+               ranked_blocks - long_stall_ranked);
+    end
+    if (rank_long_done && core_cycle == long_stall_rank_end) begin
+      $display("[%0d] rank_ready rises, %0d blocks predicted during the stall", core_cycle,
+               predicted_blocks - long_stall_predicted);
+    end
+
     // stall pred_ready in short bursts and single cycles
     if (pred_low_burst > 0) begin
       pred_low_burst = pred_low_burst - 1;
@@ -1379,12 +1430,19 @@ module lampanga_imd_tb;
     late_gate_deadline = 0;
     pred_low_burst = 0;
     rank_low_burst = 0;
+    pred_long_done = 1'b0;
+    rank_long_done = 1'b0;
+    long_stall_ranked = 0;
+    long_stall_predicted = 0;
+    long_stall_pred_end = 0;
+    long_stall_rank_end = 0;
   end
 
   // core-side bench
   always @(posedge core_clk) begin
     bit core_running;
     bit recon_taken;
+    bit idle;
     if (settings_ready && !run_finished) begin
       core_cycle = core_cycle + 1;
 
@@ -1411,11 +1469,17 @@ module lampanga_imd_tb;
       drive_recon(recon_taken);
       drive_readies();
 
-      // Fire the pending reset with the core busy on the picture, or the fabric mid-CTU.
+      // Fire the pending reset with the core busy on the picture, with the fabric mid-CTU, or
+      // with the core idle after it has returned a bank.
       // Pause the returns before a core-side reset, so that some are still due after it.
       stand_in_paused = 1'b0;
       if (reset_armed && !reset_fire) begin
-        if (!picture_core_busy[phase]) begin
+        if (picture_core_done[phase]) begin
+          idle = phase_ctus_ranked > 0 && stream_index == stream_hold && !s_axis_tvalid && !recon_active
+                 && !recon_valid && queue_block_read == queue_block_write && pred_valid !== 1'b1;
+          trigger_wait = idle ? trigger_wait + 1 : 0;
+          reset_fire = (trigger_wait >= SETTLE_WAIT);
+        end else if (!picture_core_busy[phase]) begin
           trigger_wait = trigger_wait + ((stream_index == stream_hold && !s_axis_tvalid) ? 1 : 0);
           reset_fire = (trigger_wait >= FILL_WAIT);
         end else if (phase_pred_blocks >= TRIGGER_BLOCKS) begin

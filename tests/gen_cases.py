@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Top-level bench cases
+# Top-level bench cases, written to tests/cases
 
 import os
 import sys
@@ -158,10 +158,10 @@ def write_case(name, stream, checked_picture, epoch, resets, note):
         for beat in stream.beats:
             handle.write(beat_line(beat) + "\n")
         handle.write(END_BEAT + "\n")
-    with open(os.path.join(folder, "orig.hex"), "w") as handle:
-        for tuser, _last, data in stream.beats:
-            if tuser == model.TUSER_TILE:
-                handle.write(format(data, "040x") + "\n")
+    # the bench takes the original tiles from the stream itself
+    stale = os.path.join(folder, "orig.hex")
+    if os.path.exists(stale):
+        os.remove(stale)
     with open(os.path.join(folder, "expect.hex"), "w") as handle:
         for record in records:
             handle.write(format(model.expect_word(record), "042x") + "\n")
@@ -217,9 +217,16 @@ def run_core_reset(rng):
 
 
 def run_fabric_reset(rng):
-    return reset_run(rng, 1, (
-        "Picture 0 (128x64) is cut by one fabric reset; picture 1 (64x32) "
-        "is checked, tags epoch 1 from CTU count 0."))
+    # the second reset comes after the core has returned the first bank
+    stream = Stream()
+    stream.picture(128, 64, 300, noise, rng)
+    stream.picture(128, 8, 350, noise, rng)
+    stream.picture(32, 32, 500, noise, rng)
+    return stream, 2, 2, 2, (
+        "Picture 0 (128x64) is cut by a fabric reset while the core works on "
+        "its first CTU; picture 1 (128x8) by one after the core has finished "
+        "its first CTU and returned the bank; picture 2 (32x32, noise) is "
+        "checked, tags epoch 2 from CTU count 0.")
 
 
 def run_reset_phases(rng):
@@ -244,17 +251,36 @@ def run_bottom_1080(rng):
 
 def run_two_pictures(rng):
     stream = Stream()
-    stream.picture(72, 32, 200, gradient, rng, lambdas={1: 900})
+    stream.picture(72, 32, 200, gradient, rng, lambdas={1: 600})
     stream.picture(8, 32, 1500, edges, rng)
 
-    # a configuration inside a CTU and a reserved beat are both dropped
+    # Work from the end of the stream, so that earlier positions stay put.
+    # Inside the CTU of picture 1, a configuration beat, a reserved beat and
+    # a picture start are all dropped.
     first_tile = stream.pictures[1] + 1
-    stream.insert(first_tile + 100, model.config_beat(0, 0, 7, False))
+    stream.insert(first_tile + 220, model.config_beat(16, 16, 3000, True))
     stream.insert(first_tile + 180, (model.TUSER_RESERVED, 0, 0x5A5A))
+    stream.insert(first_tile + 100, model.config_beat(0, 0, 7, False))
+
+    # a reserved beat between the pictures
+    stream.insert(stream.pictures[1], (model.TUSER_RESERVED, 0, 0x1234))
+
+    # Two lambda changes before the second CTU of picture 0, the last one
+    # standing. Its width and height fields must be ignored.
+    second_ctu = stream.pictures[0] + 2 + model.CTU_TILES
+    stream.insert(second_ctu, model.config_beat(4000, 16, 900, False))
+
+    # tlast is not checked: move it from the 256th tile to the 100th
+    for number in (1 + 99, 1 + 255):
+        tuser, last, data = stream.beats[number]
+        stream.beats[number] = (tuser, 1 - last, data)
     return stream, 0, 0, 0, (
-        "Picture 0 (72x32) with lambda 200 and 900 for its second CTU; "
-        "picture 1 (8x32) with lambda 1500 and, inside its CTU, a "
-        "configuration beat and a reserved beat, both dropped.")
+        "Picture 0 (72x32) with lambda 200, then 600 and 900 before its "
+        "second CTU, the last one with width and height fields that are "
+        "ignored, and tlast on the 100th tile of its first CTU in place of "
+        "the 256th; a reserved beat between the pictures; picture 1 (8x32) "
+        "with lambda 1500 and, inside its CTU, a configuration beat, a "
+        "reserved beat and a picture start, all dropped.")
 
 
 def run_wide(rng):
