@@ -60,3 +60,55 @@ name = "*"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# The top feeds the supplies through bumps over the M9 straps (specification, Power feed); the points follow the
+# final layout's straps.
+[power]
+sources.VDD = [["M9", 16.660, 12.500], ["M9", 11.260, 12.500], ["M9", 5.860, 12.500], ["M9", 65.260, 12.500], ["M9", 59.860, 12.500], ["M9", 119.260, 12.500], ["M9", 113.860, 12.500], ["M9", 108.460, 12.500], ["M9", 167.860, 12.500], ["M9", 162.460, 12.500], ["M9", 157.060, 12.500], ["M9", 216.460, 12.500], ["M9", 211.060, 12.500], ["M9", 205.660, 12.500], ["M9", 270.460, 12.500], ["M9", 265.060, 12.500], ["M9", 259.660, 12.500], ["M9", 16.660, 62.500], ["M9", 11.260, 62.500], ["M9", 5.860, 62.500], ["M9", 65.260, 62.500], ["M9", 59.860, 62.500], ["M9", 119.260, 62.500], ["M9", 113.860, 62.500], ["M9", 108.460, 62.500], ["M9", 167.860, 62.500], ["M9", 162.460, 62.500], ["M9", 157.060, 62.500], ["M9", 216.460, 62.500], ["M9", 211.060, 62.500], ["M9", 205.660, 62.500], ["M9", 270.460, 62.500], ["M9", 265.060, 62.500], ["M9", 259.660, 62.500], ["M9", 16.660, 112.500], ["M9", 11.260, 112.500], ["M9", 5.860, 112.500], ["M9", 65.260, 112.500], ["M9", 59.860, 112.500], ["M9", 119.260, 112.500], ["M9", 113.860, 112.500], ["M9", 108.460, 112.500], ["M9", 167.860, 112.500], ["M9", 162.460, 112.500], ["M9", 157.060, 112.500], ["M9", 216.460, 112.500], ["M9", 211.060, 112.500], ["M9", 205.660, 112.500], ["M9", 270.460, 112.500], ["M9", 265.060, 112.500], ["M9", 259.660, 112.500], ["M9", 16.660, 162.500], ["M9", 11.260, 162.500], ["M9", 5.860, 162.500], ["M9", 65.260, 162.500], ["M9", 59.860, 162.500], ["M9", 119.260, 162.500], ["M9", 113.860, 162.500], ["M9", 108.460, 162.500], ["M9", 167.860, 162.500], ["M9", 162.460, 162.500], ["M9", 157.060, 162.500], ["M9", 216.460, 162.500], ["M9", 211.060, 162.500], ["M9", 205.660, 162.500], ["M9", 270.460, 162.500], ["M9", 265.060, 162.500], ["M9", 259.660, 162.500]]
+sources.VSS = [["M9", 40.960, 37.500], ["M9", 35.560, 37.500], ["M9", 30.160, 37.500], ["M9", 94.960, 37.500], ["M9", 89.560, 37.500], ["M9", 84.160, 37.500], ["M9", 143.560, 37.500], ["M9", 138.160, 37.500], ["M9", 132.760, 37.500], ["M9", 192.160, 37.500], ["M9", 186.760, 37.500], ["M9", 181.360, 37.500], ["M9", 240.760, 37.500], ["M9", 235.360, 37.500], ["M9", 229.960, 37.500], ["M9", 40.960, 87.500], ["M9", 35.560, 87.500], ["M9", 30.160, 87.500], ["M9", 94.960, 87.500], ["M9", 89.560, 87.500], ["M9", 84.160, 87.500], ["M9", 143.560, 87.500], ["M9", 138.160, 87.500], ["M9", 132.760, 87.500], ["M9", 192.160, 87.500], ["M9", 186.760, 87.500], ["M9", 181.360, 87.500], ["M9", 240.760, 87.500], ["M9", 235.360, 87.500], ["M9", 229.960, 87.500], ["M9", 40.960, 137.500], ["M9", 35.560, 137.500], ["M9", 30.160, 137.500], ["M9", 94.960, 137.500], ["M9", 89.560, 137.500], ["M9", 84.160, 137.500], ["M9", 143.560, 137.500], ["M9", 138.160, 137.500], ["M9", 132.760, 137.500], ["M9", 192.160, 137.500], ["M9", 186.760, 137.500], ["M9", 181.360, 137.500], ["M9", 240.760, 137.500], ["M9", 235.360, 137.500], ["M9", 229.960, 137.500]]
+
+# Clock-domain crossings
+# The original ping-pong hands banks over by toggles, and the two reset halves by a status and echo pair, each
+# through a two-flop synchroniser in the receiving domain.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_orig.u_core.free_toggle", "u_orig.u_core_reset.echo", "u_orig.u_core_reset.status", "u_orig.u_fabric.full_toggle", "u_orig.u_fabric_reset.echo", "u_orig.u_fabric_reset.status"]
+reason = "bank release and fill toggles, and the reset status and echo of each domain, are single bits synchronised by two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.first_stage"]
+reason = "core_rst_n is asserted asynchronously and released through its own synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset.u_sync.first_stage"]
+reason = "fabric_rst_n is asserted asynchronously and released through its own synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_orig.u_core_reset.epoch", "u_orig.u_fabric_reset.epoch"]
+reason = "a side takes the partner's epoch only when the synchronised echo shows the partner's round trip done, while the partner holds its epoch still"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_orig.u_fabric.bank_cfg"]
+reason = "a bank's configuration is written before its full toggle flips and read by the core only once the synchronised toggle shows the bank full"
+
+# Structure of the final netlist
+[[allow]]
+what = "constant_output"
+names = ["rank_data[21]", "rank_data[22]", "rank_data[23]", "rank_data[24]", "rank_data[53]", "rank_data[54]", "rank_data[55]", "rank_data[56]", "rank_data[85]", "rank_data[86]", "rank_data[87]", "rank_data[88]"]
+reason = "a cost is below 2^21 (microarchitecture, Cost lane), so bits 21 to 24 of each 25-bit cost field are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["recon_data[0]", "recon_data[1]", "recon_data[2]", "recon_data[3]", "recon_data[4]", "recon_data[5]", "recon_data[6]", "recon_data[7]", "recon_data[8]", "recon_data[9]", "recon_data[10]", "recon_data[11]", "recon_data[12]", "recon_data[13]", "recon_data[14]", "recon_data[15]", "recon_data[16]", "recon_data[17]", "recon_data[18]", "recon_data[19]", "recon_data[20]", "recon_data[21]", "recon_data[22]", "recon_data[23]", "recon_data[24]", "recon_data[25]", "recon_data[26]", "recon_data[27]", "recon_data[28]", "recon_data[29]", "recon_data[40]", "recon_data[41]", "recon_data[42]", "recon_data[43]", "recon_data[44]", "recon_data[45]", "recon_data[46]", "recon_data[47]", "recon_data[48]", "recon_data[49]", "recon_data[50]", "recon_data[51]", "recon_data[52]", "recon_data[53]", "recon_data[54]", "recon_data[55]", "recon_data[56]", "recon_data[57]", "recon_data[58]", "recon_data[59]", "recon_data[60]", "recon_data[61]", "recon_data[62]", "recon_data[63]", "recon_data[64]", "recon_data[65]", "recon_data[66]", "recon_data[67]", "recon_data[68]", "recon_data[69]", "recon_data[80]", "recon_data[81]", "recon_data[82]", "recon_data[83]", "recon_data[84]", "recon_data[85]", "recon_data[86]", "recon_data[87]", "recon_data[88]", "recon_data[89]", "recon_data[90]", "recon_data[91]", "recon_data[92]", "recon_data[93]", "recon_data[94]", "recon_data[95]", "recon_data[96]", "recon_data[97]", "recon_data[98]", "recon_data[99]", "recon_data[100]", "recon_data[101]", "recon_data[102]", "recon_data[103]", "recon_data[104]", "recon_data[105]", "recon_data[106]", "recon_data[107]", "recon_data[108]", "recon_data[109]"]
+reason = "only the right column and the bottom row of a returned 4x4 tile are stored, since later blocks read only those samples as neighbours"
+
+[[allow]]
+what = "unread_input"
+names = ["recon_info[25]", "recon_info[26]", "s_axis_tlast"]
+reason = "the finalist rank of a returned block is not needed, only its mode, and the interface leaves tlast unchecked, as a CTU always ends at its 256th tile"
