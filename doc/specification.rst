@@ -196,11 +196,12 @@ projected for negative angles, before the round that uses it, and the lanes
 cut their window from that array.
 
 The finalists are predicted again by a finalist lane of their own, which
-does luma with the 4-tap filter and chroma with the 2-tap filter, at the
-pace of ``pred_ready`` (one tile a cycle at most). This departs from the
-plan of re-predicting luma finalists on the search lanes and is covered in
-the design review: the search lanes then carry only the 93,184 search items
-of a CTU.
+does luma with the 4-tap filter and chroma with the 2-tap filter, with up to
+six tiles in flight. That gives about 0.4 tiles a cycle while ``pred_ready``
+is high, against the 0.14 that the finalists of a CTU need on average. This
+departs from the plan of re-predicting luma finalists on the search lanes
+and is covered in the design review: the search lanes then carry only the
+93,184 search items of a CTU.
 
 Size
 ----
@@ -319,3 +320,14 @@ placement's repair raise the placed utilisation to about 62%.
 
 Signals route on M1 to M7. The power grid has M1 and M2 rails and straps on
 M8 and M9, with via stacks; the SRAM supply pins on M4 are reached from M8.
+
+Power feed
+----------
+
+The top feeds VDD and VSS through bumps over the block's M9 straps. Each
+supply has its bumps on a 50 um square grid, the VSS grid offset by 25 um in
+both directions from the VDD grid, and each bump is a 16 um pad. For the
+static IR-drop check, a feed point is taken on every strap of the bump's net
+that crosses its pad (scripts/power_sources.py writes them into the sign-off
+configuration from the final layout). The drop limit of 3% per rail applies to
+the block alone, with each SRAM taken as 1.5 mW.

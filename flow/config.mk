@@ -21,6 +21,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 export OUTLINE_UTILIZATION = 0.56
 export OUTLINE_ASPECT = 1.5
 export OUTLINE_MARGIN = 2.16
+# Outline fixed at RTL freeze, from the frozen netlist of 109,396 cells (17,058.2 um2) and 30 SRAMs (11,767.0 um2):
+# 684 rows of 5,170 sites give 55.91% starting utilisation at 1.5:1.
+export DIE_AREA = 0 0 283.500 189.000
+export CORE_AREA = 2.160 2.160 281.340 186.840
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
 
@@ -49,7 +53,7 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
 # Placement repair
