@@ -206,10 +206,13 @@ and is covered in the design review: the search lanes then carry only the
 Size
 ----
 
-``LANES`` is 2, the least that the requirements accept, because even two lanes
-give about twice the planned 80,000 instances (185,808 synthesized cells and
-204,882 placed instances in the trial netlist). A third lane adds about 28,600
-cells.
+``LANES`` is 1, below the accepted range of 2 to 6. The requirements allow
+this where trial synthesis exceeds what one sign-off run can hold (about
+110,000 synthesized cells on ASAP7): two lanes gave 185,808 synthesized cells
+in the trial netlist, and one lane with inferred clock gates, three reference
+slots and the other area work gives 109,396 cells. A lane with its cost lane
+adds about 28,000 cells. The throughput goal below scales with ``LANES``, and
+one lane meets it.
 
 Throughput
 ----------
@@ -314,9 +317,11 @@ the south edge, where the rank pins are.
 The outline follows from the synthesized netlist. With a core margin m of
 2.16 um, the die height H solves (1.5 H - 2m)(H - 2m) = (cell area + macro
 area) / 0.56, and the core is rounded up to whole rows (0.27 um) and sites
-(0.054 um). The trial netlist at two lanes gives a die of 328.050 x 218.700
-um. Scan flip-flops, which are swapped in after the floorplan, and the
-placement's repair raise the placed utilisation to about 62%.
+(0.054 um). The outline was fixed at RTL freeze from the frozen netlist: a
+die of 283.500 x 189.000 um with a core of 684 rows of 5,170 sites, 55.91%
+starting utilisation. Scan flip-flops, which are swapped in after the
+floorplan, the clock tree and the repairs raise the placed utilisation to
+about 63%.
 
 Signals route on M1 to M7. The power grid has M1 and M2 rails and straps on
 M8 and M9, with via stacks; the SRAM supply pins on M4 are reached from M8.
