@@ -32,7 +32,7 @@ FLOW_HOOKS = $(addprefix flow/,floorplan.tcl pins.tcl macros.tcl taps.tcl power.
 	place_repair.tcl slvt_share.tcl)
 PICTURE_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
-.PHONY: all cells synth floorplan place cts route final check-routed-slack check-routed-slack-bad check-floorplan check-cells check-cells-bad check-placed-slack early picture bench ci
+.PHONY: all cells synth floorplan place cts route final picture-final check-routed-slack check-routed-slack-bad check-floorplan check-cells check-cells-bad check-placed-slack early picture bench ci
 all: place
 
 include tools/tools.mk
@@ -122,6 +122,15 @@ picture: $(PICTURE)
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(PICTURE_LEFS)" QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
+	@echo "picture: $@"
+
+# Picture of the final layout
+FINAL_PICTURE = $(FLOW_DIR)/$(TOP)_final.png
+picture-final: $(FINAL_PICTURE)
+
+$(FINAL_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(PICTURE_LEFS)" QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_final.log; exit 1)
 	@echo "picture: $@"
 
 # Testbench

@@ -102,8 +102,8 @@ Findings on the plan
    * - Two reference arrays in flight are not enough once finalists are
        predicted again, and finalists had no pacing.
      - serious
-     - Four reference slots; a dedicated finalist lane at the pace of
-       ``pred_ready``.
+     - Four reference slots (three since the area work below); a dedicated
+       finalist lane at the pace of ``pred_ready``.
      - ``stalls`` run; cycle model.
 
 Changes made during design
@@ -163,5 +163,23 @@ Changes made during design
        pipelining, and gather to search takes 7 to 11.
      - serious
      - Open. Estimated from unit latencies at 22 to 26 cycles; the throughput
-       goal is still met (``FIGURE ctu_cycles`` 53,727 against 54,048).
+       goal is still met (``FIGURE ctu_cycles`` 99,531 against 106,016 at one
+       lane).
      - Listed in ``signoff/pending``.
+   * - Two lanes synthesize to 185,808 cells, over the about 110,000 that one
+       sign-off run holds, and 2.5 times the planned 80,000 instances.
+     - blocking
+     - One lane, as the requirements allow below the range when trial
+       synthesis is too large; the goal scales with the lane count. Clock
+       gates are inferred for registers with an enable.
+     - ``workload`` run (99,531 cycles against 106,016); flow synthesis
+       109,396 cells.
+   * - At one lane, four full reference slots of 1,950 bits each are 8,128
+       registers, a third of the design's flops.
+     - serious
+     - Three slots of three sizes (97/49, 73/33 and 41/0 luma/chroma
+       entries); the scheduler gives each shape the smallest slot that fits,
+       and a ready shape with no fitting slot is passed over. Finalist tile
+       buffer 6 entries, chroma write queue 2 words, luma 4.
+     - Neighbour, scheduler, search and finalist unit benches; slot
+       assertions in every top-level run; ``workload`` run.
