@@ -129,7 +129,7 @@ FINAL_PICTURE = $(FLOW_DIR)/$(TOP)_final.png
 picture-final: $(FINAL_PICTURE)
 
 $(FINAL_PICTURE): $(FINAL_DEF) flow/picture.tcl
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(PICTURE_LEFS)" QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=900 PICTURE_LEFS="$(PICTURE_LEFS)" QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_final.log; exit 1)
 	@echo "picture: $@"
 
@@ -176,7 +176,7 @@ xcheck-final: $(FINAL_DEF)
 	bash scripts/reset_xcheck.sh --rtl --netlist $(FINAL_NETLIST)
 
 # Approved cells and SLVT share of every netlist and layout
-check-cells-final: $(APPROVED) $(FINAL_DEF)
+check-cells-final: $(APPROVED) $(PLACED_DEF) $(FINAL_DEF)
 	python3 scripts/cell_list.py check --table $(CELLS_DIR)/cells.tsv $(SYNTH_NETLIST) $(PLACED_DEF) $(FINAL_NETLIST) $(FINAL_DEF)
 
 # Outline, utilisation, pins, macros, chains and layers of the final layout
