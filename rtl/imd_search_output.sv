@@ -150,7 +150,7 @@ module imd_search_output
       rank_room <= !skid_next;
       if (rank_free) begin
         rank_valid <= skid_valid || rank_load;
-        rank_last <= skid_valid ? skid_last : beat_last;
+        rank_last <= skid_valid ? skid_last : rank_load && beat_last;
       end
     end
   end
