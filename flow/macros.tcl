@@ -105,6 +105,11 @@ if {$orig_step < $orig_height + 2 * $halo_y} {
 }
 set x [to_site [expr {$core_left + $ingest_channel}]]
 set previous_right {}
+
+# Close the gaps between the SRAMs of a column with their halos, so that no rows and cells are left there. The
+# gaps carry the ingest's write data to the second column and the first column's read pins, and the router
+# overflowed and left spacing faults there while cells stood in them.
+set halo_y [expr {max($halo_y, ($orig_step - $orig_height) / 2.0)}]
 foreach bank [lsort [dict keys $original]] {
   set y [to_row [expr {$core_top - $orig_height}]]
   foreach key [lsort [dict keys [dict get $original $bank]]] {
@@ -117,6 +122,7 @@ foreach bank [lsort [dict keys $original]] {
   set previous_right $right
   set x [to_site [expr {$right + $pin_channel}]]
 }
+set halo_y 1.08
 set west_end [expr {$previous_right + $pin_gap}]
 
 # Recon stores: columns from the east edge inward, pins west, each stacked from the top
