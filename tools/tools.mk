@@ -9,7 +9,7 @@ PNR_EXE ?= /usr/local/bin/laypnr
 SYNTH_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib*)))
 SYNTH_LEFS = $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_SDC) $(DONT_USE) tools/synth.tcl $(MACRO_LIBS)
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha $(DONT_USE)
 	@test -n "$(TOP)" || (echo "synth: $(DESIGN_JSON) is missing or names no top"; exit 1)
 	@echo "synth: $(TOP) from $(DESIGN_JSON) into $(SYNTH_DIR)"
 	@mkdir -p $(SYNTH_DIR)
