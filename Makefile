@@ -35,6 +35,20 @@ PICTURE_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT
 .PHONY: all cells synth floorplan place cts route final picture-final check-routed-slack check-routed-slack-bad check-floorplan check-cells check-cells-bad check-placed-slack early picture bench ci
 all: place
 
+# Content stamps
+# A stamp is rewritten only when the content of its inputs changes, so a stage is redone after an edit and
+# not after a checkout or a touch that leaves the files as they were.
+STAMPS = $(BUILD)/stamps
+STAMP_synth = $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl $(MACRO_LIBS) scripts/cell_list.py
+STAMP_floorplan = $(FLOW_SDC) $(FLOW_HOOKS) flow/config.mk
+STAMP_cts = flow/cts_repair.tcl
+
+.PHONY: stamp-force
+$(STAMPS)/%.sha: stamp-force
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
+
 include tools/tools.mk
 
 # The flow reads the netlist and the constraints as they stand, so it never synthesizes again.
@@ -67,7 +81,7 @@ synth: $(SYNTH_NETLIST)
 # Floorplan, macros, taps and power grid
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) $(DONT_USE) $(FLOW_HOOKS) flow/config.mk
+$(FLOW_RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) $(DONT_USE) $(STAMPS)/floorplan.sha
 	@mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -84,7 +98,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
 # Clock tree, with timing repaired after it
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_repair.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(FLOW_MAKE) cts
 	$(FLOW_MAKE) elapsed
 
