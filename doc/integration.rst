@@ -13,7 +13,17 @@ Drive ``core_clk`` at 714 ps from the north centre of the block and
 and the block crosses between them only through its own synchronisers. The
 core tree's insertion delay is planned at 380 ps at most, with 60 ps of skew,
 so that you can balance the block against the fetch and reconstruction
-blocks.
+blocks. The routed layout of run ``final-1`` measures, from the pin with
+extracted parasitics (``make clock-check``):
+
+==========  ======  =========  =====  =====================
+clock       corner  insertion  skew   port-register spread
+==========  ======  =========  =====  =====================
+core_clk    SS      264.4 ps   38.8   8.3 ps
+core_clk    TT      201.8 ps   29.8   7.8 ps
+core_clk    FF      169.3 ps   25.7   8.8 ps
+fabric_clk  SS      149.0 ps   14.1   3.2 ps
+==========  ======  =========  =====  =====================
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous at the pins and are
 synchronised inside the block by three flip-flops in their own domain. You can
@@ -26,15 +36,15 @@ like: it is never taken as new data.
 Port timing
 -----------
 
-=========  ===========  ==============================================
-edge       ports        budget (input and output delay), mean arrival
-=========  ===========  ==============================================
-west       ``s_axis_*`` 500 ps of 1,000
-east       ``pred_*``,  285 ps of 714
+=========  ============  ==============================================
+edge       ports         budget (input and output delay), mean arrival
+=========  ============  ==============================================
+west       ``s_axis_*``  500 ps of 1,000
+east       ``pred_*``,   285 ps of 714
            ``recon_*``
-south      ``rank_*``   350 ps of 714
-north      scan         100 ps in both modes
-=========  ===========  ==============================================
+south      ``rank_*``    350 ps of 714
+north      scan          100 ps in both modes
+=========  ============  ==============================================
 
 Budgets count from the mean clock arrival at the port registers, with a
 ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load. Every data port has a register
@@ -63,5 +73,6 @@ Hand-off views
 extracted netlist, SPEF for each corner, the block's LEF and a Liberty timing
 view for each corner written in a session of its own, and the constraints by
 mode. The approved-cell report of the build lists the cells that the block may
-contain. At the trial-netlist stage only the placed database and the
-synthesized netlist exist.
+contain. At present ``make final`` builds the routed database, the GDS, the
+final DEF, the routed netlist and the extracted SPEF; the block's LEF and its
+Liberty views are not built yet.

@@ -169,8 +169,8 @@ Cost lane
 ``imd_cost_lane`` takes the original tile and a predicted tile each cycle and
 accumulates the SATD of a candidate over the tiles of a block, with the
 mode-bit term added at the candidate's first tile. The last butterfly stage of
-the 4x4 transform is replaced by pair maxima, because |a+b| + |a-b| =
-2 max(|a|, |b|). A tile's SATD is at most 32,736, so a block of 32 tiles with
+the 4x4 transform is replaced by pair maxima, because ``|a+b| + |a-b| =
+2 max(|a|, |b|)``. A tile's SATD is at most 32,736, so a block of 32 tiles with
 its mode-bit term stays below 2^21, and costs are carried in 21 bits and padded
 to 25 on ``rank_data``; the saturation of the specification is never reached.
 

@@ -126,14 +126,14 @@ as planar. The neighbour's mode is the one that the reconstruction returned
 in ``recon_info`` with that block, not the ranker's first choice. The mode
 bits are:
 
-==================================  ====
-candidate                           bits
-==================================  ====
-planar                              2
-MPM index 1, 2, 3, 4, 5             3, 4, 5, 6, 6
-non-MPM, truncated-binary value 0-2 6
-non-MPM, other                      7
-==================================  ====
+===================================  =============
+candidate                            bits
+===================================  =============
+planar                               2
+MPM index 1, 2, 3, 4, 5              3, 4, 5, 6, 6
+non-MPM, truncated-binary value 0-2  6
+non-MPM, other                       7
+===================================  =============
 
 Costs saturate at 2^25 - 1. The ranker keeps the three lowest costs of each
 block. On equal cost the smaller candidate index wins.

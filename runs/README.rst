@@ -4,17 +4,30 @@ Runs
 Each run that decided something has a record beside this table. Stage is the
 last stage the run reached; WNS and TNS are setup figures of ``core_clk`` at
 the slow corner (``fabric_clk`` in brackets), from the flow's report of that
-stage. Hold, overflow and DRC are judged from the clock tree and routing on,
-which no run has reached yet.
+stage. Hold, overflow (the global router's overflowed tracks) and DRC (the detailed
+router's violations) are judged from the clock tree and routing on, hold
+being the worst of both clocks. Cell area is the flow's design area.
 
-==============  =============================  =========  ===========  =============  ====  ========  ===  ============  ==========================
-run             commit or tree                 stage      WNS (ps)     TNS (ns)       hold  overflow  DRC  cell area     record
-==============  =============================  =========  ===========  =============  ====  ========  ===  ============  ==========================
-cycle-model     5d3dc12                        model      (50,246 cycles a CTU at 2 lanes)                              ``cycle_model.rst``
-lanes-2         ee08a36                        synthesis  (156,121 cells)                                               ``lanes.rst``
-lanes-3         ee08a36                        synthesis  (184,769 cells)                                               ``lanes.rst``
-place-1         59548b8                        placement  -426.5 (+356)  -897                                           ``place_timing.rst``
-before          RTL of 10:57, old settings     placement  -332.1 (+243)  -354                                           ``place_timing.rst``
-after           RTL of 10:57, new settings     placement  -11.2 (+336)   -0.015                                         ``place_timing.rst``
-mutants-2       ac3418c                        sources    (28 of 30, 17 of 20 caught)                                   ``mutants.rst``
-==============  =============================  =========  ===========  =============  ====  ========  ===  ============  ==========================
+===========  ==========================  =====================================  ==============  ========  =========  ========  ========  ==========  ====================
+run          commit or tree              stage reached                          WNS (ps)        TNS (ns)  hold (ps)  overflow  DRC       cell area   record
+===========  ==========================  =====================================  ==============  ========  =========  ========  ========  ==========  ====================
+cycle-model  5d3dc12                     model: 50,246 cycles a CTU at 2 lanes                                                                       ``cycle_model.rst``
+lanes-2      ee08a36                     synthesis: 156,121 cells                                                                                    ``lanes.rst``
+lanes-3      ee08a36                     synthesis: 184,769 cells                                                                                    ``lanes.rst``
+place-1      59548b8                     placement                              -426.5 (+356)   -897                                                 ``place_timing.rst``
+before       RTL of 10:57, old settings  placement                              -332.1 (+243)   -354                                                 ``place_timing.rst``
+after        RTL of 10:57, new settings  placement                              -11.2 (+336)    -0.015                                               ``place_timing.rst``
+mutants-2    ac3418c                     sources: 28 of 30, 17 of 20 caught                                                                          ``mutants.rst``
+cts-1        59c6df5                     clock tree, 433.0 to 453.8 ps          -42.3                                                                ``first_pass.rst``
+cts-2        2f5d2ee                     clock tree, 259.7 to 286.0 ps          +12.0           0         0.4                                        ``first_pass.rst``
+route-1      2f5d2ee                     global route, stopped (DRT-0073)                                                                            ``first_pass.rst``
+route-2      991595f                     GDS                                    +5.0 (+268.8)   0         8.0        499       0         34,335 um2  ``first_pass.rst``
+trial1       991595f                     whole sign-off, stopped                                                                                     ``first_pass.rst``
+f2           RTL of 14:19, padding 2     GDS                                    +7.7 (+268.2)   0         6.5        154       0         32,366 um2  ``first_pass.rst``
+f3           as f2, density 0.55         detailed route                                                              154       0                     ``first_pass.rst``
+f4           as f2, 10.8 um channel      detailed route                                                              358       0                     ``first_pass.rst``
+f5           a165c02 (freeze)            GDS                                    +7.7 (+268.2)   0         6.5        154       0         32,366 um2  ``first_pass.rst``
+final-2      0aea898                     detailed route, stopped                                                     372       17 to 25              ``first_pass.rst``
+final-1      ed0ae95                     GDS                                    +12.9 (+266.2)  0         8.3        504       0         32,702 um2  ``first_pass.rst``
+full-1       ed0ae95, layout final-1     whole sign-off                                                                                              ``signoff.rst``
+===========  ==========================  =====================================  ==============  ========  =========  ========  ========  ==========  ====================

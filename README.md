@@ -8,52 +8,63 @@ to partition decision, and sends the finalists' predictions, chroma included,
 to the reconstruction block. It is one flat level, `lampanga_imd`, on ASAP7
 with the yield-approved cell list, at a 1.4 GHz core clock, with 30 SRAMs.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/layout.png)
 
-The picture shows the placed design of run `ci-dry` (commit given below):
-the twelve two-clock original SRAMs in two columns at the west, the ten
-above-line SRAMs in five N/FN pairs along the north, and the eight recon
-stores at the east edge.
+The picture shows the routed layout of run `final-1`: the twelve two-clock
+original SRAMs in two columns at the west, the ten above-line SRAMs in five
+N/FN pairs along the north, and the eight recon stores at the east edge.
 
 ## Status
 
-This is the trial netlist: full-size RTL, bench and flow through placement.
-The design is **not signed off**; routing and the whole sign-off run are the
-next milestone. Figures come from commit `f209e8a` unless a row says
-otherwise, and were measured by run `ci-dry`, a run of `make ci` on a clean copy of that commit.
+The RTL is frozen (commit `a165c02`, with one later fix from a failing
+four-state check in `0aea898`), and the full-size design goes from a clean
+checkout to a routed, filled GDS with `make final`. The design is **not
+signed off**: SIGNOFF_VERDICT_LINE Figures are from run `final-1`, the layout
+of commit `ed0ae95`, and from the whole sign-off run `full-1` on it, unless a
+row says otherwise. `signoff/pending` lists every miss with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function: bench, 12 runs | BENCH PASS | 12 of 12 pass | `signoff --only lock,design,bench` |
-| Throughput, `ctu_cycles` | at most 103,936 / lanes + 2,080 = 54,048 | 53,727 at 2 lanes | bench `workload` |
-| Mutants, all / control | 85% / 70% | 25 of 30 (open) / 17 of 20 | `runs/mutants.rst`, mutants-3 |
+| Function: bench, 12 runs | BENCH PASS | 12 of 12 pass | `full-1` |
+| Throughput, `ctu_cycles` | at most 103,936 / lanes + 2,080 = 106,016 | 99,531 at 1 lane | bench `workload` |
+| Lanes | 2 to 6, or fewer where sign-off can't hold the size | 1 (below the range, see the specification's Size) | `runs/lanes.rst` |
+| Instances | about 80,000 placed | 128,441 placed logic cells, 4,393 taps, 30 SRAMs; 110,617 synthesized (open) | `final-1` |
+| Setup, SS, flow's report | met | core_clk +12.9 ps, fabric_clk +266.2 ps | `final-1` |
+| Hold, flow's report | met | core_clk +9.0 ps, fabric_clk +8.3 ps | `final-1` |
+| Sign-off timing, both modes, SS/TT/FF | met | SIGNOFF_TIMING | `full-1` |
+| core_clk insertion delay, SS | at most 380 ps | 264.4 ps | `make clock-check` on `final-1` |
+| core_clk skew, SS | at most 60 ps | 38.8 ps | `make clock-check` |
+| Port registers' spread, SS/TT/FF | within 25 ps of the mean | 8.3 / 7.8 / 8.8 ps | `make clock-check` |
+| Global routing overflow | none before detailed routing | 504 tracks (open) | `final-1`, `runs/first_pass.rst` |
+| Router violations | none | 0 | `final-1` |
+| Static IR drop, per rail | at most 3% | SIGNOFF_IR | `full-1` |
+| DRC, LVS | no class beyond a stock block's; LVS clean | SIGNOFF_DECKS | `full-1` |
+| SLVT share | at most 25%, none sequential | 12.8% routed, 14.1% synthesized, none sequential | `make check-cells-final` |
+| Off-list instances | none | none in the synthesized, placed and routed netlists and DEFs | `make check-cells-final` |
+| Outline | 1.5:1, 56% start utilisation | 283.500 x 189.000 um, 55.91% at freeze, 63% routed | `make check-floorplan-final` |
+| Scan | 32 chains, full scan | shift simulation 32 of 32 chains on the routed netlist | `make scan-shift` |
+| Reset, four-state | no unknown control output | passes on RTL and routed netlist | `make xcheck-final` |
+| Equivalence, routed netlist | proved | equal to the RTL in functional mode (85 s); glitches and crossings unchecked | `make equivalence` |
+| Coverage | 90% of lines and branches | SIGNOFF_COVERAGE | `full-1` |
+| Mutants, all / control | 26 of 30 / 14 of 20 | SIGNOFF_MUTANTS | `full-1` |
 | Neighbour loop | 10 cycles | 22 to 26, estimated from unit latencies (open) | unit benches |
-| Instances | about 80,000 placed | 204,882 placed, 185,808 synthesized (open) | `ci-dry`, `runs/lanes.rst` |
-| Lanes | 2 to 6 | 2 | `runs/lanes.rst` |
-| Core setup slack at placement, SS | about -36 ps (5%) | +13.0 ps | `ci-dry` |
-| Fabric setup slack at placement, SS | about -50 ps (5%) | +307.9 ps | `ci-dry` |
-| SLVT share | at most 25%, none sequential | 9.4% placed, 10.3% synthesized, none sequential | `ci-dry`, `make check-cells` |
-| Off-list instances | none | none | `make check-cells` |
-| Outline | 1.5:1, 56% start utilisation | 328.050 x 218.700 um die, 61.6% once placed with scan | `ci-dry`, `make check-floorplan` |
-| Scan | 32 chains, full scan | 32 chains, shift simulation 32 of 32 | `doc/scan.rst` |
-| Reset, four-state | no unknown control output | passes on RTL and netlists | `scripts/reset_xcheck.sh` |
-| Early sign-off, both modes | PARTIAL, no failure | PARTIAL: lock, placement (taps), exceptions, constrained and sdc pass | `ci-dry`, `make early` |
-| Equivalence, placed netlist | proved | equal to the RTL in functional mode (124 s); glitches and crossings unchecked | `ci-dry`, `make equivalence` |
-| Insertion delay, skew, IR drop, DRC, LVS, hold | specification | not run yet | next milestone |
+| Power, workload at 714 ps | reported | SIGNOFF_POWER | `full-1` |
 
 ## Open items
 
-`signoff/pending` lists every miss with its figure. In short:
+In short (the figures are in `signoff/pending`):
 
-- The design is about twice the planned size: two lanes, the least the
-  requirements accept, give 185,808 synthesized cells and 204,882 placed instances against about
-  80,000 placed instances (`runs/lanes.rst`). The sign-off tool fits about
-  110,000 cells on this machine, so the size must come down before the whole
-  sign-off run.
+- The design is still larger than planned: 128,441 placed logic cells at one
+  lane against about 80,000 instances.
+- The global router ends with 504 overflowed tracks; three attempts at it are
+  in `runs/first_pass.rst`. The detailed router finishes with no violation.
 - The neighbour loop takes an estimated 22 to 26 cycles against 10.
 - The lanes omit H.266's position-dependent sample filter (PDPC).
-- The mutation check catches 25 of 30 mutants over all modules, one under its
-  bar (`runs/mutants.rst`).
+- SIGNOFF_OPEN_ITEMS
+- The block's LEF and Liberty views are not built yet.
+
+The design is one flat level, so no script for flat timing across a
+hierarchy is needed.
 
 ## Building and testing
 
@@ -61,23 +72,30 @@ You need the machine's installed tools: the sign-off command `signoff`, which
 is the project's sign-off (only SIGNOFF PASS signs a design off), the
 synthesizer, router, simulators and equivalence checker that `tools/README.rst`
 names with their versions, OpenROAD-flow-scripts with the ASAP7 platform,
-Verilator, and Python 3 with NumPy.
+KLayout, Verilator, and Python 3 with NumPy.
 
 The test command is:
 
     make ci
 
 It runs the model's tests, the approved-cell list and its failing case,
-`signoff run --only lock,design,bench,mutants`, synthesis and placement at
-full size with scan, the cell, floorplan and placed-slack checks, the layout
-picture, `signoff run --early` on the placed layout and the equivalence check
-of the placed netlist, and ends with a count of passed and failed steps.
-`.ci/run` installs what it needs and calls it.
+`signoff run --only lock,design,bench,coverage,mutants`, synthesis, placement,
+clock tree, routing, fill and GDS at full size with scan, the cell, floorplan,
+slack and router-violation checks with their failing cases, the clock check
+at SS, TT and FF with its failing case, the layout picture,
+`signoff run --early` on the placed layout, and the equivalence check of the
+routed netlist. It ends with a count of passed and failed steps. `.ci/run`
+installs what it needs and calls it.
 
-Other targets: `make synth`, `make place`, `make bench` (the twelve bench runs
-in the simulator), `make check-floorplan`, `make check-cells`, `make early`,
-`make equivalence`. Unit benches have their own scripts in `scripts/unit_*.sh`.
-`python3 tests/gen_cases.py` writes the bench cases from the reference model.
+`make signoff` builds the final layout, runs the whole `signoff run` on it
+and then the project's own checks (`make check-own`: scan shift simulation,
+four-state reset check, clock check, approved cells and floorplan). Other
+targets: `make synth`, `make place`, `make cts`, `make route`, `make final`,
+`make bench`, `make check-floorplan`, `make check-cells`, `make early`,
+`make equivalence`, `make picture-final`. Unit benches have their own scripts
+in `scripts/unit_*.sh`. `python3 tests/gen_cases.py` writes the bench cases
+from the reference model, and `scripts/power_sources.py` writes the power feed
+points of `signoff/lampanga_imd.toml` from the final DEF.
 
 ## Layout of the repository
 
@@ -88,11 +106,11 @@ in the simulator), `make check-floorplan`, `make check-cells`, `make early`,
 | `model/` | Python reference model and cycle model |
 | `tests/` | case generator, generated cases, doctored inputs for the checks |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
-| `flow/` | flow settings and hooks: floorplan, macros, pins, taps, grid, scan |
-| `scripts/` | approved-cell list, floorplan, slack, scan and CI scripts |
+| `flow/` | flow settings and hooks: floorplan, macros, pins, taps, grid, scan, clock tree |
+| `scripts/` | approved cells, floorplan, slack, clock, scan, power feed and CI scripts |
 | `tools/` | everything that names the synthesizer, router, simulators and checker |
 | `views/` | generated views of the two-clock SRAM |
 | `models/` | simulation models of the SRAMs and the clock gate |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, microarchitecture, test plan, scan, integration, design review |
-| `runs/` | run records and layout picture |
+| `runs/` | run table, run records, sign-off record and layout picture |
