@@ -19,6 +19,9 @@ have only an inverted output, so every register keeps its polarity.
 Registers whose name contains ``first_stage`` (the first stage of
 ``imd_sync``, also inside ``imd_reset_sync``) are left plain. A flop with no
 scan twin stops the run, and that cell must then be barred in synthesis.
+The same hook joins the test enable of every clock gate that synthesis
+inferred, which synthesis ties low, to the net that the wrappers' gates
+already use (2,353 gates in run ``final-1``), so that the gated flops shift.
 
 ``flow/scan_stitch.tcl`` runs after the first global placement, which
 places the cells without the pins. It traces each clock port through
@@ -35,11 +38,12 @@ groups far apart and take more columns than a dense ``core_clk`` stripe.
 clock       flops   chains       length
 ==========  ======  ===========  =================
 fabric_clk  589     0            589
-core_clk    28,093  1 to 31      906 or 907
+core_clk    25,445  1 to 31      820 or 821
 ==========  ======  ===========  =================
 
 These are the figures of the RTL at the time of writing, and the stitch
-prints them for every run. A full shift then takes 907 cycles. The core
+prints them for every run (these are run ``final-1``'s). A full shift then
+takes 821 cycles. The core
 clock gates are open whenever ``scan_en`` or ``scan_mode`` is
 high, so gated and free flops of ``core_clk`` share a chain without a
 lockup latch, and no chain crosses between the clocks.
@@ -49,7 +53,7 @@ every flop, and a bit leaves a chain of odd length inverted. The stitch
 also drives each ``scan_out`` bit from its chain's last flop through a
 ``BUFx2`` of its own, in place of the constant that synthesis left there,
 and builds a tree of ``BUFx4`` cells for ``scan_en`` in which no net drives
-more than 32 loads (930 buffers on two levels at present). These
+more than 32 loads (871 buffers on two levels in run ``final-1``). These
 buffers are dont_touch, because the buffer removal that starts the next
 global placement would take them out otherwise.
 
