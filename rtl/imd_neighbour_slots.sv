@@ -58,18 +58,6 @@ module imd_neighbour_slots
   localparam int LUMA_SLOTS = 3;
   localparam int CHROMA_SLOTS = 2;
 
-  function automatic int luma_length(input int n);
-    case (n)
-      0: return REF_LEN;
-      1: return 73;
-      default: return 41;
-    endcase
-  endfunction
-
-  function automatic int chroma_length(input int n);
-    return n == 0 ? CREF_LEN : 33;
-  endfunction
-
   // Shapes that only slot 0 holds, and those that slot 2 holds
   function automatic logic first_slot_only(input logic [3:0] shape);
     return shape == 4'd0 || shape == 4'd2 || shape == 4'd3;
@@ -79,12 +67,6 @@ module imd_neighbour_slots
     return shape >= 4'd9;
   endfunction
 
-  logic [REF_LEN*SAMPLE_BITS-1:0]  luma_ref [LUMA_SLOTS];
-  sample_t                         luma_dc [LUMA_SLOTS];
-  logic [CREF_LEN*SAMPLE_BITS-1:0] cb_ref [CHROMA_SLOTS];
-  logic [CREF_LEN*SAMPLE_BITS-1:0] cr_ref [CHROMA_SLOTS];
-  sample_t                         cb_dc [CHROMA_SLOTS];
-  sample_t                         cr_dc [CHROMA_SLOTS];
   descriptor_t queue [DEPTH];
   descriptor_t incoming;
   descriptor_t behind [DEPTH];
@@ -93,55 +75,85 @@ module imd_neighbour_slots
   logic        pop;
   logic [3:0]  busy;
 
-  // Fill slot arrays
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < LUMA_SLOTS; n++) begin
-      if (build && build_slot == 2'(n)) begin
-        for (int i = 0; i < luma_length(n); i++) begin
-          luma_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS] <= build_ref[i];
-        end
-        luma_dc[n] <= build_dc;
-      end
+  // Flatten the arrays being built
+  logic [REF_LEN*SAMPLE_BITS-1:0]  build_luma_bits;
+  logic [CREF_LEN*SAMPLE_BITS-1:0] build_chroma_bits;
+
+  always_comb begin
+    for (int i = 0; i < REF_LEN; i++) begin
+      build_luma_bits[SAMPLE_BITS * i +: SAMPLE_BITS] = build_ref[i];
     end
-    for (int n = 0; n < CHROMA_SLOTS; n++) begin
-      if (build && build_chroma && build_slot == 2'(n)) begin
-        for (int i = 0; i < chroma_length(n); i++) begin
-          cr_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS] <= build_chroma_ref[i];
-        end
-        cb_dc[n] <= build_cb_dc;
-        cr_dc[n] <= build_cr_dc;
-      end
-      if (build_cb && build_slot == 2'(n)) begin
-        for (int i = 0; i < chroma_length(n); i++) begin
-          cb_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS] <= build_chroma_ref[i];
-        end
-      end
+    for (int i = 0; i < CREF_LEN; i++) begin
+      build_chroma_bits[SAMPLE_BITS * i +: SAMPLE_BITS] = build_chroma_ref[i];
     end
   end
 
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      slot_ref[n] = '0;
-      slot_dc[n] = '0;
-      slot_cb_ref[n] = '0;
-      slot_cr_ref[n] = '0;
-      slot_cb_dc[n] = '0;
-      slot_cr_dc[n] = '0;
-    end
-    for (int n = 0; n < LUMA_SLOTS; n++) begin
-      for (int i = 0; i < luma_length(n); i++) begin
-        slot_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS] = luma_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS];
+  // Luma slots, each as long as the largest array it takes
+  // The lengths are generate constants, because the open synthesis front end did not finish elaborating loops
+  // whose bounds came from a function of the slot number.
+  for (genvar n = 0; n < LUMA_SLOTS; n++) begin : g_luma
+    localparam int LENGTH = (n == 0) ? REF_LEN : (n == 1) ? 73 : 41;
+
+    logic [LENGTH*SAMPLE_BITS-1:0] ref_bits;
+    sample_t                       dc;
+
+    always_ff @(posedge clk) begin
+      if (build && build_slot == 2'(n)) begin
+        ref_bits <= build_luma_bits[LENGTH*SAMPLE_BITS-1:0];
+        dc <= build_dc;
       end
-      slot_dc[n] = luma_dc[n];
     end
-    for (int n = 0; n < CHROMA_SLOTS; n++) begin
-      for (int i = 0; i < chroma_length(n); i++) begin
-        slot_cb_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS] = cb_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS];
-        slot_cr_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS] = cr_ref[n][SAMPLE_BITS * i +: SAMPLE_BITS];
+
+    if (LENGTH < REF_LEN) begin : g_short
+      assign slot_ref[n] = {{(REF_LEN - LENGTH)*SAMPLE_BITS{1'b0}}, ref_bits};
+    end else begin : g_full
+      assign slot_ref[n] = ref_bits;
+    end
+    assign slot_dc[n] = dc;
+  end
+
+  // Chroma slots
+  for (genvar n = 0; n < CHROMA_SLOTS; n++) begin : g_chroma
+    localparam int LENGTH = (n == 0) ? CREF_LEN : 33;
+
+    logic [LENGTH*SAMPLE_BITS-1:0] cb_bits;
+    logic [LENGTH*SAMPLE_BITS-1:0] cr_bits;
+    sample_t                       cb_dc;
+    sample_t                       cr_dc;
+
+    always_ff @(posedge clk) begin
+      if (build && build_chroma && build_slot == 2'(n)) begin
+        cr_bits <= build_chroma_bits[LENGTH*SAMPLE_BITS-1:0];
+        cb_dc <= build_cb_dc;
+        cr_dc <= build_cr_dc;
       end
-      slot_cb_dc[n] = cb_dc[n];
-      slot_cr_dc[n] = cr_dc[n];
+      if (build_cb && build_slot == 2'(n)) begin
+        cb_bits <= build_chroma_bits[LENGTH*SAMPLE_BITS-1:0];
+      end
     end
+
+    if (LENGTH < CREF_LEN) begin : g_short
+      assign slot_cb_ref[n] = {{(CREF_LEN - LENGTH)*SAMPLE_BITS{1'b0}}, cb_bits};
+      assign slot_cr_ref[n] = {{(CREF_LEN - LENGTH)*SAMPLE_BITS{1'b0}}, cr_bits};
+    end else begin : g_full
+      assign slot_cb_ref[n] = cb_bits;
+      assign slot_cr_ref[n] = cr_bits;
+    end
+    assign slot_cb_dc[n] = cb_dc;
+    assign slot_cr_dc[n] = cr_dc;
+  end
+
+  // Absent slots read as zero
+  for (genvar n = LUMA_SLOTS; n < 4; n++) begin : g_no_luma
+    assign slot_ref[n] = '0;
+    assign slot_dc[n] = '0;
+  end
+
+  for (genvar n = CHROMA_SLOTS; n < 4; n++) begin : g_no_chroma
+    assign slot_cb_ref[n] = '0;
+    assign slot_cr_ref[n] = '0;
+    assign slot_cb_dc[n] = '0;
+    assign slot_cr_dc[n] = '0;
   end
 
   // Queue descriptors, head in entry 0
