@@ -29,5 +29,7 @@ f4           as f2, 10.8 um channel      detailed route                         
 f5           a165c02 (freeze)            GDS                                    +7.7 (+268.2)   0         6.5        154       0         32,366 um2  ``first_pass.rst``
 final-2      0aea898                     detailed route, stopped                                                     372       17 to 25              ``first_pass.rst``
 final-1      ed0ae95                     GDS                                    +12.9 (+266.2)  0         8.3        504       0         32,702 um2  ``first_pass.rst``
-full-1       ed0ae95, layout final-1     whole sign-off                                                                                              ``signoff.rst``
+full-1       ed0ae95, layout final-1     whole sign-off, stopped                                                                                     ``first_pass.rst``
+final-3      7b77ef8                     GDS                                    +8.2 (+241.7)   0         0.5        2551      0         32,382 um2  ``first_pass.rst``
+full-2       7b77ef8, layout final-3     whole sign-off                                                                                              ``signoff.rst``
 ===========  ==========================  =====================================  ==============  ========  =========  ========  ========  ==========  ====================

@@ -127,8 +127,7 @@ That is the east end of the 4.9 um rows between two SRAMs of the first
 original column, where placed cells met the SRAMs' pin escapes and the
 ingest's write data on its way to the second column. ``flow/macros.tcl``
 now closes those gaps with the SRAMs' own halos (3.51 um above and below),
-so no rows remain there. Run ``final-1`` (commit ``ed0ae95``, the
-layout that the whole sign-off run reads):
+so no rows remain there. Run ``final-1`` (commit ``ed0ae95``):
 
 * 110,617 synthesized cells (26,044 registers); 128,441 placed logic cells,
   4,393 taps and 30 SRAMs; 63% utilisation; 385 s from floorplan to GDS;
@@ -144,3 +143,34 @@ layout that the whole sign-off run reads):
     routed-slack: setup core_clk 12.9 ps met
     routed-slack: setup fabric_clk 266.2 ps met
     routed-slack: router violations 0
+
+The whole sign-off run ``full-1`` on final-1 passed lock, design, size,
+structure, placement, grid, lvs, equiv, electrical, parasitics, slack (36 of
+36 items, both modes, SS, TT and FF), corners and bench, and then failed
+mutants: the open synthesis front end had not finished elaborating the RTL
+after 45 minutes. ``imd_neighbour_slots`` alone took over five minutes, as its
+loops took their bounds from a function of the slot number. The slots were
+rewritten as generate blocks with constant lengths (commit ``7b77ef8``; the
+front end then reads the whole design in 11 s), and full-1 was stopped.
+
+Run ``final-3`` (commit ``7b77ef8``) is the layout of the deciding sign-off
+run ``full-2``:
+
+* 109,626 synthesized cells (26,044 registers); 124,541 placed logic cells,
+  4,393 taps and 30 SRAMs; 63% utilisation; 364 s from floorplan to GDS;
+* core_clk tree 255.0 to 277.6 ps, 22.7 ps skew (the tree builder's
+  figures), 2,673 hold buffers; fabric_clk 138.9 to 157.5 ps;
+* global routing 2,551 overflowed tracks, in the reference builder (x 140 to
+  180 um, y 40 to 120 um); detailed routing in 30 s with no violation;
+* routed slack from the flow's report::
+
+    routed-slack: hold core_clk 0.5 ps met
+    routed-slack: hold fabric_clk 9.8 ps met
+    routed-slack: setup core_clk 8.2 ps met
+    routed-slack: setup fabric_clk 241.7 ps met
+    routed-slack: router violations 0
+
+The global router's overflow count moves from 154 to 2,551 between netlists
+that differ by one gate or one module's coding, while the detailed router
+finishes in about 30 s with no violation in each of them. It is listed with
+its figure, not counted as met.
