@@ -13,17 +13,17 @@ Drive ``core_clk`` at 714 ps from the north centre of the block and
 and the block crosses between them only through its own synchronisers. The
 core tree's insertion delay is planned at 380 ps at most, with 60 ps of skew,
 so that you can balance the block against the fetch and reconstruction
-blocks. The routed layout of run ``final-1`` measures, from the pin with
+blocks. The routed layout of run ``final-3`` measures, from the pin with
 extracted parasitics (``make clock-check``):
 
-==========  ======  =========  =====  =====================
-clock       corner  insertion  skew   port-register spread
-==========  ======  =========  =====  =====================
-core_clk    SS      264.4 ps   38.8   8.3 ps
-core_clk    TT      201.8 ps   29.8   7.8 ps
-core_clk    FF      169.3 ps   25.7   8.8 ps
-fabric_clk  SS      149.0 ps   14.1   3.2 ps
-==========  ======  =========  =====  =====================
+==========  ======  =========  =======  =====================
+clock       corner  insertion  skew     port-register spread
+==========  ======  =========  =======  =====================
+core_clk    SS      262.4 ps   52.5 ps  8.8 ps
+core_clk    TT      198.2 ps   36.2 ps  9.0 ps
+core_clk    FF      166.5 ps   29.2 ps  10.0 ps
+fabric_clk  SS      153.2 ps   26.2 ps  1.2 ps
+==========  ======  =========  =======  =====================
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous at the pins and are
 synchronised inside the block by three flip-flops in their own domain. You can
