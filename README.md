@@ -10,57 +10,66 @@ with the yield-approved cell list, at a 1.4 GHz core clock, with 30 SRAMs.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed layout of run `final-1`: the twelve two-clock
+The picture shows the routed layout of run `final-3`: the twelve two-clock
 original SRAMs in two columns at the west, the ten above-line SRAMs in five
 N/FN pairs along the north, and the eight recon stores at the east edge.
 
 ## Status
 
-The RTL is frozen (commit `a165c02`, with one later fix from a failing
-four-state check in `0aea898`), and the full-size design goes from a clean
+The RTL is frozen (commit `a165c02`, with two later changes that sign-off
+runs called for: `0aea898` after a failing four-state check, `7b77ef8` after
+the mutation check could not read the RTL), and the full-size design goes from a clean
 checkout to a routed, filled GDS with `make final`. The design is **not
-signed off**: SIGNOFF_VERDICT_LINE Figures are from run `final-1`, the layout
-of commit `ed0ae95`, and from the whole sign-off run `full-1` on it, unless a
+signed off**: the whole sign-off run `full-2` on the final layout had not
+ended when this was written (its DRC samples about 120 windows at 2 to 30
+minutes each), so there is no verdict yet; `runs/signoff.rst` gives the groups
+that had finished, all of which passed, and the DRC markers seen so far. Figures are from run `final-3`, the layout
+of commit `7b77ef8`, and from the whole sign-off run `full-2` on it, unless a
 row says otherwise. `signoff/pending` lists every miss with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function: bench, 12 runs | BENCH PASS | 12 of 12 pass | `full-1` |
+| Function: bench, 12 runs | BENCH PASS | 12 of 12 pass | `full-2` |
 | Throughput, `ctu_cycles` | at most 103,936 / lanes + 2,080 = 106,016 | 99,531 at 1 lane | bench `workload` |
 | Lanes | 2 to 6, or fewer where sign-off can't hold the size | 1 (below the range, see the specification's Size) | `runs/lanes.rst` |
-| Instances | about 80,000 placed | 128,441 placed logic cells, 4,393 taps, 30 SRAMs; 110,617 synthesized (open) | `final-1` |
-| Setup, SS, flow's report | met | core_clk +12.9 ps, fabric_clk +266.2 ps | `final-1` |
-| Hold, flow's report | met | core_clk +9.0 ps, fabric_clk +8.3 ps | `final-1` |
-| Sign-off timing, both modes, SS/TT/FF | met | SIGNOFF_TIMING | `full-1` |
-| core_clk insertion delay, SS | at most 380 ps | 264.4 ps | `make clock-check` on `final-1` |
-| core_clk skew, SS | at most 60 ps | 38.8 ps | `make clock-check` |
-| Port registers' spread, SS/TT/FF | within 25 ps of the mean | 8.3 / 7.8 / 8.8 ps | `make clock-check` |
-| Global routing overflow | none before detailed routing | 504 tracks (open) | `final-1`, `runs/first_pass.rst` |
-| Router violations | none | 0 | `final-1` |
-| Static IR drop, per rail | at most 3% | SIGNOFF_IR | `full-1` |
-| DRC, LVS | no class beyond a stock block's; LVS clean | SIGNOFF_DECKS | `full-1` |
-| SLVT share | at most 25%, none sequential | 12.8% routed, 14.1% synthesized, none sequential | `make check-cells-final` |
+| Instances | about 80,000 placed | 124,541 placed logic cells, 4,393 taps, 30 SRAMs; 109,626 synthesized (open) | `final-3` |
+| Setup, flow's report | met | core_clk +8.2 ps, fabric_clk +241.7 ps | `final-3` |
+| Hold, flow's report | met | core_clk +0.5 ps, fabric_clk +9.8 ps | `final-3` |
+| Sign-off timing, both modes, SS/TT/FF | met | met: worst setup +14.8 ps (func, SS), worst hold +2.0 ps (func and shift, FF); SRAM paths are estimates on typical views | `full-2` |
+| core_clk insertion delay, SS | at most 380 ps | 262.4 ps | `make clock-check` on `final-3` |
+| core_clk skew, SS | at most 60 ps | 52.5 ps | `make clock-check` |
+| Port registers' spread, SS/TT/FF | within 25 ps of the mean | 8.8 / 9.0 / 10.0 ps | `make clock-check` |
+| Global routing overflow | none before detailed routing | 2,551 tracks, best 154 in run f5 (open) | `final-3`, `runs/first_pass.rst` |
+| Router violations | none | 0 | `final-3` |
+| Static IR drop, per rail | at most 3% | not reached: the run had not ended | `full-2` |
+| LVS | clean | passes (7 of 7 items) | `full-2` |
+| DRC | no class beyond a stock block's | unfinished: 5 classes beyond the stock list (M4.W.5, M3.A.1, V1.M2.EN.2, M3.W.1, M2.A.1) in 12 windows (open) | `full-2`, `runs/signoff.rst` |
+| SLVT share | at most 25%, none sequential | 9.5% routed, 13.8% synthesized, none sequential | `make check-cells-final` |
 | Off-list instances | none | none in the synthesized, placed and routed netlists and DEFs | `make check-cells-final` |
 | Outline | 1.5:1, 56% start utilisation | 283.500 x 189.000 um, 55.91% at freeze, 63% routed | `make check-floorplan-final` |
 | Scan | 32 chains, full scan | shift simulation 32 of 32 chains on the routed netlist | `make scan-shift` |
 | Reset, four-state | no unknown control output | passes on RTL and routed netlist | `make xcheck-final` |
 | Equivalence, routed netlist | proved | equal to the RTL in functional mode (85 s); glitches and crossings unchecked | `make equivalence` |
-| Coverage | 90% of lines and branches | SIGNOFF_COVERAGE | `full-1` |
-| Mutants, all / control | 26 of 30 / 14 of 20 | SIGNOFF_MUTANTS | `full-1` |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | `full-2` |
+| Mutants, all / control | 26 of 30 / 14 of 20 | not reached in `full-2`; 25 of 30 in mutants-3 (open) | `full-2`, `runs/mutants.rst` |
 | Neighbour loop | 10 cycles | 22 to 26, estimated from unit latencies (open) | unit benches |
-| Power, workload at 714 ps | reported | SIGNOFF_POWER | `full-1` |
+| Power, workload at 714 ps | reported | not reached: the run had not ended | `full-2` |
 
 ## Open items
 
 In short (the figures are in `signoff/pending`):
 
-- The design is still larger than planned: 128,441 placed logic cells at one
+- The design is still larger than planned: 124,541 placed logic cells at one
   lane against about 80,000 instances.
-- The global router ends with 504 overflowed tracks; three attempts at it are
-  in `runs/first_pass.rst`. The detailed router finishes with no violation.
+- The global router ends with 2,551 overflowed tracks (154 at best); three
+  attempts at it are in `runs/first_pass.rst`. The detailed router finishes
+  with no violation.
 - The neighbour loop takes an estimated 22 to 26 cycles against 10.
 - The lanes omit H.266's position-dependent sample filter (PDPC).
-- SIGNOFF_OPEN_ITEMS
+- The supply grid's via stacks from the M2 rails to the M9 straps leave
+  narrow and small pads that break five DRC rules beyond the stock list.
+- The whole sign-off run has not ended yet, so mutants, the gate-level bench,
+  power, IR drop, DRC, routing and clock checks of the tool have no verdict.
 - The block's LEF and Liberty views are not built yet.
 
 The design is one flat level, so no script for flat timing across a
