@@ -5,9 +5,9 @@ Whole sign-off run full-2
 the layout of run ``final-3`` (commit ``7b77ef8``): DEF and GDS of
 ``make final``, the synthesized netlist, both modes (``func`` and
 ``shift``) and the SS, TT and FF corners. It had not ended when this record
-was written, so it gives **no verdict**, and ``runs/signoff.csv`` has not been
-written by it. The groups below are those that had finished, as the command
-printed them.
+was written (18:55), so it gives **no verdict**, and ``runs/signoff.csv`` has
+not been written by it. The groups below are those that had finished, as the
+command printed them.
 
 Finished groups
 ---------------
@@ -33,6 +33,19 @@ Finished groups
             note: paths that touch fakeram7_128x64, fakeram7_256x32, sram2clk_128x64 are estimates:
             the timing views are typical only
     PASS  corners      11 of 11 items passed, 2234 s
+    PASS  power        4 of 4 items passed, 4450 s
+            note: the power of fakeram7_256x32, fakeram7_128x64, sram2clk_128x64 is only what Liberty
+            and power.macro_mw state, if anything, so power and IR drop are estimates
+    PASS  clocks       16 of 16 items passed, 4940 s
+    PASS  sdc          21 of 21 items passed, 4941 s
+    PASS  macros       15 of 15 items passed, 5094 s
+    PASS  routing      6 of 6 items passed, 5456 s
+    FAIL  ir           0 of 2 items passed, 5608 s
+            fail drop/VDD: 34.305 % (at most 3), 240 mV at u_orig.orig_bank0_half0_slice0.u_macro (31.86, 173.568)
+            fail drop/VSS: 62.283 % (at most 3), 436 mV at clkbuf_leaf_19_fabric_clk (4.212, 184.14)
+            note: static, with ideal supplies: VDD at the 68 points of power.sources; VSS at the 45 points
+    PASS  rtl          7 of 7 items passed, 5608 s
+            note: not a full proof: 34 of 81821 compare points rest on 20000 random cycles
 
 Worst slack in the sign-off tool's own timing reports (ns), with its
 extracted parasitics and 5% derates; paths through the SRAMs rest on their
@@ -49,12 +62,30 @@ shift   TT      +7.2957     +0.0097
 shift   FF      +7.3474     +0.0020
 ======  ======  ==========  ==========
 
+The workload's power in ``power/instances.tsv`` sums to 59.4 mW at the
+typical corner (internal 37.8, switching 19.1, leakage 2.5 mW), with the
+SRAMs at their Liberty figures.
+
+IR drop
+-------
+
+The static drop is far over the 3% limit on both rails. The grid has M1 and
+M2 rails and vertical M9 straps 5.4 um apart, joined by via stacks, and M8
+straps only over the SRAMs. Nothing ties the M9 straps together across the
+core, so of the straps of a net only those under a bump's pad get a feed
+point (about one in three), and the others are fed through the thin M1 and
+M2 rails. The worst points lie at the die's edges, far from the nearest
+bump of their net: VSS at (4.2, 184.1) um, where the nearest VSS bump grid
+point is 37.5 um away in each direction, and VDD at the first original SRAM.
+The fix is a horizontal M8 mesh across the core that joins every M9 strap,
+with the SRAM straps kept; it needs a new grid, a new layout and another
+sign-off run.
+
 Unfinished groups
 -----------------
 
-rtl, mutants, gatesim, power, ir, drc, routing, clocks, sdc, exceptions and
-the record were still running or queued. The gate-level runs (gatesim, and
-the workload that gives power and IR drop its activity) were in progress.
+mutants, gatesim, drc, exceptions and the record were still running or
+queued at 18:55.
 
 DRC samples the die in 10 um windows, here about 120 of them, and each took
 2 to 30 minutes. In the 12 windows done by 18:07 the markers were:
@@ -78,7 +109,9 @@ M3.A.1                 4        **not stock**
 V1.M2.EN.2             3        **not stock**
 M3.W.1                 2        **not stock**
 M2.A.1                 1        **not stock**
-GATE.ACTIVE.S.4, M4.S.3, M4.S.4  2 each  stock
+GATE.ACTIVE.S.4        2        stock
+M4.S.3                 2        stock
+M4.S.4                 2        stock
 =====================  =======  ==========================================
 
 The M4.W.5 markers are 40 nm wide M4 pieces under the M9 straps (x 196.12 to

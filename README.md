@@ -22,8 +22,9 @@ the mutation check could not read the RTL), and the full-size design goes from a
 checkout to a routed, filled GDS with `make final`. The design is **not
 signed off**: the whole sign-off run `full-2` on the final layout had not
 ended when this was written (its DRC samples about 120 windows at 2 to 30
-minutes each), so there is no verdict yet; `runs/signoff.rst` gives the groups
-that had finished, all of which passed, and the DRC markers seen so far. Figures are from run `final-3`, the layout
+minutes each), so there is no verdict yet. Of the groups that finished, all
+passed but IR drop, which fails far over its limit; `runs/signoff.rst` gives
+them and the DRC markers seen so far. Figures are from run `final-3`, the layout
 of commit `7b77ef8`, and from the whole sign-off run `full-2` on it, unless a
 row says otherwise. `signoff/pending` lists every miss with its figure.
 
@@ -41,7 +42,7 @@ row says otherwise. `signoff/pending` lists every miss with its figure.
 | Port registers' spread, SS/TT/FF | within 25 ps of the mean | 8.8 / 9.0 / 10.0 ps | `make clock-check` |
 | Global routing overflow | none before detailed routing | 2,551 tracks, best 154 in run f5 (open) | `final-3`, `runs/first_pass.rst` |
 | Router violations | none | 0 | `final-3` |
-| Static IR drop, per rail | at most 3% | not reached: the run had not ended | `full-2` |
+| Static IR drop, per rail | at most 3% | VDD 34.3%, VSS 62.3% (open): the M9 straps have no mesh between them | `full-2`, `runs/signoff.rst` |
 | LVS | clean | passes (7 of 7 items) | `full-2` |
 | DRC | no class beyond a stock block's | unfinished: 5 classes beyond the stock list (M4.W.5, M3.A.1, V1.M2.EN.2, M3.W.1, M2.A.1) in 12 windows (open) | `full-2`, `runs/signoff.rst` |
 | SLVT share | at most 25%, none sequential | 9.5% routed, 13.8% synthesized, none sequential | `make check-cells-final` |
@@ -53,7 +54,7 @@ row says otherwise. `signoff/pending` lists every miss with its figure.
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | `full-2` |
 | Mutants, all / control | 26 of 30 / 14 of 20 | not reached in `full-2`; 25 of 30 in mutants-3 (open) | `full-2`, `runs/mutants.rst` |
 | Neighbour loop | 10 cycles | 22 to 26, estimated from unit latencies (open) | unit benches |
-| Power, workload at 714 ps | reported | not reached: the run had not ended | `full-2` |
+| Power, workload at 714 ps | reported | 59.4 mW at the typical corner, SRAMs by their Liberty (estimate) | `full-2` |
 
 ## Open items
 
@@ -66,10 +67,12 @@ In short (the figures are in `signoff/pending`):
   with no violation.
 - The neighbour loop takes an estimated 22 to 26 cycles against 10.
 - The lanes omit H.266's position-dependent sample filter (PDPC).
-- The supply grid's via stacks from the M2 rails to the M9 straps leave
-  narrow and small pads that break five DRC rules beyond the stock list.
-- The whole sign-off run has not ended yet, so mutants, the gate-level bench,
-  power, IR drop, DRC, routing and clock checks of the tool have no verdict.
+- The supply grid fails static IR drop (VDD 34.3%, VSS 62.3% against 3%):
+  the vertical M9 straps are joined only through the M1 and M2 rails. Its via
+  stacks from the M2 rails to the M9 straps also break five DRC rules beyond
+  the stock list. The grid needs a horizontal M8 mesh and new stacks.
+- The whole sign-off run has not ended yet, so mutants, the gate-level bench
+  and DRC have no verdict from it.
 - The block's LEF and Liberty views are not built yet.
 
 The design is one flat level, so no script for flat timing across a
