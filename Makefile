@@ -235,7 +235,7 @@ check-own:
 	echo "own checks: all passed"
 
 # Whole sign-off of the final layout, then the project's own checks
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 4
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/lampanga_imd.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full; \
 	status=$$?; \
