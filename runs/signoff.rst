@@ -121,5 +121,10 @@ strap. Both point at the via stacks that ``flow/power.tcl`` builds straight
 from the M2 rails to the M9 straps, whose intermediate pads the deck finds
 too narrow; the M2 and M3 area markers are of the same size as a via pad
 (18 x 18 nm). The stock grid of the platform steps through M5 and M6
-straps instead. These five rules are listed in ``signoff/pending`` with the
+straps instead. These rules are listed in ``signoff/pending`` with the
 partial figures, and the grid is the next change.
+
+By 18:58, 45 windows were done, and the rules beyond the stock list had these
+counts: M4.W.5 64, GCUT.AUX.1 19, V1.M2.EN.2 15, M3.A.1 5, M6.W.5 4, M2.A.1 2,
+M3.W.1 2, ACTIVE.AUX.1 2, M5.W.5 2, M2.S.2 1 and M2.S.6 1. GCUT.AUX.1 and
+ACTIVE.AUX.1 lie in the cell rows and have not been traced yet.

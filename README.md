@@ -44,7 +44,7 @@ row says otherwise. `signoff/pending` lists every miss with its figure.
 | Router violations | none | 0 | `final-3` |
 | Static IR drop, per rail | at most 3% | VDD 34.3%, VSS 62.3% (open): the M9 straps have no mesh between them | `full-2`, `runs/signoff.rst` |
 | LVS | clean | passes (7 of 7 items) | `full-2` |
-| DRC | no class beyond a stock block's | unfinished: 5 classes beyond the stock list (M4.W.5, M3.A.1, V1.M2.EN.2, M3.W.1, M2.A.1) in 12 windows (open) | `full-2`, `runs/signoff.rst` |
+| DRC | no class beyond a stock block's | unfinished: 11 rules beyond the stock list in 45 of about 120 windows, most at the supply grid's via stacks (open) | `full-2`, `runs/signoff.rst` |
 | SLVT share | at most 25%, none sequential | 9.5% routed, 13.8% synthesized, none sequential | `make check-cells-final` |
 | Off-list instances | none | none in the synthesized, placed and routed netlists and DEFs | `make check-cells-final` |
 | Outline | 1.5:1, 56% start utilisation | 283.500 x 189.000 um, 55.91% at freeze, 63% routed | `make check-floorplan-final` |
@@ -69,8 +69,9 @@ In short (the figures are in `signoff/pending`):
 - The lanes omit H.266's position-dependent sample filter (PDPC).
 - The supply grid fails static IR drop (VDD 34.3%, VSS 62.3% against 3%):
   the vertical M9 straps are joined only through the M1 and M2 rails. Its via
-  stacks from the M2 rails to the M9 straps also break five DRC rules beyond
-  the stock list. The grid needs a horizontal M8 mesh and new stacks.
+  stacks from the M2 rails to the M9 straps also break DRC rules beyond the
+  stock list, and two cell-level rules (GCUT.AUX.1, ACTIVE.AUX.1) are not yet
+  traced. The grid needs a horizontal M8 mesh and new stacks.
 - The whole sign-off run has not ended yet, so mutants, the gate-level bench
   and DRC have no verdict from it.
 - The block's LEF and Liberty views are not built yet.
