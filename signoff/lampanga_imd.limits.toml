@@ -69,3 +69,20 @@ load_ff = 10
 figure = "ctu_cycle_excess"
 value = "bench_ctu_cycles - (103936 / bench_lanes + 2080)"
 max = 0
+
+# Outline fixed at RTL freeze: 283.500 x 189.000 um, 1.5:1, 56% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+min = 53581
+max = 53582
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
+
+# Neighbour loop: last reconstructed tile accepted to the dependent block's first predicted tile, without contention
+[[goal]]
+figure = "bench_max_neighbour_loop"
+max = 10
