@@ -101,8 +101,40 @@ no MRL:
   interpolation filter chosen by ``filterFlag`` for luma, and 2-tap linear
   interpolation for chroma.
 
-The position-dependent prediction sample filter (PDPC, 8.4.5.2.15) is not
-applied. This is a known gap against H.266, listed in the design review.
+* the position-dependent prediction sample filter (PDPC, 8.4.5.2.15) for
+  luma and chroma, on planar, DC, modes 18 and 50, and on the angular modes
+  below 18 or above 50 after wide-angle replacement whose ``nScale`` is not
+  negative.
+
+PDPC reads the same reference array as the mode (filtered for planar and the
+integer-slope modes where the block is filtered, unfiltered otherwise). Its
+weights are powers of two, ``32 >> ((2 * d) >> nScale)`` at distance ``d``
+from the edge, so a lane needs no multiplier for them. The result is
+
+``pred' = Clip1((refL * wL + refT * wT + (64 - wL - wT) * pred + 32) >> 6)``
+
+with these terms:
+
+============  ====================================  ===================================  ===================================
+mode          ``nScale``                            left term, weight by ``x``           top term, weight by ``y``
+============  ====================================  ===================================  ===================================
+planar, DC    ``(log2W + log2H - 2) >> 2``          ``p[-1][y]``                         ``p[x][-1]``
+18            as planar                             none                                 ``p[x][-1] - p[-1][-1] + pred``
+50            as planar                             ``p[-1][y] - p[-1][-1] + pred``      none
+above 50      ``min(2, log2H + 8 - floor(log2(3     ``p[-1][y + dY]``, ``x < 3 << nS``   none
+              * invAngle - 2)))``
+below 18      as above, with ``log2W``              none                                 ``p[x + dX][-1]``, ``y < 3 << nS``
+============  ====================================  ===================================  ===================================
+
+Here ``nS`` is ``nScale``, ``dY = ((x + 1) * invAngle + 256) >> 9`` and ``dX = ((y + 1) *
+invAngle + 256) >> 9``. Modes 19 to 49 have a negative angle and no PDPC.
+The candidates that get the angular form are 2, 3, 10, 54, 56, 58, 64 and 65,
+each on the block sizes where its ``nScale`` is not negative (wide-angle
+replacement moves 2 and 3 of wide blocks, and 56 to 65 of tall ones, to the
+other side). The opposite-side samples that one 4x4 tile reads span at
+most 20 entries of the L array (mode 54 on tile (0,0) of 16x32), and reach
+``p[-1][2H - 1]`` or ``p[2W - 1][-1]`` at most. For example, mode 58 on tile
+(0,12) of a 16x16 block reads ``p[-1][15]`` to ``p[-1][26]``.
 
 Chroma is 4:2:0. A chroma block is half the luma block in each direction and
 is predicted with the luma finalist's mode (DM), with wide-angle replacement

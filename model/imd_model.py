@@ -217,6 +217,97 @@ def planar_plan(log2w, log2h, chroma):
     return index, weight, width * height, log2w + log2h + 1
 
 
+def pdpc_plan(log2w, log2h, chroma, mode):
+    # H.266 8.4.5.2.15 on the L array: per sample the left and top weights,
+    # the L indices they read, and whether the reference is taken relative
+    # to the corner (modes 18 and 50)
+    width = 1 << log2w
+    height = 1 << log2h
+    size = 2 * width + 2 * height + 1
+    corner = 2 * height
+    y, x = np.meshgrid(np.arange(height), np.arange(width), indexing="ij")
+    left_weight = np.zeros((height, width), dtype=np.int64)
+    top_weight = np.zeros((height, width), dtype=np.int64)
+    left_index = np.full((height, width), corner, dtype=np.int64)
+    top_index = np.full((height, width), corner, dtype=np.int64)
+    relative = False
+    filtered = False
+
+    if mode in (0, 1, 18, 50):
+        scale = (log2w + log2h - 2) >> 2
+        left_index = 2 * height - 1 - y
+        top_index = 2 * height + 1 + x
+        if mode != 50:
+            top_weight = 32 >> np.minimum((y << 1) >> scale, 6)
+        if mode != 18:
+            left_weight = 32 >> np.minimum((x << 1) >> scale, 6)
+        relative = mode in (18, 50)
+        filtered = mode == 0 and not chroma and width * height > 32
+    else:
+        replaced = wide_angle_mode(mode, log2w, log2h)
+        angle = intra_pred_angle(replaced)
+        if angle <= 0:
+            return None
+        inverse = inverse_angle(angle)
+        vertical = replaced > 50
+        side = log2h if vertical else log2w
+        scale = min(2, side - (int(3 * inverse - 2).bit_length() - 1) + 8)
+        if scale < 0:
+            return None
+        filtered = (replaced in INTEGER_SLOPE_MODES and not chroma
+                    and width * height > 32)
+        if vertical:
+            step = ((x + 1) * inverse + 256) >> 9
+            reach = y + step
+            used = x < (3 << scale)
+            left_weight = np.where(used, 32 >> np.minimum((x << 1) >> scale, 6), 0)
+            left_index = np.where(used, 2 * height - 1 - reach, corner)
+        else:
+            step = ((y + 1) * inverse + 256) >> 9
+            reach = x + step
+            used = y < (3 << scale)
+            top_weight = np.where(used, 32 >> np.minimum((y << 1) >> scale, 6), 0)
+            top_index = np.where(used, 2 * height + 1 + reach, corner)
+        assert ((left_index >= 0) & (top_index < size)).all(), (log2w, log2h, mode)
+
+    if filtered:
+        left_index = left_index + size
+        top_index = top_index + size
+        corner = corner + size
+    return left_weight, left_index, top_weight, top_index, relative, corner
+
+
+@functools.lru_cache(maxsize=None)
+def block_pdpc(log2w, log2h, chroma, modes=CANDIDATE_MODES):
+    width = 1 << log2w
+    height = 1 << log2h
+    count = len(modes)
+    left_weight = np.zeros((count, height, width), dtype=np.int64)
+    top_weight = np.zeros((count, height, width), dtype=np.int64)
+    left_index = np.zeros((count, height, width), dtype=np.int64)
+    top_index = np.zeros((count, height, width), dtype=np.int64)
+    relative = np.zeros((count, 1, 1), dtype=bool)
+    corner = np.zeros((count, 1, 1), dtype=np.int64)
+    for slot, mode in enumerate(modes):
+        plan = pdpc_plan(log2w, log2h, chroma, mode)
+        if plan is None:
+            continue
+        (left_weight[slot], left_index[slot], top_weight[slot],
+         top_index[slot], relative[slot], corner[slot]) = plan
+    return left_weight, left_index, top_weight, top_index, relative, corner
+
+
+def apply_pdpc(prediction, source, log2w, log2h, chroma, modes):
+    (left_weight, left_index, top_weight, top_index, relative,
+     corner) = block_pdpc(log2w, log2h, bool(chroma), tuple(modes))
+    left = source[left_index]
+    top = source[top_index]
+    shift = np.where(relative, prediction - source[corner], 0)
+    total = (left_weight * (left + shift) + top_weight * (top + shift)
+             + (64 - left_weight - top_weight) * prediction)
+    return np.clip((total + 32) >> 6, 0, SAMPLE_MAX)
+
+
 @functools.lru_cache(maxsize=None)
 def block_plan(log2w, log2h, chroma, modes=CANDIDATE_MODES):
     width = 1 << log2w
@@ -252,7 +343,8 @@ def predict_blocks(ref, dc, log2w, log2h, chroma, modes=CANDIDATE_MODES):
                                               tuple(modes))
     source = prediction_source(ref, dc, log2w, log2h)
     total = (source[index] * weight).sum(axis=-1)
-    return np.clip((total + offset) >> shift, 0, SAMPLE_MAX)
+    plain = np.clip((total + offset) >> shift, 0, SAMPLE_MAX)
+    return apply_pdpc(plain, source, log2w, log2h, chroma, modes)
 
 
 def predict_block(ref, dc, log2w, log2h, chroma, mode):

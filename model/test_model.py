@@ -82,6 +82,65 @@ def direct_prediction(ref, dc, log2w, log2h, chroma, mode):
     return out
 
 
+def direct_pdpc(ref, log2w, log2h, chroma, mode, predicted):
+    # per-sample transcription of H.266 8.4.5.2.15
+    width, height = 1 << log2w, 1 << log2h
+    plain = np.asarray(ref[:2 * width + 2 * height + 1])
+    smooth = model.filter_reference(plain)
+    large = not chroma and width * height > 32
+    if mode >= 2:
+        mode = model.wide_angle_mode(mode, log2w, log2h)
+    if mode == 0 or (mode in model.INTEGER_SLOPE_MODES and mode != 0 and large):
+        source = smooth if large else plain
+    else:
+        source = plain
+
+    def p(x, y):
+        if x == -1:
+            return int(source[2 * height - 1 - y])
+        return int(source[2 * height + 1 + x])
+
+    if mode in (0, 1, 18, 50):
+        scale = (log2w + log2h - 2) >> 2
+        inverse = 0
+    else:
+        angle = model.intra_pred_angle(mode)
+        if angle <= 0:
+            return predicted
+        inverse = model.inverse_angle(angle)
+        side = log2h if mode > 50 else log2w
+        scale = min(2, side - int(np.floor(np.log2(3 * inverse - 2))) + 8)
+        if scale < 0:
+            return predicted
+    out = predicted.copy()
+    for y in range(height):
+        for x in range(width):
+            pred = int(predicted[y, x])
+            if mode in (0, 1):
+                ref_left, ref_top = p(-1, y), p(x, -1)
+                weight_top = 32 >> min(31, (y << 1) >> scale)
+                weight_left = 32 >> min(31, (x << 1) >> scale)
+            elif mode in (18, 50):
+                ref_left = p(-1, y) - p(-1, -1) + pred
+                ref_top = p(x, -1) - p(-1, -1) + pred
+                weight_top = 32 >> min(31, (y << 1) >> scale) if mode == 18 else 0
+                weight_left = 32 >> min(31, (x << 1) >> scale) if mode == 50 else 0
+            elif mode < 18:
+                reach = x + (((y + 1) * inverse + 256) >> 9)
+                ref_left, weight_left = 0, 0
+                ref_top = p(reach, -1) if y < (3 << scale) else 0
+                weight_top = 32 >> min(31, (y << 1) >> scale) if y < (3 << scale) else 0
+            else:
+                reach = y + (((x + 1) * inverse + 256) >> 9)
+                ref_top, weight_top = 0, 0
+                ref_left = p(-1, reach) if x < (3 << scale) else 0
+                weight_left = 32 >> min(31, (x << 1) >> scale) if x < (3 << scale) else 0
+            value = (ref_left * weight_left + ref_top * weight_top
+                     + (64 - weight_left - weight_top) * pred + 32) >> 6
+            out[y, x] = min(max(value, 0), model.SAMPLE_MAX)
+    return out
+
+
 def test_flat_reference_predicts_flat_for_every_mode():
     for log2w, log2h, chroma in vectors.BLOCK_SIZES:
         size = 2 * (1 << log2w) + 2 * (1 << log2h) + 1
@@ -91,10 +150,60 @@ def test_flat_reference_predicts_flat_for_every_mode():
         assert (blocks == 700).all(), (log2w, log2h, chroma)
 
 
-def test_dc_example_without_pdpc():
+def test_dc_with_pdpc():
+    # nScale 0: (400 * 0 + 800 * 32 + 32 * 600 + 32) >> 6 at (3, 0)
     ref, dc = reference_from_sides([400] * 8, 600, [800] * 8, 2, 2)
     assert dc == 600
-    assert (model.predict_block(ref, dc, 2, 2, False, 1) == 600).all()
+    block = model.predict_block(ref, dc, 2, 2, False, 1)
+    assert block[0, 3] == 700
+    assert block[0, 0] == 600
+    assert block[3, 0] == 500
+    assert block[3, 3] == 600
+
+
+def test_pdpc_mode_58_reads_far_down_the_left_column():
+    # 16x16, invAngle 1365, nScale 1, so columns 0 to 5 are filtered; tile
+    # (0, 12) reads p[-1][15] at (0, 12) and p[-1][26] at (3, 15)
+    left = [10 * y for y in range(32)]
+    ref, dc = reference_from_sides(left, 500, [500] * 32, 4, 4)
+    block = model.predict_block(ref, dc, 4, 4, False, 58)
+    assert block[12, 0] == (32 * 150 + 32 * 500 + 32) >> 6 == 325
+    assert block[15, 3] == (4 * 260 + 60 * 500 + 32) >> 6 == 485
+    assert block[15, 5] == (1 * 310 + 63 * 500 + 32) >> 6 == 497
+    assert (block[:, 6:] == 500).all()
+    _, left_index, _, _, _, _ = model.pdpc_plan(4, 4, False, 58)
+    assert 2 * 16 - 1 - left_index[12:16, 0:4].min() == 26
+
+
+def test_pdpc_planar_16x16():
+    # filtered references: p[-1][2] 400, p[1][-1] 800; planar 588 at (1, 2),
+    # nScale 1 gives wT 8 and wL 16
+    ref, dc = reference_from_sides([400] * 32, 600, [800] * 32, 4, 4)
+    block = model.predict_block(ref, dc, 4, 4, False, 0)
+    assert block[2, 1] == (400 * 16 + 800 * 8 + 40 * 588 + 32) >> 6 == 568
+    assert block[0, 0] == (450 * 32 + 750 * 32 + 32) >> 6 == 600
+
+
+def test_pdpc_after_wide_angle_replacement():
+    # 8x4 luma: mode 2 becomes 67, invAngle 468, nScale 0, columns 0 to 2
+    left = [100 + 50 * y for y in range(8)]
+    ref, dc = reference_from_sides(left, 500, [500] * 16, 3, 2)
+    block = model.predict_block(ref, dc, 3, 2, False, 2)
+    assert block[2, 1] == (8 * 300 + 56 * 500 + 32) >> 6 == 475
+    assert block[3, 2] == (2 * 400 + 62 * 500 + 32) >> 6 == 497
+    assert (block[:, 3:] == 500).all()
+
+
+def test_pdpc_chroma_vertical():
+    # 4x4 chroma, mode 50: pred + ((wL * (p[-1][y] - p[-1][-1]) + 32) >> 6)
+    left = [300 + 100 * y for y in range(8)]
+    top = [600 + 10 * x for x in range(8)]
+    ref, dc = reference_from_sides(left, 500, top, 2, 2, chroma=True)
+    block = model.predict_block(ref, dc, 2, 2, True, 50)
+    assert block[1, 0] == 600 + ((32 * -100 + 32) >> 6) == 550
+    assert block[2, 1] == 610
+    assert block[3, 1] == 610 + ((8 * 100 + 32) >> 6) == 623
+    assert block[3, 3] == 630
 
 
 def test_dc_uses_the_longer_side():
@@ -105,31 +214,37 @@ def test_dc_uses_the_longer_side():
 
 
 def test_gaussian_angular_sample():
-    # mode 65 on 8x8 luma: angle 29, distance 15 > 14, so the fG filter
+    # mode 65 on 8x8 luma: angle 29, distance 15 > 14, so the fG filter;
+    # column 7 lies beyond the PDPC columns (nScale 1)
     top = [200 + 10 * x for x in range(16)]
     ref, dc = reference_from_sides([100] * 16, 100, top, 3, 3)
     block = model.predict_block(ref, dc, 3, 3, False, 65)
-    assert block[0, 0] == (2 * 100 + 18 * 200 + 30 * 210 + 14 * 220 + 32) >> 6
-    assert block[0, 0] == 206
+    assert block[0, 7] == (2 * 260 + 18 * 270 + 30 * 280 + 14 * 290 + 32) >> 6
+    assert block[0, 7] == 279
 
 
 def test_cubic_angular_sample():
-    # mode 3 on 4x4 luma: angle 29, distance 15 <= 24, so the fC filter
+    # mode 3 on 4x4 luma: angle 29, distance 15 <= 24, so the fC filter;
+    # row 3 lies beyond the PDPC rows (nScale 0)
     left = [300 + 20 * y for y in range(8)]
     ref, dc = reference_from_sides(left, 100, [500] * 8, 2, 2)
     block = model.predict_block(ref, dc, 2, 2, False, 3)
-    assert block[0, 0] == (-1 * 100 + 7 * 300 + 60 * 320 - 2 * 340 + 32) >> 6
-    assert block[0, 0] == 321
+    assert block[3, 0] == (-1 * 340 + 7 * 360 + 60 * 380 - 2 * 400 + 32) >> 6
+    assert block[3, 0] == 378
 
 
 def test_pure_directions_copy_the_reference():
     left = [10 * y for y in range(32)]
     top = [500 + 3 * x for x in range(32)]
     ref, dc = reference_from_sides(left, 77, top, 3, 4)
-    assert (model.predict_block(ref, dc, 3, 4, False, 50)
-            == np.array(top[:8])[None, :]).all()
-    assert (model.predict_block(ref, dc, 3, 4, False, 18)
-            == np.array(left[:16])[:, None]).all()
+    vertical = model.predict_block(ref, dc, 3, 4, False, 50)
+    horizontal = model.predict_block(ref, dc, 3, 4, False, 18)
+
+    # nScale 1 leaves columns (rows) 6 and on unfiltered
+    assert (vertical[:, 6:] == np.array(top[6:8])[None, :]).all()
+    assert (horizontal[6:, :] == np.array(left[6:16])[:, None]).all()
+    assert vertical[0, 0] == 500 + ((32 * (0 - 77) + 32) >> 6) == 462
+    assert horizontal[0, 1] == 10 * 0 + ((32 * (503 - 77) + 32) >> 6) == 213
 
 
 def test_wide_angle_replacement():
@@ -154,9 +269,7 @@ def test_substitution():
 
 def test_prediction_matches_direct_transcription():
     rng = np.random.default_rng(5)
-    for log2w, log2h, chroma in ((2, 2, False), (4, 3, False), (2, 5, False),
-                                 (5, 2, False), (4, 5, False), (3, 2, True),
-                                 (2, 4, True)):
+    for log2w, log2h, chroma in vectors.BLOCK_SIZES:
         size = 2 * (1 << log2w) + 2 * (1 << log2h) + 1
         ref = np.zeros(model.REF_LEN, dtype=np.int64)
         ref[:size] = rng.integers(0, 1024, size)
@@ -164,6 +277,7 @@ def test_prediction_matches_direct_transcription():
         blocks = model.predict_blocks(ref, dc, log2w, log2h, chroma)
         for slot, mode in enumerate(model.CANDIDATE_MODES):
             expected = direct_prediction(ref, dc, log2w, log2h, chroma, mode)
+            expected = direct_pdpc(ref, log2w, log2h, chroma, mode, expected)
             assert (blocks[slot] == expected).all(), (log2w, log2h, chroma, mode)
 
 
