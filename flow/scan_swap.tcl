@@ -121,9 +121,37 @@ foreach inst [$block getInsts] {
 if {$test_enable_net eq "NULL"} {
   error "scan swap: no wrapper clock gate shows the test enable"
 }
+set freed_ties {}
 foreach inst $tied_gates {
   set pin [$inst findITerm SE]
+  set old_net [$pin getNet]
   $pin disconnect
   $pin connect $test_enable_net
+  if {$old_net ne "NULL"} {
+    lappend freed_ties $old_net
+  }
 }
 puts "scan swap: [llength $tied_gates] inferred clock gates joined to test enable net [$test_enable_net getName]"
+
+# Remove the tie cells that drove only those test enables, since they would
+# otherwise be placed and routed with nothing to drive.
+set removed 0
+foreach net [lsort -unique $freed_ties] {
+  set ties {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [$net getBTerms] eq ""} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+      incr removed
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan swap: $removed tie cells removed with nothing left to drive"

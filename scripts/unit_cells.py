@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+"""Placed cells and registers by unit of a routed netlist."""
+
+import argparse
+import collections
+import glob
+import gzip
+import re
+import sys
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
+CLOCK_TREE = re.compile(r"^(clkbuf|clkload|clkinv|cts)")
+UNIT = re.compile(r"^\\?(u_[a-z_]+)")
+
+
+def read_output_pins(lib_dir):
+    # take each cell's output pins from the slow-corner Liberty files
+    outputs = {}
+    paths = sorted(glob.glob(f"{lib_dir}/*_SS_*.lib*"))
+    if not paths:
+        sys.exit(f"unit_cells: no Liberty files under {lib_dir}")
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            cell = None
+            pin = None
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    outputs.setdefault(cell, set())
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                if cell and pin and re.match(r"\s*direction\s*:\s*\"?output", line):
+                    outputs[cell].add(pin)
+    return outputs
+
+
+def read_netlist(path):
+    # instances as (master, name, {pin: net}), and the top's output ports
+    text = open(path).read()
+    body = text[text.index(");") + 2:]
+    ports_out = set()
+    for match in re.finditer(r"\boutput\s+(\[[^\]]*\]\s*)?([^;]+);", body):
+        for name in match.group(2).split(","):
+            ports_out.add(name.strip())
+    instances = []
+    pattern = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[\w$\[\]\.]+)\s*\((.*?)\);", re.S | re.M)
+    for match in pattern.finditer(body):
+        master, name, pins_text = match.groups()
+        if master in ("module", "input", "output", "wire", "assign", "inout"):
+            continue
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", pins_text):
+            nets = pin.group(2).strip().strip("{}").split(",")
+            pins[pin.group(1)] = [net.strip() for net in nets if net.strip()]
+        instances.append((master, name, pins))
+    return instances, ports_out
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--lib-dir", required=True)
+    parser.add_argument("--macro-outputs", default="rd_out,dout,Q,QA,QB",
+                        help="output pin names of the SRAM macros")
+    args = parser.parse_args()
+
+    print(f"unit_cells: reading Liberty pins from {args.lib_dir}")
+    outputs = read_output_pins(args.lib_dir)
+    print(f"unit_cells: reading {args.netlist}")
+    instances, _ = read_netlist(args.netlist)
+    if not instances:
+        sys.exit("unit_cells: no instances read")
+    macro_outputs = set(args.macro_outputs.split(","))
+
+    # classify every instance
+    kind = {}
+    unit_of = {}
+    driver = {}
+    for master, name, pins in instances:
+        clean = name.lstrip("\\")
+        if master.startswith("TAPCELL"):
+            kind[name] = "tap"
+        elif master.startswith(("FILLER", "DECAP")):
+            kind[name] = "fill"
+        elif master not in outputs:
+            kind[name] = "macro"
+        elif SEQUENTIAL.match(master):
+            kind[name] = "register"
+        elif CLOCK_TREE.match(clean):
+            kind[name] = "clock"
+        else:
+            kind[name] = "logic"
+        match = UNIT.match(name)
+        if kind[name] in ("register", "macro"):
+            unit_of[name] = match.group(1) if match else "top level"
+        output_pins = outputs.get(master, macro_outputs)
+        for pin, nets in pins.items():
+            if pin in output_pins:
+                for net in nets:
+                    driver[net] = name
+
+    # give an inferred clock gate the unit of the registers that it clocks
+    pins_of = {name: pins for _, name, pins in instances}
+    master_of = {name: master for master, name, _ in instances}
+    clock_loads = collections.defaultdict(list)
+    for master, name, pins in instances:
+        if kind[name] == "register" and not master.startswith("ICG"):
+            for net in pins.get("CLK", []):
+                clock_loads[net].append(unit_of[name])
+    for master, name, pins in instances:
+        if master.startswith("ICG") and not UNIT.match(name):
+            units = collections.Counter()
+            for net in pins.get("GCLK", []):
+                units.update(clock_loads.get(net, []))
+            if units:
+                unit_of[name] = units.most_common(1)[0][0]
+
+    # give each logic cell the unit of the nearest register or macro it feeds
+    frontier = collections.deque(name for name in unit_of)
+    while frontier:
+        name = frontier.popleft()
+        output_pins = outputs.get(master_of[name], macro_outputs)
+        for pin, nets in pins_of[name].items():
+            if pin in output_pins or pin == "CLK":
+                continue
+            for net in nets:
+                source = driver.get(net)
+                if source is None or source in unit_of or kind[source] != "logic":
+                    continue
+                unit_of[source] = unit_of[name]
+                frontier.append(source)
+
+    # count by unit
+    table = collections.defaultdict(lambda: [0, 0, 0])
+    totals = collections.Counter()
+    for master, name, _ in instances:
+        totals[kind[name]] += 1
+        if kind[name] == "register":
+            table[unit_of[name]][0] += 1
+        elif kind[name] == "logic":
+            table[unit_of.get(name, "ports and unattributed")][1] += 1
+        elif kind[name] == "macro":
+            table[unit_of[name]][2] += 1
+
+    print("unit_cells: logic cells go to the unit of the nearest register or SRAM that they feed")
+    print(f"{'unit':<24} {'registers':>10} {'logic':>10} {'cells':>10} {'SRAMs':>6}")
+    for unit in sorted(table, key=lambda u: -(table[u][0] + table[u][1])):
+        registers, logic, macros = table[unit]
+        print(f"{unit:<24} {registers:>10,} {logic:>10,} {registers + logic:>10,} {macros:>6}")
+    placed = totals["register"] + totals["logic"] + totals["clock"]
+    print(f"{'clock tree':<24} {'':>10} {totals['clock']:>10,} {totals['clock']:>10,}")
+    print(f"{'total logic cells':<24} {totals['register']:>10,} {totals['logic']:>10,} {placed:>10,} {totals['macro']:>6}")
+    print(f"taps {totals['tap']:,}, fill {totals['fill']:,}")
+
+
+if __name__ == "__main__":
+    main()
