@@ -50,13 +50,13 @@ Findings on the plan
      - serious
      - Port registers of each clock within 25 ps of one common arrival at SS,
        TT and FF.
-     - Clock script at three corners and sign-off ``clocks`` check, both
-       with the clock tree of the next milestone; not run yet.
+     - Clock script at three corners and sign-off ``clocks`` check on the
+       routed layout (10.6, 9.7 and 9.7 ps in run ``final-5``).
    * - Ungated SRAM clocks draw 3.9 mW each at 1.4 GHz, more than the 1.5 mW
        the grid is sized for.
      - minor
      - Every SRAM clock is gated with its enable inside its wrapper.
-     - Sign-off ``power`` and ``ir`` checks after routing; not run yet.
+     - Sign-off ``power`` and ``ir`` checks after routing (run ``full-4``).
    * - Without picture height and start the engine takes rows beyond the
        bottom edge as available, and a second picture reads the first one's
        bottom row.
@@ -153,12 +153,14 @@ Changes made during design
        is reconstructed and its bottom row copied.
      - ``narrow`` run.
    * - H.266 applies the position-dependent sample filter (PDPC) to planar,
-       DC and several angular modes; the lanes and the model omit it, so a
-       4x4 DC block with top 800 and left 400 predicts 600 at (3,0) where
+       DC and several angular modes; the lanes and the model omitted it, so a
+       4x4 DC block with top 800 and left 400 predicted 600 at (3,0) where
        H.266 gives 700.
      - serious
-     - Open. The lanes need a second cut of the opposite-side samples.
-     - Listed in ``signoff/pending``.
+     - PDPC in the model and in both lanes, with a second cut of the
+       opposite-side samples.
+     - Model tests (worked cases and a per-sample transcription over every
+       block size and mode); lane unit bench; every top-level run.
    * - The neighbour loop of 10 cycles: the lane alone takes 11 cycles after
        pipelining, and gather to search takes 7 to 11.
      - serious
@@ -183,3 +185,86 @@ Changes made during design
        buffer 6 entries, chroma write queue 2 words, luma 4.
      - Neighbour, scheduler, search and finalist unit benches; slot
        assertions in every top-level run; ``workload`` run.
+
+Review of the PDPC change
+-------------------------
+
+The model's PDPC and the specification's rule were reviewed against H.266
+section 8.4.5.2.15 before the lanes were changed, by working the cases below.
+The review found no arithmetic fault in the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Area: PDPC on a 16-sample lane was estimated at 6,000 to 9,000 cells
+       with a general datapath, and the design held 109,626 synthesized cells
+       against about 110,000 for one sign-off run.
+     - blocking
+     - Weights are shifts, the opposite side is cut as four 4-entry groups,
+       and the clip is kept to modes 18 and 50. The 2,353 tie cells that
+       drove only the inferred clock gates' test enables are removed after
+       the scan swap.
+     - Synthesis cell count of the changed lanes (``runs/pdpc.rst``).
+   * - Neighbour loop: the final combine needs the clipped interpolation, so
+       PDPC could add a lane stage to a loop that already misses 10 cycles.
+     - blocking
+     - PDPC terms are computed beside the interpolation from cuts taken
+       when the L array arrives, and only the last add joins the round and
+       clip stage.
+     - Lane latency in the lane unit bench; ``neighbour_loop`` run.
+   * - Shapes with a 32-sample side: the Search section still said that
+       their lanes cut from a projected main array, which has no opposite
+       side and no corner (16x32 mode 58 reads ``p[-1][63]``).
+     - serious
+     - Every shape works from the whole L array; the Search section is
+       corrected.
+     - Lane unit bench over every block size, mode and tile position.
+   * - PDPC input: 8x8 mode 2 with a top row of 900 and 100 reads 500 from
+       the filtered array at (0,0), and 100 from the raw one (result 300).
+       Modes 18 and 50 use the unfiltered corner; chroma is never filtered.
+     - serious
+     - The PDPC cut is filtered for planar and mode 2 where the block is
+       filtered, from one more raw entry on each side.
+     - Model test of the 8x8 mode 2 case; lane unit bench.
+   * - Reach: the opposite side of one tile spans up to 20 entries (mode 54
+       on 16x32, 8x32 and 4x32); tiles far from the edge still read it
+       (16x32 mode 58 to column 11, 16x8 mode 10 at (12,4)); reads reach
+       ``p[-1][2H - 1]`` and ``p[2W - 1][-1]`` but never leave the array.
+     - minor
+     - Four 4-entry cuts, one for each column or row of the tile.
+     - Lane unit bench, every tile position.
+   * - The specification's list of wide-angle moves left out mode 10 (75 on
+       32x8, 32x4, 16x4 and chroma 16x4) and named 56 to 65 of tall blocks
+       too broadly.
+     - minor
+     - The list is exact in the Prediction section.
+     - Model transcription test over every block size.
+   * - ``(64 - wL - wT) * pred`` is not a power of two, so the formula as
+       written implies a multiplier, and the zero-weight rule was unstated.
+     - minor
+     - The specification gives the equal subtract form and the rule.
+     - Model transcription test.
+   * - Clipping: only modes 18 and 50 leave 0 to 1023 (4x4 mode 50 with
+       sides at 1023 and the corner at 0 gives 1535; the reverse gives -511).
+     - minor
+     - Arithmetic shift and a clip on that path.
+     - Model test at both bounds; lane unit bench.
+   * - The transcription test imported the model's angle tables.
+     - minor
+     - The test carries H.266's table of ``intraPredAngle`` itself.
+     - ``test_angle_table_matches_the_model``.
+   * - ``predict_tile`` took tile indices and returned an empty array for a
+       tile outside the block.
+     - minor
+     - It asserts the tile lies inside the block.
+     - Model tests.
+   * - The bench follows the model, so the model change alone makes the
+       old lanes mismatch on a quarter of the search items.
+     - serious
+     - The bench cases are regenerated in the same change as the lanes.
+     - Every top-level run.

@@ -106,14 +106,17 @@ no MRL:
   below 18 or above 50 after wide-angle replacement whose ``nScale`` is not
   negative.
 
-PDPC reads the same reference array as the mode (filtered for planar and the
-integer-slope modes where the block is filtered, unfiltered otherwise). Its
-weights are powers of two, ``32 >> ((2 * d) >> nScale)`` at distance ``d``
-from the edge, so a lane needs no multiplier for them. The result is
+PDPC reads the same reference array as the mode: filtered for planar and
+for mode 2 where the block is filtered, unfiltered for DC, modes 18 and 50
+(corner included) and the other angular modes, and never filtered for chroma.
+Its weights are ``32 >> ((2 * d) >> nScale)`` at distance ``d`` from the
+edge, and 0 once that shift reaches 6. The result is
 
 ``pred' = Clip1((refL * wL + refT * wT + (64 - wL - wT) * pred + 32) >> 6)``
 
-with these terms:
+which equals ``pred + ((wL * (refL - pred) + wT * (refT - pred) + 32) >> 6)``
+with an arithmetic shift, so a lane needs no multiplier. Only modes 18 and 50
+can leave the sample range and need the clip. The terms are:
 
 ============  ====================================  ===================================  ===================================
 mode          ``nScale``                            left term, weight by ``x``           top term, weight by ``y``
@@ -129,12 +132,13 @@ below 18      as above, with ``log2W``              none                        
 Here ``nS`` is ``nScale``, ``dY = ((x + 1) * invAngle + 256) >> 9`` and ``dX = ((y + 1) *
 invAngle + 256) >> 9``. Modes 19 to 49 have a negative angle and no PDPC.
 The candidates that get the angular form are 2, 3, 10, 54, 56, 58, 64 and 65,
-each on the block sizes where its ``nScale`` is not negative (wide-angle
-replacement moves 2 and 3 of wide blocks, and 56 to 65 of tall ones, to the
-other side). The opposite-side samples that one 4x4 tile reads span at
+each on the block sizes where its ``nScale`` is not negative. Wide-angle
+replacement moves some of them to the other side: 2 and 3 on wide blocks, 10
+on blocks at least four times as wide as high, 64 and 65 on tall blocks, 58
+on blocks at least four times as high as wide, and 56 on 4x32. The opposite-side samples that one 4x4 tile reads span at
 most 20 entries of the L array (mode 54 on tile (0,0) of 16x32), and reach
-``p[-1][2H - 1]`` or ``p[2W - 1][-1]`` at most. For example, mode 58 on tile
-(0,12) of a 16x16 block reads ``p[-1][15]`` to ``p[-1][26]``.
+``p[-1][2H - 1]`` or ``p[2W - 1][-1]`` at most. For example, mode 58 on the tile at
+samples (0,12) of a 16x16 block reads ``p[-1][15]`` to ``p[-1][26]``.
 
 Chroma is 4:2:0. A chroma block is half the luma block in each direction and
 is predicted with the luma finalist's mode (DM), with wide-angle replacement
@@ -220,12 +224,10 @@ lanes together through the block's tiles, one tile a cycle, so all lanes read
 the same original tile. A block takes ``ceil(26 / LANES)`` rounds, and the idle lanes of a
 block's last round are counted as packing loss by the cycle model.
 
-For the nine shapes without a 32-sample side the lanes read the block's
-L-shaped reference array (left column bottom to top, corner, top row) and cut
-a 24-sample window from it for each tile. For the five shapes with a
-32-sample side the builder computes each candidate's main reference array,
-projected for negative angles, before the round that uses it, and the lanes
-cut their window from that array.
+For every shape the lanes read the block's L-shaped reference array (left
+column bottom to top, corner, top row) and cut from it a 24-sample window for
+each tile, and for PDPC the opposite-side samples of the tile's rows or
+columns.
 
 The finalists are predicted again by a finalist lane of their own, which
 does luma with the 4-tap filter and chroma with the 2-tap filter, with up to

@@ -352,6 +352,8 @@ def predict_block(ref, dc, log2w, log2h, chroma, mode):
 
 
 def predict_tile(ref, dc, log2w, log2h, chroma, mode, tx, ty):
+    # tx and ty count 4x4 tiles, not samples
+    assert 0 <= 4 * tx < (1 << log2w) and 0 <= 4 * ty < (1 << log2h), (tx, ty)
     block = predict_block(ref, dc, log2w, log2h, chroma, mode)
     return block[4 * ty:4 * ty + 4, 4 * tx:4 * tx + 4]
 

@@ -12,6 +12,29 @@ import imd_model as model  # noqa: E402
 import vectors  # noqa: E402
 
 
+# intraPredAngle of H.266 Table 8-8, modes -14 to 80 (0 for planar and DC)
+ANGLE_TABLE = dict(zip(range(-14, 81), (
+    512, 341, 256, 171, 128, 102, 86, 73, 64, 57, 51, 45, 39, 35,
+    0, 0,
+    32, 29, 26, 23, 20, 18, 16, 14, 12, 10, 8, 6, 4, 3, 2, 1, 0,
+    -1, -2, -3, -4, -6, -8, -10, -12, -14, -16, -18, -20, -23, -26, -29, -32,
+    -29, -26, -23, -20, -18, -16, -14, -12, -10, -8, -6, -4, -3, -2, -1, 0,
+    1, 2, 3, 4, 6, 8, 10, 12, 14, 16, 18, 20, 23, 26, 29, 32,
+    35, 39, 45, 51, 57, 64, 73, 86, 102, 128, 171, 256, 341, 512)))
+
+
+def table_inverse_angle(angle):
+    # invAngle = Round(512 * 32 / intraPredAngle)
+    return int(512 * 32 / angle + (0.5 if angle > 0 else -0.5))
+
+
+def test_angle_table_matches_the_model():
+    for mode in list(range(-14, 0)) + list(range(2, 81)):
+        assert model.intra_pred_angle(mode) == ANGLE_TABLE[mode], mode
+        if ANGLE_TABLE[mode]:
+            assert model.inverse_angle(ANGLE_TABLE[mode]) == table_inverse_angle(ANGLE_TABLE[mode])
+
+
 def reference_from_sides(left, corner, top, log2w, log2h, chroma=False):
     count = 2 << log2h
     return model.build_reference(left, top, corner, [True] * count,
@@ -48,9 +71,9 @@ def direct_prediction(ref, dc, log2w, log2h, chroma, mode):
         return out
 
     mode = model.wide_angle_mode(mode, log2w, log2h)
-    integer = mode in model.INTEGER_SLOPE_MODES
+    integer = ANGLE_TABLE[mode] % 32 == 0 and ANGLE_TABLE[mode] != 0
     source = smooth if integer and not chroma and width * height > 32 else plain
-    angle = model.intra_pred_angle(mode)
+    angle = ANGLE_TABLE[mode]
     gauss = (not integer and min(abs(mode - 50), abs(mode - 18))
              > model.DISTANCE_THRESHOLD[(log2w + log2h) >> 1])
     vertical = mode >= 34
@@ -62,7 +85,7 @@ def direct_prediction(ref, dc, log2w, log2h, chroma, mode):
         line[k] = along(k - 1, source)
     line[2 * main + 1] = line[2 * main + 2] = line[2 * main + 3] = line[2 * main]
     if angle < 0:
-        inverse = model.inverse_angle(angle)
+        inverse = table_inverse_angle(angle)
         for k in range(-side, 0):
             line[k] = across(-1 + min((k * inverse + 256) >> 9, side), source)
     for y in range(height):
@@ -90,7 +113,8 @@ def direct_pdpc(ref, log2w, log2h, chroma, mode, predicted):
     large = not chroma and width * height > 32
     if mode >= 2:
         mode = model.wide_angle_mode(mode, log2w, log2h)
-    if mode == 0 or (mode in model.INTEGER_SLOPE_MODES and mode != 0 and large):
+    if mode == 0 or (mode not in (0, 1) and ANGLE_TABLE[mode] % 32 == 0
+                      and ANGLE_TABLE[mode] != 0 and large):
         source = smooth if large else plain
     else:
         source = plain
@@ -104,10 +128,10 @@ def direct_pdpc(ref, log2w, log2h, chroma, mode, predicted):
         scale = (log2w + log2h - 2) >> 2
         inverse = 0
     else:
-        angle = model.intra_pred_angle(mode)
+        angle = ANGLE_TABLE[mode]
         if angle <= 0:
             return predicted
-        inverse = model.inverse_angle(angle)
+        inverse = table_inverse_angle(angle)
         side = log2h if mode > 50 else log2w
         scale = min(2, side - int(np.floor(np.log2(3 * inverse - 2))) + 8)
         if scale < 0:
@@ -162,8 +186,8 @@ def test_dc_with_pdpc():
 
 
 def test_pdpc_mode_58_reads_far_down_the_left_column():
-    # 16x16, invAngle 1365, nScale 1, so columns 0 to 5 are filtered; tile
-    # (0, 12) reads p[-1][15] at (0, 12) and p[-1][26] at (3, 15)
+    # 16x16, invAngle 1365, nScale 1, so columns 0 to 5 are filtered; the
+    # tile at samples (0, 12) reads p[-1][15] at (0, 12) and p[-1][26] at (3, 15)
     left = [10 * y for y in range(32)]
     ref, dc = reference_from_sides(left, 500, [500] * 32, 4, 4)
     block = model.predict_block(ref, dc, 4, 4, False, 58)
@@ -192,6 +216,25 @@ def test_pdpc_after_wide_angle_replacement():
     assert block[2, 1] == (8 * 300 + 56 * 500 + 32) >> 6 == 475
     assert block[3, 2] == (2 * 400 + 62 * 500 + 32) >> 6 == 497
     assert (block[:, 3:] == 500).all()
+
+
+def test_pdpc_clips_modes_18_and_50():
+    # 4x4 mode 50 at (0, 0): 1023 + ((32 * 1023 + 32) >> 6) clips to 1023,
+    # and 0 + ((32 * -1023 + 32) >> 6) = -511 clips to 0
+    ref, dc = reference_from_sides([1023] * 8, 0, [1023] * 8, 2, 2)
+    assert model.predict_block(ref, dc, 2, 2, False, 50)[0, 0] == 1023
+    ref, dc = reference_from_sides([0] * 8, 1023, [0] * 8, 2, 2)
+    assert (32 * -1023 + 32) >> 6 == -511
+    assert model.predict_block(ref, dc, 2, 2, False, 50)[0, 0] == 0
+
+
+def test_pdpc_mode_2_reads_the_filtered_row():
+    # 8x8 mode 2 (integer slope, area 64) filters its references, PDPC too:
+    # at (0, 0) it reads p[1][-1], 500 after [1 2 1] of 900, 100, 900
+    top = [900 if x % 2 == 0 else 100 for x in range(16)]
+    ref, dc = reference_from_sides([500] * 16, 500, top, 3, 3)
+    block = model.predict_block(ref, dc, 3, 3, False, 2)
+    assert block[0, 0] == 500
 
 
 def test_pdpc_chroma_vertical():

@@ -27,5 +27,5 @@ prediction lane itself (about 21,700 cells, three instances with the finalist
 lane), the reference slots and frontier buffers of the neighbour path (about
 15,800 registers) and the cost lanes. It is listed in ``signoff/pending`` as
 ``instance_count``. The sign-off tool fits about 110,000 synthesized cells in
-one level on this machine, so the whole sign-off run of the next milestone
-needs the count brought down first.
+one level on this machine, so a whole sign-off run at one lane needs the
+count brought down first.
