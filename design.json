@@ -89,8 +89,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls",
-      "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=domain_resets",
       "+test=reset_phases",
       "+test=reset_phases +seed=2",
       "+test=edges",
@@ -98,7 +97,8 @@
       "+test=two_pictures",
       "+test=wide",
       "+test=narrow",
-      "+test=directional"
+      "+test=directional",
+      "+test=neighbour_loop"
     ]
   },
   "spec": "doc/specification.rst",

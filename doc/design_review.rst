@@ -69,7 +69,7 @@ Findings on the plan
      - serious
      - Every transfer carries a CTU tag; stale tags are accepted and dropped;
        the ingest drops beats up to the next picture start.
-     - ``core_reset`` and ``fabric_reset`` runs.
+     - ``domain_resets`` run.
    * - The bank hand-off toggles lose parity after a reset of one domain.
      - serious
      - Each side holds its hand-off in reset until its reset status has made
@@ -138,8 +138,7 @@ Changes made during design
      - serious
      - A two-bit reset epoch in the tag, kept in both domains; after a reset of
        one domain both adopt the surviving epoch plus one.
-     - ``core_reset`` and ``fabric_reset`` runs with returns delayed past the
-       new CTU's start.
+     - ``domain_resets`` run with returns delayed past the new CTU's start.
    * - The neighbour's mode for the MPM list could be read as the ranker's
        first choice or as the returned finalist's mode.
      - serious
@@ -164,10 +163,11 @@ Changes made during design
    * - The neighbour loop of 10 cycles: the lane alone takes 11 cycles after
        pipelining, and gather to search takes 7 to 11.
      - serious
-     - Open. Estimated from unit latencies at 22 to 26 cycles; the throughput
-       goal is still met (``FIGURE ctu_cycles`` 99,531 against 106,016 at one
-       lane).
-     - Listed in ``signoff/pending``.
+     - Open. Measured at 22 to 26 cycles over eight cases, 26 at worst; the
+       throughput goal is still met (``FIGURE ctu_cycles`` 99,531 against
+       106,016 at one lane).
+     - ``neighbour_loop`` run (``FIGURE neighbour_loop``); listed in
+       ``signoff/pending``.
    * - Two lanes synthesize to 185,808 cells, over the about 110,000 that one
        sign-off run holds, and 2.5 times the planned 80,000 instances.
      - blocking

@@ -174,6 +174,32 @@ the 4x4 transform is replaced by pair maxima, because ``|a+b| + |a-b| =
 its mode-bit term stays below 2^21, and costs are carried in 21 bits and padded
 to 25 on ``rank_data``; the saturation of the specification is never reached.
 
+Search latency
+--------------
+
+The issue unit puts a block's (mode, tile) items on the lanes one a cycle
+without gaps, round after round, so a block of T luma tiles takes R x T
+cycles on the lanes, with R = ceil(26 / LANES) rounds. With ``rank_ready``
+high and the result queue empty, the block's rank beat follows its first item
+out of the lane by
+
+``L = R x T - 1 + 7 + 3 + 2``
+
+cycles, with these terms:
+
+=============  ==========================================================
+term           cycles
+=============  ==========================================================
+``R x T - 1``  first item out of the lane to the last item out of the lane
+7              cost lane, from a round's last tile to its cost
+3              ranker: pairwise compare, the round's best three, and the
+               merge into the block's best three
+2              result queue write and ``rank_*`` port register
+=============  ==========================================================
+
+At one lane L is 26 T + 11: 37 for a 4x4 block, 219 for 32x4, 427 for 32x8
+and 843 for 16x32.
+
 Macro instances
 ---------------
 

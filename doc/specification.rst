@@ -264,11 +264,22 @@ the CTU-to-CTU drain and the reconstruction stand-in's 16-cycle turnaround.
 Neighbour loop
 --------------
 
-From the cycle in which a block's last reconstructed tile is accepted to the
-cycle in which the first predicted tile of a block that depends on it leaves
-a prediction lane takes at most 10 cycles without contention. The recon
-intake forwards the returned samples to the neighbour gather through bypass
-registers, so the loop never waits on an SRAM read of data just written.
+From the cycle in which a block's last reconstructed tile is accepted on
+``recon_*`` (``recon_valid``, ``recon_ready`` and ``recon_last`` high) to the
+cycle in which the first predicted tile of a block that waits only on it
+leaves the prediction lane takes at most 10 core cycles, with no other block
+in the way. The predicted tile is the lane's prediction samples, before the
+cost. The recon intake forwards the returned samples to the neighbour gather
+through bypass registers, so the loop never waits on an SRAM read of data
+just written.
+
+The loop is measured at the ports. The testbench holds back the return of
+one block until nothing else is in flight, returns it, and notes the cycle in
+which its last tile is accepted and the cycle of the waiting block's rank
+beat, with ``rank_ready`` high. The loop is the difference of the two, less
+the latency from the first search item to the rank beat that the
+microarchitecture document gives under Search latency. ``FIGURE
+neighbour_loop`` is the worst of the cases in the test plan.
 
 Memories
 --------

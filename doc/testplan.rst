@@ -32,6 +32,14 @@ names itself in each folder's ``README`` line. Each folder holds:
     blocks, the number of CTUs, and the tag epoch that the first checked CTU
     carries.
 
+``loop.hex``
+    Only in the ``neighbour_loop`` folder. One case a line, 16 hex digits:
+    bits [17:0] the held block and bits [35:18] the block that waits on it,
+    both in the layout of ``pred_info[17:0]``, bits [39:36] the neighbour
+    (0 left, 1 above, 2 above-right, 3 below-left), bits [63:40] the number
+    of blocks ranked before the held block is returned. A line of all ``f``
+    ends the list.
+
 The prediction signature of a block starts at 0, and for each prediction
 beat in order becomes ``rotl32(sig, 5) ^ fold(pred_data) ^ pred_info[31:0]``,
 where ``fold`` is the XOR of the five 32-bit words of the 160-bit data.
@@ -48,11 +56,11 @@ run                 what it shows
 ``stalls``          random back-pressure on ``pred_ready`` and ``rank_ready``, a stalling
                     ``recon_valid``, a slow stream, and one long stall of each of ``pred_ready``
                     (2,000 cycles) and ``rank_ready``
-``core_reset``      a core reset alone in mid-traffic, then a new picture; a beat offered in the
-                    first cycle after the reset ends
-``fabric_reset``    a fabric reset alone in mid-traffic, then a new picture; a second fabric
-                    reset once the core has returned its bank and gone idle, with the next CTU
-                    half written, after which both banks must be back on the fabric side
+``domain_resets``   a core reset alone in mid-traffic, then a fabric reset alone in mid-traffic,
+                    each followed by a new picture and a beat offered in the first cycle after the
+                    reset ends; then a third reset, of the fabric, once the core has returned its
+                    bank and gone idle, with the next CTU half written, after which both banks
+                    must be back on the fabric side
 ``reset_phases``    short and long resets of each domain at several phase offsets of the clocks
 ``edges``           a 24x112 picture: a right edge inside the CTU and the 48 lines of a 2160
                     picture's last CTU row
@@ -69,6 +77,8 @@ run                 what it shows
                     that the other runs leave out
 ``directional``     regions drawn along the candidates' directions, so that every candidate wins
                     some blocks
+``neighbour_loop``  the neighbour loop cases below on one CTU of a 64x40 picture; prints
+                    ``FIGURE neighbour_loop``, which the limits' goal holds to 10
 ==================  ==============================================================================
 
 Pictures are kept small, and most CTUs are only partly inside their picture,
@@ -78,3 +88,40 @@ cycles a second.
 
 The reconstruction stand-in returns each block 16 cycles after its last
 prediction beat, with the rank and samples that the interface document gives.
+
+Neighbour loop cases
+--------------------
+
+In the ``neighbour_loop`` run the stand-in keeps back the return of each
+case's held block. Once every block that does not wait on a held block is
+ranked, predicted and returned (the count in ``loop.hex``) and 32 more cycles
+have passed, it returns the held block of the next case and measures the loop
+as the specification describes. Every output is still checked against the
+model. The run reports an error when the waiting block is ranked before the
+return, when another block is ranked between the return and the waiting
+block, and when the engine stops short of the count.
+
+The picture is the smallest one-CTU picture in which each of the four
+neighbours arises on a shape with a 32-sample side. The block that waits
+first on a held block is the next one in z-scan order that waits on it at
+all, so some pairs never arise. On 4x4 the block below a held block always
+comes after one that takes the held block as its left or above-right
+neighbour, so the small ``above`` case is on 8x4. In this picture the tall
+shapes (16x32, 8x32, 4x32) give only ``left``, and the other neighbours come
+from 32x8 and 32x4. Positions are in luma samples within the CTU. The
+expected wait is the longest that the goal allows from the last returned tile
+to the waiting block's rank beat, 10 + L with L from the microarchitecture
+document's Search latency.
+
+====  =====  ===========  ===========  =============  =============
+case  shape  neighbour    held block   waiting block  expected wait
+====  =====  ===========  ===========  =============  =============
+0     4x4    left         (48, 32)     (52, 32)       47
+1     4x4    above-right  (52, 32)     (48, 36)       47
+2     4x4    below-left   (52, 36)     (56, 32)       47
+3     8x4    above        (56, 32)     (56, 36)       73
+4     16x32  left         (32, 0)      (48, 0)        853
+5     32x4   above        (32, 32)     (32, 36)       229
+6     32x8   below-left   (0, 24)      (32, 16)       437
+7     32x8   above-right  (32, 24)     (0, 32)        437
+====  =====  ===========  ===========  =============  =============

@@ -8,8 +8,7 @@ cd "$(dirname "$0")/.."
 runs=(
   "+test=workload"
   "+test=stalls"
-  "+test=core_reset"
-  "+test=fabric_reset"
+  "+test=domain_resets"
   "+test=reset_phases"
   "+test=reset_phases +seed=2"
   "+test=edges"
@@ -18,6 +17,7 @@ runs=(
   "+test=wide"
   "+test=narrow"
   "+test=directional"
+  "+test=neighbour_loop"
 )
 
 usage() {

@@ -46,6 +46,19 @@ module lampanga_imd_tb;
   localparam int ERROR_WAIT = 2000;
   localparam int DRAIN_WAIT = 3000;
 
+  // neighbour loop run: cases, beats of a returned finalist, settle and idle cycles, goal
+  localparam int MAX_LOOP_CASES = 16;
+  localparam int HELD_TILES = 48;
+  localparam int LOOP_SETTLE = 32;
+  localparam int LOOP_IDLE = 2000;
+  localparam int LOOP_GOAL = 10;
+
+  // Cycles from the last search item of a block out of the lane to its rank beat: cost lane,
+  // ranker, and the result queue with the port register.
+  localparam int COST_LATENCY = 7;
+  localparam int RANKER_LATENCY = 3;
+  localparam int RESULT_LATENCY = 2;
+
   // long back-pressure in the stalls run, each once, after this many blocks on its port
   localparam int LONG_STALL = 2000;
   localparam int PRED_STALL_AFTER = 40;
@@ -122,6 +135,7 @@ module lampanga_imd_tb;
   bit stall_run;
   bit long_stall_run;
   bit reset_run;
+  bit loop_run;
   bit settings_ready;
   bit powered_up;
   bit run_finished;
@@ -265,6 +279,69 @@ module lampanga_imd_tb;
   int long_stall_rank_end;
   logic [31:0] core_random;
 
+  // neighbour loop cases
+  logic [63:0] loop_memory [MAX_LOOP_CASES];
+  int loop_cases;
+  int loop_case;
+  bit loop_held [MAX_LOOP_CASES];
+  logic [TILE_BITS-1:0] held_data [MAX_LOOP_CASES][HELD_TILES];
+  logic [INFO_BITS-1:0] held_info [MAX_LOOP_CASES][HELD_TILES];
+  int held_tiles [MAX_LOOP_CASES];
+  bit loop_released;
+  int loop_settle;
+  int loop_release_cycle;
+  int loop_recon_cycle;
+  int loop_worst;
+
+  // fields of a loop.hex line
+  function automatic logic [17:0] held_block(input int c);
+    return loop_memory[c][17:0];
+  endfunction
+
+  function automatic logic [17:0] waiting_block(input int c);
+    return loop_memory[c][35:18];
+  endfunction
+
+  function automatic string neighbour_name(input int c);
+    case (loop_memory[c][39:36])
+      4'd0: return "left";
+      4'd1: return "above";
+      4'd2: return "above-right";
+      default: return "below-left";
+    endcase
+  endfunction
+
+  function automatic int ranked_before_return(input int c);
+    return int'(loop_memory[c][63:40]);
+  endfunction
+
+  function automatic int held_case(input logic [17:0] block);
+    for (int c = 0; c < loop_cases; c++) begin
+      if (held_block(c) == block) begin
+        return c;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int waiting_case(input logic [17:0] block);
+    for (int c = 0; c < loop_cases; c++) begin
+      if (waiting_block(c) == block) begin
+        return c;
+      end
+    end
+    return -1;
+  endfunction
+
+  // cycles from a block's first search item out of the lane to its rank beat
+  function automatic int lane_to_rank(input logic [3:0] shape);
+    return (NUM_CANDS + LANES - 1) / LANES * luma_tiles(shape) - 1 + COST_LATENCY + RANKER_LATENCY + RESULT_LATENCY;
+  endfunction
+
+  function automatic string shape_name(input logic [3:0] shape);
+    return $sformatf("%0dx%0d", 4 * tile_columns(shape), 4 * tile_rows(shape));
+  endfunction
+
   // error reporting
   task automatic report_error(input string message);
     $display("[%0d] ERROR %0s", core_cycle, message);
@@ -303,6 +380,19 @@ module lampanga_imd_tb;
       end
     end
 
+    // report the neighbour loop, the worst of its cases
+    if (loop_run) begin
+      if (loop_case < loop_cases && errors == 0) begin
+        report_error($sformatf("%0d of %0d neighbour loop cases measured", loop_case, loop_cases));
+      end
+      $display("FIGURE neighbour_loop %0d", loop_worst);
+      if (loop_worst > LOOP_GOAL) begin
+        $display("[%0d] neighbour loop %0d cycles, over the goal of %0d", core_cycle, loop_worst, LOOP_GOAL);
+      end
+    end
+
+    // The loop goal is judged by sign-off from the figure. A failing run would drop the
+    // figure and stop coverage, mutation and gate-level checks, which need every run to pass.
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -484,6 +574,32 @@ module lampanga_imd_tb;
                              stream_beats, expected_blocks, stream_ctus, checked_epoch));
       return;
     end
+
+    // read the neighbour loop cases
+    if (loop_run) begin
+      if (!file_present({folder, "loop.hex"})) begin
+        report_error($sformatf("case folder %0s lacks loop.hex", folder));
+        return;
+      end
+      $readmemh({folder, "loop.hex"}, loop_memory);
+      loop_cases = -1;
+      for (int i = 0; i < MAX_LOOP_CASES; i++) begin
+        if (&loop_memory[i] === 1'b1) begin
+          loop_cases = i;
+          break;
+        end
+      end
+      if (loop_cases <= 0) begin
+        report_error("loop.hex has no cases, no end line, or exceeds the bench capacity");
+        return;
+      end
+      for (int c = 0; c < loop_cases; c++) begin
+        if (expect_index[held_block(c)] < 0 || expect_index[waiting_block(c)] < 0) begin
+          report_error($sformatf("loop.hex line %0d names a block that expect.hex lacks", c + 1));
+          return;
+        end
+      end
+    end
     $display("[0] %0s: %0d stream beats, %0d pictures, %0d CTUs, %0d checked blocks in %0d CTUs, %0d resets",
              test_name, stream_beats, pictures, stream_ctus, expected_blocks, expected_ctus, reset_count);
   endtask
@@ -547,6 +663,17 @@ module lampanga_imd_tb;
       track_count[e] = '0;
       track_ordinal[e] = -1;
     end
+    loop_cases = 0;
+    loop_case = 0;
+    loop_released = 1'b0;
+    loop_settle = 0;
+    loop_release_cycle = 0;
+    loop_recon_cycle = -1;
+    loop_worst = 0;
+    foreach (loop_held[c]) begin
+      loop_held[c] = 1'b0;
+      held_tiles[c] = 0;
+    end
 
     // read the plusargs
     test_name = "workload";
@@ -579,7 +706,11 @@ module lampanga_imd_tb;
     workload_run = (test_name == "workload");
     stall_run = (test_name == "stalls") || (test_name == "narrow");
     long_stall_run = (test_name == "stalls");
-    reset_run = (test_name == "core_reset") || (test_name == "fabric_reset") || (test_name == "reset_phases");
+    reset_run = (test_name == "domain_resets") || (test_name == "reset_phases");
+    loop_run = (test_name == "neighbour_loop");
+
+    // Reset a domain in each picture but the last: in reset_phases alternately and short or
+    // long; in domain_resets the core, then the fabric, then the fabric after the bank is back.
     for (int r = 0; r < 4; r++) begin
       if (test_name == "reset_phases") begin
         reset_in_core[r] = (r % 2 == 0);
@@ -587,10 +718,10 @@ module lampanga_imd_tb;
         reset_skips[r] = 1'b0;
         reset_after_release[r] = 1'b0;
       end else begin
-        reset_in_core[r] = (test_name == "core_reset");
+        reset_in_core[r] = (r == 0);
         reset_is_long[r] = 1'b1;
         reset_skips[r] = 1'b1;
-        reset_after_release[r] = (test_name == "fabric_reset") && (r % 2 == 1);
+        reset_after_release[r] = (r == 2);
       end
     end
 
@@ -1092,6 +1223,12 @@ module lampanga_imd_tb;
       phase_pred_blocks = phase_pred_blocks + 1;
     end
 
+    // keep back the return of a loop case's held block
+    if (loop_run && held_case(pred_block) >= 0 && !loop_held[held_case(pred_block)]) begin
+      hold_return(held_case(pred_block));
+      return;
+    end
+
     // queue the returned finalist
     if (queue_tile_write == block_tile_start || queue_block_write - queue_block_read >= QUEUE_BLOCKS) begin
       report_error("reconstruction queue of the bench has no room or no tiles for the block");
@@ -1187,6 +1324,118 @@ module lampanga_imd_tb;
     end
   endtask
 
+  // neighbour loop
+  task automatic hold_return(input int c);
+    int tiles;
+    tiles = queue_tile_write - block_tile_start;
+    if (tiles <= 0 || tiles > HELD_TILES) begin
+      report_error($sformatf("%0s: %0d returned tiles cannot be held", block_name(pred_block), tiles));
+      return;
+    end
+    for (int i = 0; i < tiles; i++) begin
+      held_data[c][i] = queue_data[(block_tile_start + i) % QUEUE_TILES];
+      held_info[c][i] = queue_info[(block_tile_start + i) % QUEUE_TILES];
+    end
+    held_tiles[c] = tiles;
+    queue_tile_write = block_tile_start;
+    loop_held[c] = 1'b1;
+    $display("[%0d] case %0d: return of %0s held back", core_cycle, c, block_name(pred_block));
+  endtask
+
+  // Return the case's held block once every block that does not wait on a held one is ranked,
+  // predicted and returned, and the ports have been idle for a while.
+  task automatic step_loop();
+    bit drained;
+    int slot;
+    if (!loop_run || loop_case >= loop_cases || loop_released) begin
+      return;
+    end
+    drained = loop_held[loop_case] && ranked_blocks == ranked_before_return(loop_case)
+              && predicted_blocks == ranked_before_return(loop_case) && !pred_open
+              && queue_block_read == queue_block_write && !recon_active && !recon_valid;
+    loop_settle = drained ? loop_settle + 1 : 0;
+    if (loop_settle < LOOP_SETTLE) begin
+      if (core_cycle - last_progress_cycle > LOOP_IDLE) begin
+        report_error($sformatf("case %0d: engine idle with %0d blocks ranked and %0d predicted, %0d expected before the return of %0s%0s",
+                               loop_case, ranked_blocks, predicted_blocks, ranked_before_return(loop_case),
+                               block_name(held_block(loop_case)), loop_held[loop_case] ? "" : ", which was never predicted"));
+        finish_run();
+      end
+      return;
+    end
+
+    // queue the held tiles as a block due now
+    for (int i = 0; i < held_tiles[loop_case]; i++) begin
+      slot = queue_tile_write % QUEUE_TILES;
+      queue_data[slot] = held_data[loop_case][i];
+      queue_info[slot] = held_info[loop_case][i];
+      queue_last[slot] = (i == held_tiles[loop_case] - 1);
+      queue_tile_write = queue_tile_write + 1;
+    end
+    slot = queue_block_write % QUEUE_BLOCKS;
+    queue_block_due[slot] = core_cycle;
+    queue_block_late[slot] = 1'b0;
+    queue_block_write = queue_block_write + 1;
+    loop_released = 1'b1;
+    loop_release_cycle = core_cycle;
+    loop_recon_cycle = -1;
+    $display("[%0d] case %0d, %0s neighbour on %0s: %0d blocks ranked, returning %0s, on which %0s waits", core_cycle,
+             loop_case, neighbour_name(loop_case), shape_name(block_shape(held_block(loop_case))), ranked_blocks,
+             block_name(held_block(loop_case)), block_name(waiting_block(loop_case)));
+  endtask
+
+  // note the cycle in which the held block's last tile is taken
+  task automatic watch_loop_return(input int slot);
+    if (loop_run && loop_released && loop_recon_cycle < 0 && queue_last[slot]
+        && queue_info[slot][17:0] == held_block(loop_case)) begin
+      loop_recon_cycle = core_cycle;
+    end
+  endtask
+
+  // measure the loop at the waiting block's rank beat
+  task automatic measure_loop(input logic [17:0] block);
+    int c;
+    int span;
+    int offset;
+    int figure;
+    if (!loop_run) begin
+      return;
+    end
+    c = waiting_case(block);
+    if (loop_case >= loop_cases) begin
+      return;
+    end
+    if (c >= loop_case && (!loop_released || loop_recon_cycle < 0)) begin
+      report_error($sformatf("case %0d: %0s ranked before the return of %0s", c, block_name(block),
+                             block_name(held_block(c))));
+      return;
+    end
+    if (loop_released && c != loop_case) begin
+      report_error($sformatf("case %0d: rank beat of %0s while %0s waits on the return of %0s", loop_case,
+                             block_name(block), block_name(waiting_block(loop_case)), block_name(held_block(loop_case))));
+      return;
+    end
+    if (c != loop_case) begin
+      return;
+    end
+
+    // take off the search of the block itself, which no neighbour holds up
+    span = core_cycle - loop_recon_cycle;
+    offset = lane_to_rank(block_shape(block));
+    figure = span - offset;
+    if (figure > loop_worst) begin
+      loop_worst = figure;
+    end
+    $display("[%0d] case %0d, %0s neighbour on %0s: return took %0d cycles, its last tile taken in cycle %0d", core_cycle,
+             loop_case, neighbour_name(loop_case), shape_name(block_shape(block)), loop_recon_cycle - loop_release_cycle,
+             loop_recon_cycle);
+    $display("[%0d] case %0d: rank beat %0d cycles after that tile, %0d of them from the first of %0d search items to the rank beat, loop %0d cycles",
+             core_cycle, loop_case, span, offset, (NUM_CANDS + LANES - 1) / LANES * luma_tiles(block_shape(block)), figure);
+    loop_case = loop_case + 1;
+    loop_released = 1'b0;
+    loop_settle = 0;
+  endtask
+
   // rank port
   task automatic take_rank_beat();
     logic [17:0] block;
@@ -1207,6 +1456,7 @@ module lampanga_imd_tb;
     if (!epoch_allowed(tag)) begin
       report_error($sformatf("rank beat of %0s carries an epoch not expected in phase %0d", block_name(block), phase));
     end
+    measure_loop(block);
 
     // check the three entries: candidates, best first, ties by candidate index
     for (int i = 0; i < 3; i++) begin
@@ -1279,6 +1529,7 @@ module lampanga_imd_tb;
   task automatic take_recon_beat();
     int slot;
     slot = queue_tile_read % QUEUE_TILES;
+    watch_loop_return(slot);
     recon_beats_taken = recon_beats_taken + 1;
     last_progress_cycle = core_cycle;
     queue_tile_read = queue_tile_read + 1;
@@ -1466,6 +1717,7 @@ module lampanga_imd_tb;
       end
       track_core_pins();
       snapshot_core_ports();
+      step_loop();
       drive_recon(recon_taken);
       drive_readies();
 

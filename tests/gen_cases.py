@@ -139,7 +139,8 @@ def beat_line(beat):
     return format((tuser << 164) | (last << 160) | data, "042x")
 
 
-def write_case(name, stream, checked_picture, epoch, resets, note):
+def write_case(name, stream, checked_picture, epoch, resets, note,
+               extra=None):
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
     start = time.time()
@@ -176,6 +177,9 @@ def write_case(name, stream, checked_picture, epoch, resets, note):
                      "`python3 tests/gen_cases.py {}` from the project "
                      "root.\n".format(name))
         handle.write(note + "\n")
+    for file_name, lines in (extra or {}).items():
+        with open(os.path.join(folder, file_name), "w") as handle:
+            handle.write("".join(line + "\n" for line in lines))
 
     winners = len({record["modes"][0] for record in records})
     print("{}: {} beats, {} CTUs, {} blocks checked, {} modes win a block, "
@@ -200,39 +204,29 @@ def run_stalls(rng):
     return stream, 0, 0, 0, "One CTU of a 32x32 picture of edges."
 
 
-def reset_run(rng, aborted, note):
-    stream = Stream()
-    for number in range(aborted):
-        size = 128 if aborted == 1 else 64
-        stream.picture(size, 64, 300 + 50 * number, noise, rng)
-    width = 64 if aborted == 1 else 32
-    stream.picture(width, 32, 500, mixed, rng)
-    return stream, aborted, aborted % 4, aborted, note
-
-
-def run_core_reset(rng):
-    return reset_run(rng, 1, (
-        "Picture 0 (128x64) is cut by one core reset; picture 1 (64x32) "
-        "is checked, tags epoch 1 from CTU count 0."))
-
-
-def run_fabric_reset(rng):
-    # the second reset comes after the core has returned the first bank
+def run_domain_resets(rng):
+    # the last reset comes after the core has returned the first bank
     stream = Stream()
     stream.picture(128, 64, 300, noise, rng)
+    stream.picture(128, 64, 320, noise, rng)
     stream.picture(128, 8, 350, noise, rng)
-    stream.picture(32, 32, 500, noise, rng)
-    return stream, 2, 2, 2, (
-        "Picture 0 (128x64) is cut by a fabric reset while the core works on "
-        "its first CTU; picture 1 (128x8) by one after the core has finished "
-        "its first CTU and returned the bank; picture 2 (32x32, noise) is "
-        "checked, tags epoch 2 from CTU count 0.")
+    stream.picture(32, 16, 500, noise, rng)
+    return stream, 3, 3, 3, (
+        "Picture 0 (128x64) is cut by a core reset while the core works on "
+        "its first CTU, picture 1 (128x64) by a fabric reset at the same "
+        "point, and picture 2 (128x8) by a fabric reset after the core has "
+        "finished its first CTU and returned the bank; picture 3 (32x16, "
+        "noise) is checked, tags epoch 3 from CTU count 0.")
 
 
 def run_reset_phases(rng):
-    return reset_run(rng, 6, (
+    stream = Stream()
+    for number in range(6):
+        stream.picture(64, 64, 300 + 50 * number, noise, rng)
+    stream.picture(32, 32, 500, mixed, rng)
+    return stream, 6, 2, 6, (
         "Pictures 0 to 5 (64x64) are each cut by one reset; picture 6 "
-        "(32x32) is checked, tags epoch 2 from CTU count 0."))
+        "(32x32) is checked, tags epoch 2 from CTU count 0.")
 
 
 def run_edges(rng):
@@ -311,11 +305,127 @@ def run_directional(rng):
                              "along the directions of the candidate modes.")
 
 
+# Neighbour loop cases
+
+# block steps of the neighbours that a block waits on, and the window of the
+# scheduler's last issued blocks
+WAIT_STEPS = ((-1, 0), (-1, 1), (0, -1), (1, -1), (-1, -1))
+WINDOW = 8
+NEIGHBOURS = {"left": (-1, 0), "above": (0, -1), "above-right": (1, -1),
+              "below-left": (-1, 1)}
+NEIGHBOUR_CODES = ("left", "above", "above-right", "below-left")
+
+# One CTU of 64x40 is the smallest picture in which every neighbour of the
+# list arises on a shape with a 32-sample side. Each case names its held
+# block, and cases of one shape go in z-scan order. The held blocks lie late
+# in z-scan order, so that few blocks of their shape wait behind them.
+LOOP_PICTURE = (64, 40)
+LOOP_CASES = (
+    ("left", 13, 48, 32),
+    ("above-right", 13, 52, 32),
+    ("below-left", 13, 52, 36),
+    ("above", 11, 56, 32),
+    ("left", 0, 32, 0),
+    ("above", 4, 32, 32),
+    ("below-left", 2, 0, 24),
+    ("above-right", 2, 32, 24),
+)
+
+
+def waits_on(shape, order, number, inside):
+    # A block outside the picture is stepped over once the block eight
+    # places back is done; one inside also waits on its neighbours.
+    width, height = model.shape_size(shape)
+    waits = {number - WINDOW} if number >= WINDOW else set()
+    if inside:
+        x, y = order[number]
+        for dx, dy in WAIT_STEPS:
+            neighbour = (x + dx * width, y + dy * height)
+            if neighbour in order and order.index(neighbour) < number:
+                waits.add(order.index(neighbour))
+    return waits
+
+
+def scheduler_walk(shape, width, height, held):
+    # blocks of one shape issued while the held blocks are not returned
+    size_x, size_y = model.shape_size(shape)
+    order = model.block_order(shape)
+    done = [False] * len(order)
+    issued = []
+    for number, (x, y) in enumerate(order):
+        inside = x + size_x <= width and y + size_y <= height
+        if not all(done[other] for other in
+                   waits_on(shape, order, number, inside)):
+            return issued, number, done
+        if inside:
+            issued.append((x, y))
+        done[number] = (x, y) not in held
+    return issued, None, done
+
+
+def loop_cases(width, height):
+    lines = []
+    rows = []
+    for case, (neighbour, shape, x, y) in enumerate(LOOP_CASES):
+        held = {(s, hx, hy) for _, s, hx, hy in LOOP_CASES[case:]}
+        ranked = 0
+        for other in range(model.NUM_SHAPES):
+            shape_held = {(hx, hy) for s, hx, hy in held if s == other}
+            issued, stop, done = scheduler_walk(other, width, height,
+                                                shape_held)
+            ranked += len(issued)
+            if other == shape:
+                order = model.block_order(shape)
+                stopped = stop
+                shape_issued = issued
+                shape_done = done
+
+        # the walk must stop at a block inside the picture that waits on
+        # the held block alone, as the case's neighbour
+        size_x, size_y = model.shape_size(shape)
+        assert (x, y) in shape_issued, "case {}: held block not issued".format(
+            case)
+        assert stopped is not None, "case {}: nothing waits".format(case)
+        dx, dy = NEIGHBOURS[neighbour]
+        waiting = order[stopped]
+        assert waiting == (x - dx * size_x, y - dy * size_y), (
+            "case {}: {} waits first".format(case, waiting))
+        assert (waiting[0] + size_x <= width
+                and waiting[1] + size_y <= height)
+        for other in waits_on(shape, order, stopped, True):
+            assert shape_done[other] or order[other] == (x, y)
+
+        tag = model.make_tag(0, 0)
+        word = (model.block_info(tag, shape, x >> 2, y >> 2)
+                | (model.block_info(tag, shape, waiting[0] >> 2,
+                                    waiting[1] >> 2) << 18)
+                | (NEIGHBOUR_CODES.index(neighbour) << 36)
+                | (ranked << 40))
+        lines.append(format(word, "016x"))
+        rows.append((case, neighbour, shape, (x, y), waiting, ranked))
+    lines.append("f" * 16)
+    return lines, rows
+
+
+def run_neighbour_loop(rng):
+    width, height = LOOP_PICTURE
+    stream = Stream()
+    stream.picture(width, height, 400, edges, rng)
+    lines, rows = loop_cases(width, height)
+    for case, neighbour, shape, held, waiting, ranked in rows:
+        print("  neighbour_loop: case {}, {} on {}x{}: {} waits on {}, {} "
+              "blocks ranked before the return".format(
+                  case, neighbour, *model.shape_size(shape), waiting, held,
+                  ranked), flush=True)
+    return stream, 0, 0, 0, (
+        "One CTU of a 64x40 picture of edges; loop.hex holds the neighbour "
+        "loop cases."), {"loop.hex": lines}
+
+
 RUNS = {
     "workload": run_workload,
     "stalls": run_stalls,
-    "core_reset": run_core_reset,
-    "fabric_reset": run_fabric_reset,
+    "domain_resets": run_domain_resets,
     "reset_phases": run_reset_phases,
     "edges": run_edges,
     "bottom_1080": run_bottom_1080,
@@ -323,6 +433,7 @@ RUNS = {
     "wide": run_wide,
     "narrow": run_narrow,
     "directional": run_directional,
+    "neighbour_loop": run_neighbour_loop,
 }
 
 
@@ -338,8 +449,8 @@ def main(argv):
         # seed each run by its name so one run regenerates alone
         seed = sum(ord(char) * 31 ** number for number, char in enumerate(name))
         rng = np.random.default_rng(seed % (1 << 32))
-        stream, checked, epoch, resets, note = RUNS[name](rng)
-        write_case(name, stream, checked, epoch, resets, note)
+        stream, checked, epoch, resets, note, *extra = RUNS[name](rng)
+        write_case(name, stream, checked, epoch, resets, note, *extra)
     print("{} runs written to {} in {:.1f} s".format(len(names), CASES,
                                                     time.time() - start))
     return 0

@@ -54,7 +54,7 @@ otherwise. `signoff/pending` lists every miss with its figure.
 | Equivalence, routed netlist | proved | equal to the RTL in functional mode (79 s); glitches and crossings unchecked | `make equivalence` |
 | Coverage | 90% of lines and branches | lines 99.6%, branches 99.0% | `full-4` |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 26 of 30 (86.7%) / 18 of 20 (90%) | `full-4`, `runs/mutants.rst` |
-| Neighbour loop | 10 cycles | 22 to 26, estimated from unit latencies (open) | unit benches |
+| Neighbour loop | 10 cycles | 26, the worst of eight cases at 22 to 26 (open) | bench run `neighbour_loop` |
 | Power, workload at 714 ps | reported | 104.5 mW at the typical corner: 55.9 mW of cells (internal 37.9, switching 19.0, leakage 2.6) and 48.7 mW of SRAMs, of which 45 mW are the 1.5 mW a macro that the specification adds (estimate) | `full-4` |
 | Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS | built; LEF and SS/TT/FF Liberty checked against the DEF (635 of 746 ports with full arcs, the rest listed) | `make views check-views` on `final-5` |
 
@@ -67,7 +67,8 @@ In short (the figures are in `signoff/pending`):
 - The global router ends with 2,596 overflowed tracks (154 at best); three
   attempts at it are in `runs/first_pass.rst`. The detailed router finishes
   with no violation.
-- The neighbour loop takes an estimated 22 to 26 cycles against 10.
+- The neighbour loop takes 26 cycles against 10 (bench run
+  `neighbour_loop`, judged by the limits' goal).
 - The lanes omit H.266's position-dependent sample filter (PDPC).
 - The sign-off DRC samples windows: 111 of the die's 551 in `full-4`, and two
   more draws of 111 passed; the draws overlap, so some windows were never
