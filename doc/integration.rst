@@ -1,132 +1,358 @@
 Lampanga-IMD integration notes
 ==============================
 
+``lampanga_imd`` is delivered as one hard block of 283.500 x 189.000 um with
+30 SRAMs inside. It has two clocks, ``core_clk`` at 714 ps and
+``fabric_clk`` at 1,000 ps, and an active-low reset for each. The stream from
+the fetch side enters on the west edge, the predictions and reconstructed
+tiles pass on the east edge, the ranked modes leave on the south edge, and
+the clock, reset and scan pins of the core stand on the north edge. The ports
+and their protocols are in the interface document, and the clocks, resets and
+floorplan in the specification.
+
 This page tells you what the top level of the encoder core must provide
-around ``lampanga_imd``. The ports and their protocols are in the interface
-document; the clocks, resets and floorplan are in the specification.
-
-Clocks and resets
------------------
-
-Drive ``core_clk`` at 714 ps from the north centre of the block and
-``fabric_clk`` at 1,000 ps from the west edge. The two clocks are asynchronous,
-and the block crosses between them only through its own synchronisers. The
-core tree's insertion delay is planned at 380 ps at most, with 60 ps of skew,
-so that you can balance the block against the fetch and reconstruction
-blocks. The routed layout of run ``final-3`` measures, from the pin with
-extracted parasitics (``make clock-check``):
-
-==========  ======  =========  =======  =====================
-clock       corner  insertion  skew     port-register spread
-==========  ======  =========  =======  =====================
-core_clk    SS      262.4 ps   52.5 ps  8.8 ps
-core_clk    TT      198.2 ps   36.2 ps  9.0 ps
-core_clk    FF      166.5 ps   29.2 ps  10.0 ps
-fabric_clk  SS      153.2 ps   26.2 ps  1.2 ps
-==========  ======  =========  =======  =====================
-
-``core_rst_n`` and ``fabric_rst_n`` are asynchronous at the pins and are
-synchronised inside the block by three flip-flops in their own domain. You can
-reset either domain alone. The block then discards every CTU, returns both
-original banks to the fabric side and increments the reset epoch in the CTU
-tag, so reconstructed tiles of a discarded CTU that arrive later are accepted
-and dropped. Hold ``recon_*`` traffic for a discarded CTU no longer than you
-like: it is never taken as new data.
-
-Port timing
------------
-
-=========  ============  ==============================================
-edge       ports         budget (input and output delay), mean arrival
-=========  ============  ==============================================
-west       ``s_axis_*``  500 ps of 1,000
-east       ``pred_*``,   285 ps of 714
-           ``recon_*``
-south      ``rank_*``    350 ps of 714
-north      scan          100 ps in both modes
-=========  ============  ==============================================
-
-Budgets count from the mean clock arrival at the port registers, with a
-``BUFx2_ASAP7_75t_R`` driver and a 10 fF load. Every data port has a register
-next to its pin.
-
-Test
-----
-
-Scan is full, with 32 chains: chain 0 is clocked by ``fabric_clk`` and chains
-1 to 31 by ``core_clk``. Hold ``scan_mode`` high and ``scan_en`` high to
-shift, at 100 MHz on both clock pins; ``scan_en`` and ``scan_mode`` at 0 give
-functional operation. The scan chapter of the documentation gives the chain
-lengths and order.
-
-Power
------
-
-The block's supply pins are its M9 straps, which run east-west, 1.6 um wide,
-each supply every 5.4 um; the M8 straps below them run north-south. The grid
-is sized for static IR drop within 3% per rail with each SRAM taken as
-1.5 mW, which is the share of the drop that the top leaves to this level. It
-was checked fed only at bump sites of 16 um, 50 um apart for each supply
-(the specification's Power feed).
+around the block, and how the hand-off views were made. Figures come from
+two runs: ``final-5`` is the routed layout that the views were written from,
+and ``full-4`` is the whole sign-off run on that layout. Each table names its
+run, so you can update it from the next run without touching the text.
 
 Hand-off views
 --------------
 
-``make views`` writes the block's hand-off from the routed layout into
-``build/views`` (the make variable ``VIEWS_OUT``), and runs ``make final``
-first if the layout is out of date. The approved-cell report of the build
-lists the cells that the block may contain.
+``make views`` writes the hand-off into ``build/views`` (the make variable
+``VIEWS_OUT``) from the routed layout, and runs the layout first if it is out
+of date.
 
-=========================  ====================================================
-file                       contents
-=========================  ====================================================
-``lampanga_imd.gds``       layout, with the SRAM cells left empty
-``lampanga_imd.lef``       abstract: outline, signal pins on M4 and M5, the M9
-                           straps as ``VDD`` and ``VSS`` pins, obstructions
-``lampanga_imd_ss.lib``    timing model in functional mode, slow corner
-``lampanga_imd_tt.lib``    the same at the typical corner
-``lampanga_imd_ff.lib``    the same at the fast corner
-``lampanga_imd.v``         routed netlist
-``lampanga_imd.spef``      extracted parasitics of the routed layout
-``constraints/``           ``func.sdc`` and ``shift.sdc`` with the
-                           ``lampanga_imd.sdc`` that both source
-=========================  ====================================================
+==================================  ================================================================
+file                                contents
+==================================  ================================================================
+``lampanga_imd.gds``                layout with filler and decap cells, the SRAM cells left empty
+``lampanga_imd.def``                routed layout
+``lampanga_imd.odb``                routed database of the router
+``lampanga_imd.v``                  routed netlist, without fill and tap cells
+``lampanga_imd_ss.spef``            extracted parasitics for the slow corner
+``lampanga_imd_tt.spef``            the same for the typical corner
+``lampanga_imd_ff.spef``            the same for the fast corner
+``lampanga_imd.lef``                abstract: outline, signal pins, ``VDD`` and ``VSS`` on M9,
+                                    obstructions on M1 to M9
+``lampanga_imd_ss.lib``             timing model in functional mode, slow corner
+``lampanga_imd_tt.lib``             the same at the typical corner
+``lampanga_imd_ff.lib``             the same at the fast corner
+``lampanga_imd_scan_chains.txt``    every scan chain's flops in shift order
+``constraints/MODE_CORNER.sdc``     stand-alone constraints of ``func`` and ``shift`` at ``ss``,
+                                    ``tt`` and ``ff``
+``cells/approved.txt``              approved-cell list, with ``dont_use.txt`` and ``cells.tsv``
+``cells/approved_cells.rst``        the list's rules and counts, and the check of every netlist and
+                                    layout of the flow
+==================================  ================================================================
 
-Each timing model is written by the place-and-route tool in a session of its
-own, with only that corner's cell libraries and the SRAM views loaded, because
-a session with several corners gave the fast model the slow clock-to-output.
-The session reads the extracted parasitics, propagates the clocks through the
-built tree and applies the functional constraints without their driving cell.
-The arcs therefore start at the block's pins, the clock pins carry the tree's
-latency, and the constraints' on-chip variation derates are already included.
-Note that the constraints take the mean clock arrival from the sign-off
-procedures in ``/opt/signoff/sdc.tcl``. That file is not part of the hand-off,
-so your top needs it or port budgets of its own.
+The GDS holds the block's own layout only. Neither the kit's
+``fakeram7_256x32`` and ``fakeram7_128x64`` nor the project's two-clock
+``sram2clk_128x64`` has layout, so you must merge the SRAMs' layout at the
+top, or keep them as black boxes as the block's own LVS and DRC did.
 
-Every input has setup and hold arcs and every output a clock-to-output arc,
-except these ports:
+Pins
+----
 
-==============================================  ==================================
-ports                                           arcs
-==============================================  ==================================
-``scan_en``, ``scan_mode``                      none, held at 0 in functional mode
-``core_rst_n``, ``fabric_rst_n``                setup only, the constraints set
-                                                no hold check
+Every signal pin lies on the die edge, on M4 on the west and east edges and
+on M5 on the north and south edges. The positions are measured from the
+die's lower left corner along the edge. ``make check-views`` prints this map
+from the DEF.
+
+=====  =====  =====  ================  ===================================================================
+edge   layer  pins   span (um)         ports
+=====  =====  =====  ================  ===================================================================
+west   M4     167    0.8 to 184.6      ``fabric_clk``, ``fabric_rst_n``, ``s_axis_*``
+east   M4     394    0.8 to 188.2      ``pred_*``, ``recon_*``
+south  M5     117    121.8 to 153.0    ``rank_*``
+north  M5     68     3.0 to 274.6      ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``,
+                                       ``scan_in[31:0]``, ``scan_out[31:0]``
+=====  =====  =====  ================  ===================================================================
+
+Layout of run ``final-5``. The LEF gives the exact shapes.
+
+Clocks
+------
+
+Drive ``core_clk`` into the north centre of the block and ``fabric_clk``
+into the west edge. The two clocks are asynchronous. Every port is timed
+against one of them only, and the block crosses between them only through
+its own synchronisers, so you declare the two clocks asynchronous at the top.
+
+The port budgets count from the mean arrival of each clock at the block's
+registers. Balance the top's tree so that this mean arrival lines up with the
+registers of the fetch and reconstruction blocks. The timing models carry
+the block's latency on each clock pin (``max_clock_tree_path``), which a
+clock tree builder at the top can take as the pin's insertion delay.
+
+==========  ======  ============  =========  ======  ===========  ==========
+clock       corner  mean arrival  insertion  skew    port spread  model
+==========  ======  ============  =========  ======  ===========  ==========
+core_clk    SS      252.8 ps      275.1 ps   52.4    10.6         242.6 ps
+core_clk    TT      191.8 ps      208.6 ps   37.6    9.7          192.0 ps
+core_clk    FF      159.9 ps      174.5 ps   30.8    9.7          165.3 ps
+fabric_clk  SS      153.0 ps      161.8 ps   26.8    1.7          151.8 ps
+fabric_clk  TT      116.6 ps      122.6 ps   19.5    2.5          115.9 ps
+fabric_clk  FF      97.3 ps       103.9 ps   17.8    3.8          98.5 ps
+==========  ======  ============  =========  ======  ===========  ==========
+
+The mean arrival is sign-off's, from run ``full-4``. Insertion (the latest
+register), skew (the spread of the registers' late arrivals) and port spread
+(the largest distance of a port register from the mean) are the project's
+clock check (``make clock-check``) on run ``final-5``, and the model column
+is the clock pin latency of the views of run ``final-5``. The planned limits
+are 380 ps of insertion and 60 ps of skew for ``core_clk`` at SS, and 25 ps of
+port spread at every corner.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are asynchronous at the pins. Each is
+sampled by three plain flip-flops in its own domain, because no flop with an
+asynchronous reset is on the approved list, so the clock must run while the
+reset is low. Hold a reset low for at least two cycles of its own clock. The
+testbench applies 20 cycles at power-up and two cycles for a short reset.
+A domain leaves reset once the released level has passed its three flops,
+and you can release the two resets in either order.
+
+You can reset either domain alone. The block then discards every CTU,
+returns both original banks to the fabric side and steps the reset epoch in
+the CTU tag, so that reconstructed tiles of a discarded CTU that arrive later
+are accepted and dropped. You don't need to hold back ``recon_*`` traffic of a
+discarded CTU, since it is never taken as new data. While ``core_clk`` logic
+is in reset, ``pred_valid``, ``rank_valid`` and ``recon_ready`` are low.
+``s_axis_tready`` stays low until both domains are out of reset and each has
+seen the other's reset status, and the ingest then drops beats up to the next
+picture-start configuration beat.
+
+The constraints give each reset pin one period of its own clock from the pin
+to the first synchroniser stage and no hold check. Constrain the top's reset
+nets the same way.
+
+Port timing
+-----------
+
+=======  ============  ===========================================
+edge     ports         budget, input and output delay
+=======  ============  ===========================================
+west     ``s_axis_*``  500 ps of 1,000
+east     ``pred_*``,   285 ps of 714
+         ``recon_*``
+south    ``rank_*``    350 ps of 714
+north    scan          100 ps in ``func``, 2,500 ps of 10,000 in
+                       ``shift``
+=======  ============  ===========================================
+
+Budgets count from the mean clock arrival at the block's registers, with a
+``BUFx2_ASAP7_75t_R`` driver on every input and a 10 fF load on every
+output. Every data port has a register next to its pin. The minimum delay is
+0 on every port.
+
+The project's constraints place the budgets on the routed tree through the
+sign-off procedures, which take the clock arrival at the register nearest the
+mean. The stand-alone constraints of the hand-off hold the result as plain
+numbers, so they read no file and you can use them on their own. Because the
+reference register differs from corner to corner, there is one file for each
+mode and corner. An input's maximum delay is the budget plus the reference's
+late arrival, and its minimum delay is the early arrival. An output's maximum
+delay is the budget less the early arrival, and its minimum delay is the
+late arrival negated.
+
+==========  ======  =============  ============
+clock       corner  early arrival  late arrival
+==========  ======  =============  ============
+core_clk    SS      233.414 ps     272.472 ps
+core_clk    TT      176.401 ps     206.690 ps
+core_clk    FF      147.048 ps     171.848 ps
+fabric_clk  SS      140.597 ps     165.387 ps
+fabric_clk  TT      105.802 ps     126.949 ps
+fabric_clk  FF      88.474 ps      105.120 ps
+==========  ======  =============  ============
+
+Reference arrivals of run ``final-5``, the same in both modes. With them the
+east inputs of ``func_ss.sdc`` get 557.472 ps as maximum delay and 233.414 ps
+as minimum delay, and the east outputs 51.586 ps and -272.472 ps.
+
+Note that the numbers can't carry the pessimism removal between the reference
+register's clock path and the registers' own, which the project's
+constraints get. Timed with the stand-alone files, a port's required time is
+therefore up to 32.7 ps tighter (``scan_out[1]`` at SS in run ``final-5``;
+``make views`` prints the figure for each file).
+
+Clock crossings and special ports
+---------------------------------
+
+The block has 124 crossings between ``core_clk`` and ``fabric_clk``, each
+through a synchroniser and bounded inside the block by a maximum delay of one
+period of the receiving clock. Sign-off checked them in run ``full-4``. They
+lie wholly inside the block, so the timing models carry none of them, and
+the models leave out the constraints' exceptions between the clocks. You
+only have to keep the two clocks asynchronous at the top.
+
+Every input has setup and hold arcs and every output a clock-to-output arc
+in the timing models, except these ports:
+
+==============================================  ============================================
+ports                                           arcs, and what the top does
+==============================================  ============================================
+``core_clk``, ``fabric_clk``                    clock pins with the tree's latency
+``scan_en``, ``scan_mode``                      none, held at 0 in functional mode by
+                                                the top's test controller
+``core_rst_n``, ``fabric_rst_n``                setup only; time them as in Resets
 ``rank_data[24:21]``, ``[56:53]``, ``[88:85]``  none, tied low in the netlist
-``recon_data[29:0]``, ``[69:40]``,              none, not read by the block
-``[109:80]``, ``recon_info[26:25]``,
+``recon_data[29:0]``, ``[69:40]``,              none, not read by the block, so you can
+``[109:80]``, ``recon_info[26:25]``,            leave them unconnected
 ``s_axis_tlast``
-==============================================  ==================================
+==============================================  ============================================
 
-``make check-views`` compares the views with the final DEF and fails on a
-missing file, a line that it can't parse or a missing item. It checks that
+The hold arcs count from the block's clock pin, so they include the tree's
+latency. In the SS model of run ``final-5`` an input of ``core_clk`` must be
+held up to 170.4 ps after the clock edge at the pin, against 242.6 ps of
+latency.
 
-* the LEF's size equals the die area of the DEF,
-* every signal port of the DEF is a pin of the LEF with the same direction and
-  layer, and ``VDD`` and ``VSS`` are pins on M9,
-* each Liberty view has one pin for each port and the arcs described above,
-  and the ports in the table are tied or unread in the netlist as stated,
-* the fast view's clock-to-output is below the slow view's on every output.
+Scan
+----
+
+Scan is full, with 32 chains, and each chain is clocked by one clock:
+
+=======  ==========  =================  ===========================
+chain    clock       flops              ports
+=======  ==========  =================  ===========================
+0        fabric_clk  589                ``scan_in[0]``, ``scan_out[0]``
+1 to 31  core_clk    820 (6), 821 (25)  ``scan_in[31:1]``, ``scan_out[31:1]``
+=======  ==========  =================  ===========================
+
+Chains of run ``final-5``. Hold ``scan_mode`` high in test and pulse
+``scan_en`` high to shift, at 10 ns on both clocks. ``scan_en`` and
+``scan_mode`` at 0 give functional operation. Every clock gate is open while
+either is high. A chain inverts at every flop, so a bit leaves a chain of odd
+length inverted. The chain file of the hand-off lists every flop from
+``scan_in`` to ``scan_out``. The ``shift`` constraints time the shift only,
+and no constraint of the hand-off times capture at speed.
+
+Power feed
+----------
+
+The block's supply pins are its M9 straps. They run east-west, 1.6 um wide,
+each supply every 5.4 um (34 ``VDD`` and 35 ``VSS`` straps in the LEF), over
+M8 straps that run north-south. Feed the block through bumps on the M9
+straps. Each supply has its bumps on a 50 um square grid of 16 um pads, and
+only pads that lie wholly on the die count:
+
+======  =================  =====  ====
+supply  first bump centre  pitch  pads
+======  =================  =====  ====
+VDD     (12.5, 12.5) um    50 um  24
+VSS     (37.5, 37.5) um    50 um  15
+======  =================  =====  ====
+
+The static IR drop was checked with the block fed only at these pads:
+
+======  ====================  =========  ======
+rail    drop                  limit      run
+======  ====================  =========  ======
+VDD     1.17% (8.2 mV)        3%         full-4
+VSS     1.43% (10.0 mV)       3%         full-4
+======  ====================  =========  ======
+
+The 3% per rail is the share of the drop that the top leaves to the block.
+The drop was computed at the power of the workload run at the typical
+corner and 714 ps, with each SRAM taken at its Liberty power plus 1.5 mW:
+
+=========================  ========  ======
+part                       power     run
+=========================  ========  ======
+clock tree                 20.6 mW   full-4
+registers                  26.2 mW   full-4
+combinational cells        9.1 mW    full-4
+SRAMs, estimate            48.7 mW   full-4
+total                      104.5 mW  full-4
+=========================  ========  ======
+
+Throughput
+----------
+
+The block is released with one prediction lane (``LANES`` = 1). A CTU then
+takes 99,531 cycles in steady state in the workload run of ``full-4``,
+against the goal of 106,016. At 1.4 GHz that is 14,066 CTUs a second:
+
+=============================  ======  ==================  ====================
+picture                        CTUs    one engine          eight engines
+=============================  ======  ==================  ====================
+3840 x 2160 (4K)               2,040   6.90 pictures/s     55.2 pictures/s
+7680 x 4320 (8K)               8,160   1.72 pictures/s     13.8 pictures/s
+=============================  ======  ==================  ====================
+
+Every CTU counts at the full figure, including the partial CTUs of the
+bottom row. One engine takes pictures up to 4,096 luma samples wide, so an
+8K picture must reach the engines as tiles of at most that width.
+
+Estimates
+---------
+
+These figures rest on views that are not sign-off quality:
+
+* The kit's SRAM views are typical only, and serve every corner. Their delays
+  are derated by 10% early and late, against 5% for the cells, and every path
+  through them is an estimate.
+* ``sram2clk_128x64`` is the project's own abstract (LEF, one typical
+  Liberty view and a behavioural model) with the kit's 128x64 timing and no
+  internal power.
+* The SRAMs' power, and with it the IR drop, counts 1.5 mW for each SRAM on
+  top of its Liberty figure.
+* The kit's extraction rules (``rcx_patterns.rules``) hold a single model
+  with no corner of its own, which is taken as typical. The three SPEF files
+  are therefore the same extraction, and sign-off (run ``full-4``) timed every
+  corner with it too. Wires are then optimistic for setup at SS and for hold
+  at FF, so keep margin for wire variation at the top. The
+  extraction of run ``final-5`` leaves out the 2,557 nets that have no wire,
+  such as unused SRAM outputs, and the timing models report their drivers as
+  unannotated.
+
+Building and checking the views
+-------------------------------
+
+Each timing model is written by the router in a session of its own, with only
+that corner's cell libraries and the SRAM views loaded, because a session
+with several corners gave the fast model the slow clock-to-output. The
+session reads the extracted parasitics, propagates the clocks through the
+built tree and applies the functional constraints without their driving
+cell, because the model would otherwise count the driver into every arc. The
+arcs therefore start at the block's pins, and the constraints' derates are
+included. The stand-alone constraints keep the driving cell and the load.
+
+Each stand-alone constraint file is written in a session of one mode and
+corner that reads the project's constraints on the routed layout. The
+session also records the arrival at every input and the required time at
+every output, without pessimism removal.
+
+The SPEF of each corner is taken from the make variables ``VIEWS_SPEF_ss``,
+``VIEWS_SPEF_tt`` and ``VIEWS_SPEF_ff``, which all name the layout's one
+extraction. With rules that hold a model for each corner, you set them to the
+separate extractions, and the timing models and constraints follow.
+
+``make check-views`` reads the hand-off and fails on a missing or empty file,
+a line that it can't parse or a missing item. It checks that
+
+* the LEF's size equals the die area of the DEF, every signal port of the DEF
+  is a pin of the LEF with the same direction and layer on the same edge, and
+  ``VDD`` and ``VSS`` are pins on M9,
+* the netlist has the DEF's ports, and every one of its instances is in the
+  DEF with the same cell,
+* the three SPEF files name the same nets, all of them nets of the DEF, and
+  leave out only nets without a wire,
+* the GDS has the block as its only top cell, every standard cell of the DEF
+  has layout, only the SRAMs are empty, and filler cells are placed,
+* each timing model has one pin for each port and the arcs described above,
+  the ports in the table are tied or unread in the netlist as stated, and the
+  fast model's clock-to-output is below the slow model's on every output,
+* each stand-alone constraint file sources and reads nothing, every port
+  delay is a number, and a session that reads only the hand-off's database,
+  parasitics and that file finds every port time that the project's
+  constraints gave, to 0.01 ps.
 
 ``make check-views-bad`` runs the same check on a copy of the LEF without the
 ``rank_valid`` pin, and passes only if the check fails on that pin.
+
+``make cells-report VIEWS_RUN=final-5`` copies the approved-cell report of the
+hand-off into ``runs/approved_cells.rst``.

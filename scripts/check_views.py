@@ -12,6 +12,11 @@ SETUP = ("setup_rising", "setup_falling")
 HOLD = ("hold_rising", "hold_falling")
 CLOCK_TO_OUTPUT = ("rising_edge", "falling_edge")
 TIE_CELL = re.compile(r"TIE(HI|LO)")
+FILL_CELL = re.compile(r"(FILLER|DECAP)")
+STANDARD_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
+EDGE_TOLERANCE = 0.5
+FORBIDDEN_SDC = re.compile(r"^\s*(source|read_sdc|open|exec|file|package)\b|-reference_pin|at_mean_arrival|"
+                           r"mean_clock_arrival|::env|\binfo\s+script")
 
 
 class ViewError(Exception):
@@ -76,6 +81,8 @@ def read_def(path, listed):
     ports = {}
     cells = {}
     nets = {}
+    names = {}
+    current = None
     section = None
     port = None
     net = None
@@ -123,16 +130,22 @@ def read_def(path, listed):
                     use = re.search(r"\+ USE (\w+)", line)
                     name = re.search(r"\+ NET (\S+)", line)
                     port = {"direction": direction.group(1), "use": use.group(1) if use else "SIGNAL",
-                            "net": name.group(1) if name else words[1], "layers": set()}
+                            "net": name.group(1) if name else words[1], "layers": set(), "place": None}
                     ports[words[1]] = port
                 elif words[0] == "+" and len(words) > 2 and words[1] == "LAYER" and port is not None:
                     port["layers"].add(words[2])
+                elif words[0] == "+" and len(words) > 5 and words[1] in ("PLACED", "FIXED") and port is not None:
+                    port["place"] = (int(words[3]), int(words[4]))
             elif section == "NETS":
                 if words[0] == "-":
+                    current = words[1]
+                    names[current] = "ROUTED" in words
                     net = words[1] if words[1] in wanted else None
                     if net is not None:
                         nets[net] = []
                     words = words[2:]
+                elif "ROUTED" in words and current is not None:
+                    names[current] = True
                 if net is not None:
                     text = " ".join(words)
                     ends = "+" in words or ";" in words
@@ -149,7 +162,25 @@ def read_def(path, listed):
     if not ports:
         raise ViewError(f"{path}: no PINS section")
     size = ((die[2] - die[0]) / units, (die[3] - die[1]) / units)
-    return top, size, ports, cells, nets
+    for port in ports.values():
+        port["edge"] = None
+        if port["place"] is not None:
+            x, y = ((port["place"][0] - die[0]) / units, (port["place"][1] - die[1]) / units)
+            port["edge"] = edge_of(x, x, y, y, size, EDGE_TOLERANCE)
+            port["at"] = (x, y)
+    return top, size, ports, cells, nets, names
+
+
+def edge_of(left, right, bottom, top, size, tolerance):
+    """Die edge that a shape touches or lies near, or None"""
+    edges = [edge for edge, near in (("west", left <= tolerance), ("east", right >= size[0] - tolerance),
+                                     ("south", bottom <= tolerance), ("north", top >= size[1] - tolerance)) if near]
+    return edges[0] if len(edges) == 1 else None
+
+
+def plain(name):
+    """A DEF or SPEF name without the escapes before brackets and dots"""
+    return re.sub(r"\\([\[\]./$])", r"\1", name)
 
 
 # Abstract
@@ -184,7 +215,7 @@ def read_lef(path):
         elif section == "macro" and keyword == "PIN":
             if words[1] in macro["pins"]:
                 raise ViewError(f"{path}:{number}: PIN {words[1]} is given twice")
-            pin = {"name": words[1], "direction": None, "use": "SIGNAL", "layers": {}}
+            pin = {"name": words[1], "direction": None, "use": "SIGNAL", "layers": {}, "rects": []}
             macro["pins"][words[1]] = pin
             section = "pin"
         elif section == "macro" and keyword == "OBS":
@@ -200,6 +231,11 @@ def read_lef(path):
         elif section in ("port", "obs") and keyword in ("RECT", "POLYGON"):
             shapes = pin["layers"] if section == "port" else macro["obstructions"]
             shapes[layer] = shapes.get(layer, 0) + 1
+            if section == "port" and keyword == "RECT":
+                try:
+                    pin["rects"].append(tuple(float(value) for value in words[1:5]))
+                except ValueError:
+                    raise ViewError(f"{path}:{number}: unparsed RECT line")
     if section is not None:
         raise ViewError(f"{path}: ends inside a {section} section")
     return macros
@@ -355,12 +391,16 @@ def check_lef(path, macros, top, size, ports, failures):
         elif not port["layers"] <= set(pin["layers"]):
             failures.append(f"{path}: PIN {name} is on {' '.join(sorted(pin['layers']))}, the layout has "
                             f"{' '.join(sorted(port['layers']))}")
+        edges = {edge_of(rect[0], rect[2], rect[1], rect[3], size, 0.01) for rect in pin["rects"]}
+        if port["edge"] is not None and edges != {port["edge"]}:
+            failures.append(f"{path}: PIN {name} lies on the {' '.join(sorted(str(edge) for edge in edges))} edge, "
+                            f"the layout places it on the {port['edge']} edge")
     extra = sorted(set(pins) - set(ports))
     for name in extra:
         failures.append(f"{path}: PIN {name} is no port of the layout")
     layers = sorted({layer for name in signals if name in pins for layer in pins[name]["layers"]})
     say(f"LEF has {len(set(signals) & set(pins))} of {len(signals)} signal ports as pins on {' '.join(layers)}, "
-        f"{len(missing)} missing, {len(extra)} extra")
+        f"{len(missing)} missing, {len(extra)} extra, each on the edge where the layout places it")
 
     for name, use in SUPPLIES.items():
         pin = pins.get(name)
@@ -395,6 +435,232 @@ def check_netlist(def_path, ports, cells, nets, tied, unread, failures):
             failures.append(f"{def_path}: {name} is listed as unread, but is {ports[name]['direction']} "
                             f"with {len(loads)} cell pins")
     say(f"layout: {len(tied)} outputs on tie cells and {len(unread)} inputs without a load, as listed")
+
+
+def pin_map(ports):
+    """Signal ports by edge and layer, with their span along the edge"""
+    groups = {}
+    for name, port in ports.items():
+        if port["use"] in SUPPLIES.values():
+            continue
+        key = (port["edge"] or "inside", " ".join(sorted(port["layers"])))
+        groups.setdefault(key, []).append(name)
+    for (edge, layers), names in sorted(groups.items()):
+        along = [ports[name]["at"][0 if edge in ("north", "south") else 1] for name in names if "at" in ports[name]]
+        span = f", {min(along):.1f} to {max(along):.1f} um" if along else ""
+        say(f"pins {edge} {layers}: {len(names)}{span}: {compress(sorted(names, key=port_order))}")
+
+
+# Routed netlist
+def read_netlist(path, top):
+    text = read_text(path)
+    match = re.search(rf"^\s*module\s+{re.escape(top)}\s*\((.*?)\);(.*?)^\s*endmodule", text, re.M | re.S)
+    if not match:
+        raise ViewError(f"{path}: no module {top}")
+    body = match.group(2)
+    ports = {}
+    for kind, high, low, names in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", body, re.M):
+        for name in (name.strip() for name in names.split(",")):
+            if high:
+                for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                    ports[f"{name}[{bit}]"] = kind.upper()
+            else:
+                ports[name] = kind.upper()
+    instances = {}
+    for master, name in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body, re.M):
+        if master in ("input", "output", "inout", "wire", "assign", "module"):
+            continue
+        instances[name.lstrip("\\")] = master
+    return ports, instances
+
+
+def check_netlist_file(path, top, ports, cells, failures):
+    netlist_ports, instances = read_netlist(path, top)
+    for name, port in ports.items():
+        if port["use"] in SUPPLIES.values():
+            continue
+        if name not in netlist_ports:
+            failures.append(f"{path}: port {name} of the layout is missing")
+        elif netlist_ports[name] != port["direction"]:
+            failures.append(f"{path}: port {name} is {netlist_ports[name]}, the layout has {port['direction']}")
+    for name in sorted(set(netlist_ports) - set(ports)):
+        failures.append(f"{path}: port {name} is no port of the layout")
+    layout = {plain(name): master for name, master in cells.items()}
+    absent = [name for name in instances if name not in layout]
+    changed = [name for name in instances if name in layout and layout[name] != instances[name]]
+    for name in absent[:5]:
+        failures.append(f"{path}: instance {name} is not in the layout")
+    for name in changed[:5]:
+        failures.append(f"{path}: instance {name} is {instances[name]}, the layout has {layout[name]}")
+    if len(absent) > 5 or len(changed) > 5:
+        failures.append(f"{path}: {len(absent)} instances missing from the layout and {len(changed)} of other masters")
+    physical = sum(1 for master in layout.values() if FILL_CELL.search(master) or master.startswith("TAPCELL"))
+    say(f"netlist: {len(netlist_ports)} ports and {len(instances)} instances, all in the layout, which adds "
+        f"{len(layout) - len(instances)} cells ({physical} fill, decap and tap)")
+
+
+# Parasitics
+def read_spef(path):
+    design = None
+    names = {}
+    nets = set()
+    in_map = False
+    try:
+        handle = open(path, encoding="utf-8", errors="replace")
+    except OSError as error:
+        raise ViewError(f"can't read {path}: {error.strerror}")
+    with handle:
+        for line in handle:
+            if not line.startswith("*"):
+                continue
+            if line.startswith("*D_NET "):
+                words = line.split()
+                if len(words) < 3:
+                    raise ViewError(f"{path}: unparsed line {line.strip()[:60]}")
+                nets.add(names.get(words[1], words[1]))
+                in_map = False
+            elif in_map and line[1:2].isdigit():
+                words = line.split()
+                if len(words) == 2:
+                    names[words[0]] = words[1]
+            elif line.startswith("*NAME_MAP"):
+                in_map = True
+            elif line.startswith("*DESIGN ") and design is None:
+                design = line.split(None, 1)[1].strip().strip('"')
+            elif line[1:2].isalpha():
+                in_map = False
+    if design is None or not nets:
+        raise ViewError(f"{path}: no *DESIGN line or no *D_NET")
+    return design, nets
+
+
+def check_spefs(items, top, def_nets, failures):
+    first = None
+    layout = {plain(name) for name in def_nets}
+    for corner, path in items:
+        say(f"reading {path}")
+        design, nets = read_spef(path)
+        if design != top:
+            failures.append(f"{path}: *DESIGN {design}, not {top}")
+        unknown = sorted(name for name in nets if plain(name) not in layout)
+        if unknown:
+            failures.append(f"{path}: {len(unknown)} nets are not in the layout, such as {unknown[0]}")
+        extracted = {plain(name) for name in nets}
+        left_out = [name for name in def_nets if plain(name) not in extracted]
+        wired = sorted(name for name in left_out if def_nets[name])
+        if wired:
+            failures.append(f"{path}: {len(wired)} routed nets of the layout are missing, such as {wired[0]}")
+        if first is None:
+            first = (corner, nets)
+            say(f"SPEF {corner}: {len(nets)} nets; the layout's other {len(left_out)} have no wire")
+        elif nets != first[1]:
+            failures.append(f"{path}: {len(nets - first[1])} nets that {first[0]} lacks and {len(first[1] - nets)} "
+                            f"that it lacks itself")
+        else:
+            say(f"SPEF {corner}: the same {len(nets)} nets as {first[0]}")
+
+
+# Layout
+def check_gds(path, top, size, cells, failures):
+    try:
+        import klayout.db
+    except ImportError:
+        failures.append(f"{path}: the klayout module is needed to read the GDS")
+        return
+    say(f"reading {path}")
+    layout = klayout.db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        failures.append(f"{path}: {error}")
+        return
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [top]:
+        failures.append(f"{path}: top cells {' '.join(tops) or 'none'}, not {top}")
+        return
+    box = layout.top_cell().dbbox()
+    masters = set(cells.values())
+    macros = sorted(master for master in masters if not STANDARD_CELL.search(master))
+    empty = []
+    for master in sorted(masters):
+        index = layout.cell_by_name(master)
+        if index is None:
+            failures.append(f"{path}: no cell {master}")
+            continue
+        if layout.cell(index).is_empty():
+            empty.append(master)
+    for master in sorted(set(empty) - set(macros)):
+        failures.append(f"{path}: standard cell {master} is empty")
+    fill = sum(1 for master in cells.values() if FILL_CELL.search(master))
+    if not fill:
+        failures.append(f"{path}: the layout has no filler or decap cell")
+    say(f"GDS {top}: {box.width():.3f} x {box.height():.3f} um (die {size[0]} x {size[1]}), {len(masters)} masters, "
+        f"{fill} filler and decap instances, empty: {' '.join(empty) or 'none'}")
+
+
+# Stand-alone constraints
+def check_sdc(name, path, failures):
+    text = read_text(path).replace("\\\n", " ")
+    delays = {}
+    clocks = []
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.split("#", 1)[0] if line.lstrip().startswith("#") else line
+        if not line.strip():
+            continue
+        if FORBIDDEN_SDC.search(line):
+            failures.append(f"{path}:{number}: reads outside the file: {line.strip()[:70]}")
+        words = line.split()
+        if words[0] == "create_clock":
+            match = re.search(r"-name (\S+)", line)
+            clocks.append(match.group(1) if match else "?")
+        if words[0] in ("set_input_delay", "set_output_delay"):
+            clock = re.search(r"\[get_clocks \{?([^\]\}]+)\}?\]", line)
+            side = "max" if " -max" in line else "min" if " -min" in line else "both"
+            try:
+                value = float(words[1])
+            except ValueError:
+                failures.append(f"{path}:{number}: delay {words[1]} is no number")
+                continue
+            key = (words[0][4:-6], clock.group(1) if clock else "?", side)
+            delays.setdefault(key, set()).add(round(value, 3))
+    if not clocks:
+        failures.append(f"{path}: no create_clock")
+    if not delays:
+        failures.append(f"{path}: no port delay")
+    summary = "; ".join(f"{kind} {clock} {side} {' '.join(f'{value:g}' for value in sorted(values))}"
+                        for (kind, clock, side), values in sorted(delays.items()))
+    say(f"SDC {name}: clocks {' '.join(clocks)}; {summary}")
+
+
+def read_times(path):
+    times = {}
+    for number, line in enumerate(read_text(path).splitlines()[1:], 2):
+        words = line.split("\t")
+        if len(words) != 5:
+            raise ViewError(f"{path}:{number}: not five columns")
+        times[tuple(words[:3])] = (float(words[3]), float(words[4]))
+    return times
+
+
+def check_times(name, reference_path, check_path, failures, tolerance=0.01):
+    reference = read_times(reference_path)
+    found = read_times(check_path)
+    for key in sorted(set(reference) - set(found)):
+        failures.append(f"{check_path}: no time of {key[1]} {key[0]} at {key[2]}, which the project's constraints give")
+    for key in sorted(set(found) - set(reference)):
+        failures.append(f"{check_path}: a time of {key[1]} {key[0]} at {key[2]}, which the project's constraints lack")
+    worst = 0.0
+    off = []
+    for key in set(reference) & set(found):
+        difference = max(abs(a - b) for a, b in zip(reference[key], found[key]))
+        worst = max(worst, difference)
+        if difference > tolerance:
+            off.append(key[0])
+    if off:
+        failures.append(f"{name}: {len(off)} ports are timed differently from the project's constraints: "
+                        f"{compress(sorted(off, key=port_order))}")
+    say(f"SDC {name}: {len(set(reference) & set(found))} port times against the project's constraints, largest "
+        f"difference {worst:.4f}")
 
 
 def check_liberty(path, corner, pins, ports, exempt, failures):
@@ -479,6 +745,13 @@ def main():
     parser.add_argument("--tied", nargs="*", default=[], metavar="PORT", help="outputs driven by a tie cell")
     parser.add_argument("--unread", nargs="*", default=[], metavar="PORT", help="inputs with no load")
     parser.add_argument("--present", nargs="*", default=[], metavar="FILE", help="further files of the hand-off")
+    parser.add_argument("--top", help="name of the block; default the DEF's design")
+    parser.add_argument("--netlist", help="routed Verilog netlist")
+    parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE", help="parasitics of a corner")
+    parser.add_argument("--gds", help="layout of the block")
+    parser.add_argument("--sdc", action="append", default=[], metavar="NAME=FILE", help="stand-alone constraints")
+    parser.add_argument("--times", action="append", default=[], metavar="NAME=REFERENCE,CHECK",
+                        help="port times under the project's constraints and under the stand-alone file")
     parser.add_argument("--fast", default="ff", help="corner whose clock-to-output must be below the slow one's")
     parser.add_argument("--slow", default="ss", help="slow corner")
     parser.add_argument("--samples", type=int, default=6, help="outputs shown from the corner comparison")
@@ -488,19 +761,49 @@ def main():
     exempt = {kind: set(expand(getattr(args, kind))) for kind in ("held", "no_hold", "tied", "unread")}
     try:
         # Files of the hand-off
-        for path in [args.lef] + [item.partition("=")[2] for item in args.liberty] + args.present:
+        named = [item.partition("=")[2] for item in args.liberty + args.spef + args.sdc]
+        files = list(dict.fromkeys([args.lef] + named + [path for path in (args.netlist, args.gds) if path]
+                                   + args.present))
+        for path in files:
             if not path or not os.path.isfile(path) or os.path.getsize(path) == 0:
                 failures.append(f"{path or 'a --liberty'}: missing or empty")
-        say(f"{len(args.present) + len(args.liberty) + 1} files of the hand-off looked for")
+        say(f"{len(files)} files of the hand-off looked for")
 
         # Read the layout
         say(f"reading {args.def_file}")
-        top, size, ports, cells, nets = read_def(args.def_file, exempt["tied"] | exempt["unread"])
+        top, size, ports, cells, nets, net_names = read_def(args.def_file, exempt["tied"] | exempt["unread"])
+        if args.top and args.top != top:
+            raise ViewError(f"{args.def_file}: design {top}, not {args.top}")
         for name in sorted(set().union(*exempt.values()) - set(ports)):
             failures.append(f"{name} is listed, but is no port of the layout")
         signals = sum(1 for port in ports.values() if port["use"] not in SUPPLIES.values())
         say(f"{top}: die {size[0]} x {size[1]} um, {signals} signal ports")
+        pin_map(ports)
         check_netlist(args.def_file, ports, cells, nets, sorted(exempt["tied"]), sorted(exempt["unread"]), failures)
+
+        # Check the routed netlist, the parasitics and the GDS
+        if args.netlist and os.path.isfile(args.netlist):
+            say(f"reading {args.netlist}")
+            check_netlist_file(args.netlist, top, ports, cells, failures)
+        spefs = [item.partition("=")[::2] for item in args.spef]
+        if spefs and all(os.path.isfile(path) for _, path in spefs):
+            check_spefs(spefs, top, net_names, failures)
+        if args.gds and os.path.isfile(args.gds):
+            check_gds(args.gds, top, size, cells, failures)
+
+        # Check the stand-alone constraints
+        for item in args.sdc:
+            name, _, path = item.partition("=")
+            if os.path.isfile(path):
+                check_sdc(name, path, failures)
+        for item in args.times:
+            name, _, paths = item.partition("=")
+            reference, _, check = paths.partition(",")
+            for path in (reference, check):
+                if not os.path.isfile(path):
+                    failures.append(f"{path or name}: no port times")
+            if os.path.isfile(reference) and os.path.isfile(check):
+                check_times(name, reference, check, failures)
 
         # Check the abstract
         if os.path.isfile(args.lef):
