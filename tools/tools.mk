@@ -21,9 +21,10 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha $(DONT_USE)
 	@grep -E "FLOW-040" $(SYNTH_DIR)/synth.log
 	@echo "synth: $$(tail -1 $(SYNTH_DIR)/synth.log)"
 
-# The flow's make, run by the router, with its own options for placement repair
-FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) PRE_RESIZE_TCL=$(CURDIR)/tools/place_options.tcl
+# The flow's make, run by the router, with its own options for placement repair and the clock tree
+FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) PRE_RESIZE_TCL=$(CURDIR)/tools/place_options.tcl PRE_CTS_TCL=$(CURDIR)/tools/cts_options.tcl
 FLOW_HOOKS += tools/place_options.tcl
+STAMP_cts += tools/cts_options.tcl
 
 # Read a placed layout back as DEF, since the viewer can't read the router's database
 $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
