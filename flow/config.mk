@@ -57,6 +57,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
+# The placer swells cells where its trial routes are crowded until the crowded gcells reach this share of their
+# capacity. At the default of 1.0 it stopped with the top 1% at 0.98 (run final-5), and the clock tree and the
+# repairs then pushed the reference builder and the window cuts past capacity. Asked for 0.85, it reaches about
+# 0.9, which keeps room for them (runs/overflow.rst).
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+
 # Placement repair
 # Repair setup once more on the global placement, then hold the SLVT share a point below the 25% limit, which
 # leaves room for the repairs of the clock tree and routing.
@@ -68,12 +74,19 @@ export SLVT_SHARE_TARGET = 0.24
 # The tree builder keeps skew under 40 ps, which leaves 20 ps of the 60 ps limit to routing, and aims the clock pins
 # at 50 ps of slew at the slow corner so that the typical corner stays under the 60 ps limit. Timing is repaired
 # only after the constraints are read again with the tree in place.
+# The builder must estimate wires by the extraction rules, which the router's own clock-tree options read (see
+# tools/README.rst). By set_wire_rc alone it priced the long wires from the SRAM clock gates to the SRAM clock pins
+# up to 34 ps slow, and those pins then set the skew after routing (runs/overflow.rst).
 export CTS_ARGS = -max_skew 40 -max_sink_slew 50 -root_buf BUFx24_ASAP7_75t_SL \
 	-buf_list "BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Global routing
+# Write the capacity and usage of every gcell, for the congestion picture (scripts/congestion_picture.py)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/congestion_map.tcl
 
 # GDS
 # The SRAMs are abstracts without layout, the kit's as well as the two-clock view, so their cells stay empty in
