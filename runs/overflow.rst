@@ -149,6 +149,53 @@ SRAMs' supply pins (PDN-0195), so the grid was left as it is.
 Note that ovf-2 ended at 63.6% of the core, close to the 64% that the
 floorplan check allows once placed.
 
+Structural attempts
+-------------------
+
+Three runs then changed the structure around the hot spot, each from the
+netlist of commit ``2d53282`` on five threads, taken to global routing and
+judged there. Each started from the main tree's settings with one change.
+
+* ``ovf-3`` halves the rail stacks: M8 straps every 10.8 um per supply
+  instead of 5.4 um (``-spacing 3.8 -pitch 10.8``), so a stack column stands
+  every 5.4 um instead of every 2.7 um. If the stacks set the overflow, half
+  of it should have gone.
+* ``ovf-4`` keeps the grid and caps the placement density at 45% over the
+  reference builder (x 135 to 195 um, y 80 to 135 um) and the window cuts
+  (x 125 to 155 um, y 35 to 65 um), with soft blockages written before the
+  first global placement. A hard blockage stopped detailed placement, which
+  held the 362 taps under it as misplaced.
+* ``ovf-5`` keeps both and lets the clock nets use M2 and M3
+  (``MIN_CLK_ROUTING_LAYER`` M2 in place of M4), since the builder holds
+  about 10,500 of the 26,000 registers and its clock wires compete for M4
+  and M6.
+
+======================================  =======  =======  =======  =======
+figure                                  ovf-1    ovf-3    ovf-4    ovf-5
+======================================  =======  =======  =======  =======
+overflow after the first route          292      258      2,929    233
+overflow before detailed routing        235      236      1,434    232
+of it on M6                                      181      937      164
+of it on M4                                      27       294      39
+of it on M2                                      26       166      22
+placer, top 1% of the target            1.058    1.065    1.030    1.065
+core_clk skew, tree builder, ps         32.4     30.4     28.1     35.2
+======================================  =======  =======  =======  =======
+
+None of the three removed the overflow. Half the stacks left the count where
+it was: the congestion map of ovf-3 shows the overflow on M6 moved into the
+gcells between the remaining columns, so the columns decide where the
+excess shows and not how large it is. The density cap made it six times
+worse, because the builder's cells piled up at the edge of the regions and
+their nets then crossed them. Clock wires on M2 and M3 freed as little as the
+other two. What is left is the wiring demand of the reference path itself,
+the gather, the slots and the cuts, whose nets were traced above. Removing it
+takes an RTL change that narrows that path (fewer reference registers in
+the gather, or a narrower broadcast to the cuts), which the RTL freeze and
+the time left did not allow. The detailed router still finished every
+earlier layout with no violation. The grid of ovf-3 was not kept, since it
+gained nothing and would have raised the IR drop.
+
 core_clk skew
 -------------
 
@@ -197,6 +244,7 @@ Not checked
 -----------
 
 No sign-off run, scan shift simulation, equivalence check or four-state
-reset check was made on ovf-1 or ovf-2. The RTL is unchanged, so the unit
+reset check was made on ovf-1 to ovf-5, and ovf-3 to ovf-5 stopped after
+global routing. The RTL is unchanged, so the unit
 and top benches were not run. The skew at TT and FF has no limit and was
 30.4 and 31.9 ps in ovf-2.
