@@ -153,3 +153,36 @@ Both bars pass, so the pending row for the draw over all modules is removed.
 The control draw keeps its two survivors, ``imd_scheduler.sv:259`` and
 ``imd_scheduler_shape.sv:177``, for the reasons given under mutants-2 (the
 first then at line 217).
+
+Tests for the survivors
+-----------------------
+
+The four survivors of mutants-5 were checked again against the RTL, each
+with a hand-written copy of the mutant that was not committed.
+
+Two of them change no port for any input. ``imd_neighbour_ref.sv:97`` takes
+its arm for chroma top sample 30 only for a chroma block wider than 30
+samples. The chroma instance takes ``log2w`` from a register that the gather
+loads in every cycle with the luma ``log2w`` less one, and ``shape_log2w``
+gives 2 to 5 for all sixteen shape codes, so no chroma block is wider than 16.
+``imd_pred_lane_window.sv:111`` compares with 16 in place of 48. The 16x16
+block still sets the 32x8 comparator, which picks the same entries 48 to 50,
+and the value 16 matches only a block 8 wide and 4 high. Its entries 48 to 50
+are top samples past twice the width for luma, which the reference builder
+sets to zero, and for chroma (16x8 luma) entries past the end of the chroma
+line or the zeros that pad the 49-entry chroma array to 97 entries. The
+mutant therefore ORs only zeros into the planar above-right samples.
+
+The other two are reached by legal inputs but not seen at the ports.
+``lampanga_imd.sv:50`` opens every clock gate in functional mode, and
+``imd_finalist_buffer.sv:41`` stops the count of a buffer whose ``full`` flag
+cannot rise (its ``empty`` flag is left open, and the credits of the
+finalist lane keep it at three blocks of four). Two checkers bound into the
+RTL from the bench caught both: a clock gate that passes an edge with its
+enable low while ``scan_en`` and ``scan_mode`` are 0, and a buffer count
+that differs from the entries pushed and popped. With either mutant all
+twelve runs failed, and without them all twelve passed (39.6 s). They were
+not kept, because the sign-off command's rules for the bench say that it
+does not reach inside the design, which a bound checker does. Both mutants
+stay survivors until a check at the ports can see them, and the count of
+caught mutants stays at 26 of 30.
