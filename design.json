@@ -32,7 +32,10 @@
     "rtl/imd_pred_lane_filter.sv",
     "rtl/imd_pred_lane_output.sv",
     "rtl/imd_pred_lane_place.sv",
+    "rtl/imd_pred_lane_pdpc.sv",
     "rtl/imd_pred_lane_project.sv",
+    "rtl/imd_pred_lane_reach.sv",
+    "rtl/imd_pred_lane_side.sv",
     "rtl/imd_pred_lane_taps.sv",
     "rtl/imd_pred_lane_weights.sv",
     "rtl/imd_pred_lane_window.sv",

@@ -154,6 +154,38 @@ module imd_pred_lane
     .along_inverse  (along_inverse_1)
   );
 
+  // find the PDPC run and groups, cycles 0 to 2
+  logic [6:0] side_start_3;
+  logic [4:0] side_offset_3 [4];
+  logic       side_reverse_3;
+  logic       side_smooth_3;
+  logic       pdpc_flat_3;
+  logic       pdpc_relative_3;
+  logic       pdpc_active_3;
+  logic [1:0] pdpc_scale_3;
+  logic [1:0] pdpc_along_3;
+  logic [1:0] pdpc_across_3;
+
+  imd_pred_lane_reach u_reach (
+    .clk       (clk),
+    .in_mode   (in_mode),
+    .in_log2w  (in_log2w),
+    .in_log2h  (in_log2h),
+    .in_chroma (in_chroma),
+    .in_tx     (in_tx),
+    .in_ty     (in_ty),
+    .start     (side_start_3),
+    .offset    (side_offset_3),
+    .reverse   (side_reverse_3),
+    .smooth    (side_smooth_3),
+    .flat      (pdpc_flat_3),
+    .relative  (pdpc_relative_3),
+    .active    (pdpc_active_3),
+    .scale     (pdpc_scale_3),
+    .along     (pdpc_along_3),
+    .across    (pdpc_across_3)
+  );
+
   // place the rows, cycle 1
   tile_t              tile_2;
   logic [4:0]         fraction_2 [4];
@@ -275,6 +307,51 @@ module imd_pred_lane
     .phase        (phase_3),
     .pick         (pick_5)
   );
+
+  // cut the PDPC side samples, cycles 3 and 4
+  logic [SAMPLE_BITS-1:0] side_5 [4][4];
+
+  imd_pred_lane_side u_side (
+    .clk      (clk),
+    .in_ref   (in_ref),
+    .log2h    (tile_3.log2h),
+    .start    (side_start_3),
+    .offset   (side_offset_3),
+    .reverse  (side_reverse_3),
+    .smooth   (side_smooth_3),
+    .flat     (pdpc_flat_3),
+    .relative (pdpc_relative_3),
+    .group    (side_5)
+  );
+
+  // carry the PDPC terms to the combine
+  localparam int PDPC_FIRST = 3;
+  localparam int PDPC_LAST = 9;
+
+  typedef struct packed {
+    logic       active;
+    logic       flat;
+    logic       relative;
+    logic [1:0] scale;
+    logic [1:0] along;
+    logic [1:0] across;
+  } pdpc_t;
+
+  pdpc_t                  pdpc_pipe [PDPC_FIRST:PDPC_LAST];
+  logic [SAMPLE_BITS-1:0] side_pipe [5:PDPC_LAST][4][4];
+
+  assign pdpc_pipe[PDPC_FIRST] = '{pdpc_active_3, pdpc_flat_3, pdpc_relative_3, pdpc_scale_3, pdpc_along_3,
+                                   pdpc_across_3};
+  assign side_pipe[5] = side_5;
+
+  always_ff @(posedge clk) begin
+    for (int s = PDPC_FIRST + 1; s <= PDPC_LAST; s++) begin
+      pdpc_pipe[s] <= pdpc_pipe[s-1];
+    end
+    for (int s = 6; s <= PDPC_LAST; s++) begin
+      side_pipe[s] <= side_pipe[s-1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     tile_4.planar <= tile_3.planar;
@@ -457,10 +534,25 @@ module imd_pred_lane
     vertical_10 <= vertical_9;
   end
 
-  // order the tile, cycle 10
+  // apply PDPC and order the tile, cycle 10
+  logic [SAMPLE_BITS-1:0] filtered_10 [4][4];
+
+  imd_pred_lane_pdpc u_pdpc (
+    .clk      (clk),
+    .group    (side_pipe[PDPC_LAST]),
+    .active   (pdpc_pipe[PDPC_LAST].active),
+    .flat     (pdpc_pipe[PDPC_LAST].flat),
+    .relative (pdpc_pipe[PDPC_LAST].relative),
+    .scale    (pdpc_pipe[PDPC_LAST].scale),
+    .along    (pdpc_pipe[PDPC_LAST].along),
+    .across   (pdpc_pipe[PDPC_LAST].across),
+    .sample   (sample_10),
+    .filtered (filtered_10)
+  );
+
   imd_pred_lane_output u_output (
     .clk      (clk),
-    .sample   (sample_10),
+    .sample   (filtered_10),
     .vertical (vertical_10),
     .pred     (out_pred)
   );

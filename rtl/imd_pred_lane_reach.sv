@@ -1,0 +1,230 @@
+// Prediction lane PDPC reach
+
+module imd_pred_lane_reach (
+  input  logic       clk,
+
+  input  logic [6:0] in_mode,
+  input  logic [2:0] in_log2w,
+  input  logic [2:0] in_log2h,
+  input  logic       in_chroma,
+  input  logic [2:0] in_tx,
+  input  logic [2:0] in_ty,
+
+  output logic [6:0] start,
+  output logic [4:0] offset [4],
+  output logic       reverse,
+  output logic       smooth,
+  output logic       flat,
+  output logic       relative,
+  output logic       active,
+  output logic [1:0] scale,
+  output logic [1:0] along,
+  output logic [1:0] across
+);
+
+  // wide-angle replacement of the candidates with PDPC
+  logic       wider;
+  logic       taller;
+  logic [2:0] ratio;
+  logic       replaced;
+
+  assign wider = in_log2w > in_log2h;
+  assign taller = in_log2h > in_log2w;
+  assign ratio = wider ? in_log2w - in_log2h : in_log2h - in_log2w;
+
+  always_comb begin
+    case (in_mode)
+      7'd2, 7'd3: replaced = wider;
+      7'd10: replaced = wider && ratio >= 3'd2;
+      7'd56: replaced = taller && ratio >= 3'd3;
+      7'd58: replaced = taller && ratio >= 3'd2;
+      7'd64, 7'd65: replaced = taller;
+      default: replaced = 1'b0;
+    endcase
+  end
+
+  // inverse angle and floor(log2(3 * invAngle - 2)) of the angular candidates
+  logic [12:0] mode_inverse;
+  logic [3:0]  inverse_log2;
+  logic        angular;
+
+  always_comb begin
+    angular = 1'b1;
+    case ({in_mode, replaced})
+      {7'd2, 1'b0}: {mode_inverse, inverse_log2} = {13'd512, 4'd10};
+      {7'd2, 1'b1}: {mode_inverse, inverse_log2} = {13'd468, 4'd10};
+      {7'd3, 1'b0}: {mode_inverse, inverse_log2} = {13'd565, 4'd10};
+      {7'd3, 1'b1}: {mode_inverse, inverse_log2} = {13'd420, 4'd10};
+      {7'd10, 1'b0}: {mode_inverse, inverse_log2} = {13'd1365, 4'd11};
+      {7'd10, 1'b1}: {mode_inverse, inverse_log2} = {13'd161, 4'd8};
+      {7'd54, 1'b0}: {mode_inverse, inverse_log2} = {13'd4096, 4'd13};
+      {7'd56, 1'b0}: {mode_inverse, inverse_log2} = {13'd2048, 4'd12};
+      {7'd56, 1'b1}: {mode_inverse, inverse_log2} = {13'd96, 4'd8};
+      {7'd58, 1'b0}: {mode_inverse, inverse_log2} = {13'd1365, 4'd11};
+      {7'd58, 1'b1}: {mode_inverse, inverse_log2} = {13'd161, 4'd8};
+      {7'd64, 1'b0}: {mode_inverse, inverse_log2} = {13'd630, 4'd10};
+      {7'd64, 1'b1}: {mode_inverse, inverse_log2} = {13'd364, 4'd10};
+      {7'd65, 1'b0}: {mode_inverse, inverse_log2} = {13'd565, 4'd10};
+      {7'd65, 1'b1}: {mode_inverse, inverse_log2} = {13'd420, 4'd10};
+      default: begin
+        {mode_inverse, inverse_log2} = {13'd0, 4'd15};
+        angular = 1'b0;
+      end
+    endcase
+  end
+
+  // nScale, and which side the tile runs along
+  logic       mode_vertical;
+  logic       mode_flat;
+  logic       mode_relative;
+  logic [2:0] side_log2;
+  logic [4:0] angular_scale;
+  logic [1:0] flat_scale;
+
+  assign mode_vertical = ((in_mode >= 7'd34) ^ replaced) || in_mode < 7'd2;
+  assign mode_flat = in_mode < 7'd2;
+  assign mode_relative = in_mode == 7'd18 || in_mode == 7'd50;
+  assign side_log2 = mode_vertical ? in_log2h : in_log2w;
+  assign angular_scale = {2'b00, side_log2} + 5'd8 - {1'b0, inverse_log2};
+  assign flat_scale = 2'(({1'b0, in_log2w} + {1'b0, in_log2h} - 4'd2) >> 2);
+
+  logic [2:0] tile_along;
+  logic [2:0] tile_across;
+
+  assign tile_along = mode_vertical ? in_tx : in_ty;
+  assign tile_across = mode_vertical ? in_ty : in_tx;
+
+  // register the mode, cycle 0
+  logic        vertical_1;
+  logic        flat_1;
+  logic        relative_1;
+  logic        active_1;
+  logic        smooth_1;
+  logic [1:0]  scale_1;
+  logic [12:0] inverse_1;
+  logic [2:0]  along_1;
+  logic [2:0]  across_1;
+  logic [2:0]  log2h_1;
+  logic [2:0]  tx_1;
+
+  always_ff @(posedge clk) begin
+    vertical_1 <= mode_vertical;
+    flat_1 <= mode_flat;
+    relative_1 <= mode_relative;
+    active_1 <= mode_flat || mode_relative || (angular && !angular_scale[4]);
+    smooth_1 <= !in_chroma && {1'b0, in_log2w} + {1'b0, in_log2h} > 4'd5 && (in_mode == 7'd0 || (in_mode == 7'd2 && !replaced));
+    if (angular) begin
+      scale_1 <= angular_scale[4] ? 2'd0 : (angular_scale[3:0] > 4'd2 ? 2'd2 : angular_scale[1:0]);
+    end else begin
+      scale_1 <= flat_scale;
+    end
+    inverse_1 <= mode_inverse;
+    along_1 <= tile_along;
+    across_1 <= tile_across;
+    log2h_1 <= in_log2h;
+    tx_1 <= in_tx;
+  end
+
+  // Find the opposite-side step of each column and the columns with a weight, cycle 1.
+  // Steps are zero for the modes that read straight across.
+  logic [16:0] product [4];
+  logic [6:0]  step [4];
+  logic [3:0]  used;
+  logic        across_used;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      product[i] = 17'({along_1, 2'(i)} + 5'd1) * 17'(inverse_1) + 17'd256;
+      step[i] = 7'(product[i] >> 9);
+      used[i] = active_1 && along_1 <= 3'd2 && (6'({along_1, 2'(i)}) << 1) >> scale_1 < 6'd6;
+    end
+    across_used = flat_1 && across_1 <= 3'd1 && (6'({across_1, 2'b00}) << 1) >> scale_1 < 6'd6;
+  end
+
+  logic       vertical_2;
+  logic       flat_2;
+  logic       relative_2;
+  logic       active_2;
+  logic       smooth_2;
+  logic [1:0] scale_2;
+  logic [6:0] step_2 [4];
+  logic [3:0] used_2;
+  logic       across_used_2;
+  logic [2:0] along_2;
+  logic [2:0] across_2;
+  logic [2:0] log2h_2;
+  logic [2:0] tx_2;
+
+  always_ff @(posedge clk) begin
+    vertical_2 <= vertical_1;
+    flat_2 <= flat_1;
+    relative_2 <= relative_1;
+    active_2 <= active_1;
+    smooth_2 <= smooth_1;
+    scale_2 <= scale_1;
+    step_2 <= step;
+    used_2 <= used;
+    across_used_2 <= across_used;
+    along_2 <= along_1;
+    across_2 <= across_1;
+    log2h_2 <= log2h_1;
+    tx_2 <= tx_1;
+  end
+
+  // place the run in the L array and the groups in the run, cycle 2
+  // Vertical modes read the left column downwards, so their run ends at the farthest
+  // used step and the groups count back from it.
+  logic [6:0] corner;
+  logic [6:0] far_step;
+  logic [6:0] run_start;
+  logic [6:0] top_start;
+  logic [4:0] group [4];
+
+  assign corner = 7'd2 << log2h_2;
+  assign top_start = corner + 7'd1 + {2'b00, tx_2, 2'b00};
+
+  always_comb begin
+    far_step = step_2[0];
+    for (int i = 1; i < 4; i++) begin
+      if (used_2[i]) begin
+        far_step = step_2[i];
+      end
+    end
+
+    if (vertical_2) begin
+      run_start = corner - 7'd4 - {2'b00, across_2, 2'b00} - far_step;
+    end else begin
+      run_start = corner + 7'd1 + {2'b00, across_2, 2'b00} + step_2[0];
+    end
+    for (int i = 0; i < 4; i++) begin
+      group[i] = '0;
+      if (used_2[i]) begin
+        group[i] = 5'(vertical_2 ? far_step - step_2[i] : step_2[i] - step_2[0]);
+      end
+    end
+
+    // planar and DC take the top samples of the tile columns as group 1
+    if (flat_2) begin
+      if (!used_2[0]) begin
+        run_start = top_start;
+        group[1] = '0;
+      end else begin
+        group[1] = across_used_2 ? 5'(top_start - run_start) : 5'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start <= run_start;
+    offset <= group;
+    reverse <= vertical_2;
+    smooth <= smooth_2;
+    flat <= flat_2;
+    relative <= relative_2;
+    active <= active_2;
+    scale <= scale_2;
+    along <= along_2 > 3'd2 ? 2'd3 : along_2[1:0];
+    across <= across_2 > 3'd2 ? 2'd3 : across_2[1:0];
+  end
+
+endmodule

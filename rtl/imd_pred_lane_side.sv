@@ -1,0 +1,153 @@
+// Prediction lane PDPC side cut
+
+module imd_pred_lane_side
+  import imd_pkg::SAMPLE_BITS, imd_pkg::REF_LEN;
+(
+  input  logic                           clk,
+
+  input  logic [REF_LEN*SAMPLE_BITS-1:0] in_ref,
+  input  logic [2:0]                     log2h,
+  input  logic [6:0]                     start,
+  input  logic [4:0]                     offset [4],
+  input  logic                           reverse,
+  input  logic                           smooth,
+  input  logic                           flat,
+  input  logic                           relative,
+
+  output logic [SAMPLE_BITS-1:0]         group [4][4]
+);
+
+  localparam int RUN = 22;
+  localparam int COARSE = RUN + 7;
+  localparam int SPAN = 128;
+
+  // Over all block sizes, modes and tiles, group i starts only at the run offsets set in REACH[i].
+  localparam logic [16:0] REACH [4] = '{17'h1113f, 17'h0237f, 17'h0003f, 17'h0010f};
+
+  logic [SAMPLE_BITS-1:0] entry [REF_LEN];
+
+  always_comb begin
+    for (int i = 0; i < REF_LEN; i++) begin
+      entry[i] = in_ref[SAMPLE_BITS*i +: SAMPLE_BITS];
+    end
+  end
+
+  // Shift by the multiples of 8 in the cut's cycle, since the array arrives late. Run entry 0
+  // sits one below the start, for the reference filter.
+  logic [SAMPLE_BITS-1:0] coarse [7:3][SPAN];
+
+  always_comb begin
+    for (int p = 0; p < SPAN; p++) begin
+      coarse[7][p] = p >= 1 && p <= REF_LEN ? entry[p-1] : '0;
+    end
+    for (int k = 6; k >= 3; k--) begin
+      for (int p = 0; p < SPAN; p++) begin
+        if (p >= COARSE + (1 << k) - 8) begin
+          coarse[k][p] = '0;
+        end else if (start[k] && p + (1 << k) < SPAN) begin
+          coarse[k][p] = coarse[k+1][p+(1<<k)];
+        end else if (start[k]) begin
+          coarse[k][p] = '0;
+        end else begin
+          coarse[k][p] = coarse[k+1][p];
+        end
+      end
+    end
+  end
+
+  logic [SAMPLE_BITS-1:0] corner;
+
+  always_comb begin
+    case (log2h)
+      3'd2: corner = entry[8];
+      3'd3: corner = entry[16];
+      3'd4: corner = entry[32];
+      default: corner = entry[64];
+    endcase
+  end
+
+  logic [SAMPLE_BITS-1:0] coarse_late [COARSE];
+  logic [2:0]             fine_late;
+  logic [4:0]             offset_late [4];
+  logic                   reverse_late;
+  logic                   smooth_late;
+  logic                   flat_late;
+  logic                   relative_late;
+  logic [SAMPLE_BITS-1:0] corner_late;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < COARSE; p++) begin
+      coarse_late[p] <= coarse[3][p];
+    end
+    fine_late <= start[2:0];
+    offset_late <= offset;
+    reverse_late <= reverse;
+    smooth_late <= smooth;
+    flat_late <= flat;
+    relative_late <= relative;
+    corner_late <= corner;
+  end
+
+  // shift by the last steps
+  logic [SAMPLE_BITS-1:0] fine [4][COARSE];
+
+  always_comb begin
+    fine[3] = coarse_late;
+    for (int k = 2; k >= 0; k--) begin
+      for (int p = 0; p < COARSE; p++) begin
+        if (p >= RUN + (1 << k) - 1) begin
+          fine[k][p] = '0;
+        end else if (fine_late[k]) begin
+          fine[k][p] = fine[k+1][p+(1<<k)];
+        end else begin
+          fine[k][p] = fine[k+1][p];
+        end
+      end
+    end
+  end
+
+  // [1 2 1] filter where the mode reads the filtered array
+  logic [SAMPLE_BITS-1:0] run [RUN];
+
+  always_comb begin
+    for (int j = 0; j < RUN; j++) begin
+      run[j] = fine[0][j];
+    end
+    if (smooth_late) begin
+      for (int j = 1; j < RUN - 1; j++) begin
+        run[j] = SAMPLE_BITS'(({2'b00, fine[0][j-1]} + {1'b0, fine[0][j], 1'b0} + {2'b00, fine[0][j+1]} + 12'd2) >> 2);
+      end
+    end
+  end
+
+  // pick the four groups and turn those of the left column around
+  logic [SAMPLE_BITS-1:0] picked [4][4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int e = 0; e < 4; e++) begin
+        picked[i][e] = '0;
+        for (int o = 0; o <= 16; o++) begin
+          if (REACH[i][o] && offset_late[i] == 5'(o)) begin
+            picked[i][e] = run[1+o+e];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      for (int r = 0; r < 4; r++) begin
+        if (i == 1 && relative_late) begin
+          group[i][r] <= corner_late;
+        end else if (reverse_late && !(i == 1 && flat_late)) begin
+          group[i][r] <= picked[i][3-r];
+        end else begin
+          group[i][r] <= picked[i][r];
+        end
+      end
+    end
+  end
+
+endmodule
