@@ -159,7 +159,7 @@ module imd_pred_lane
   logic [4:0] side_offset_3 [4];
   logic       side_reverse_3;
   logic       side_smooth_3;
-  logic       pdpc_flat_3;
+  logic       pdpc_planar_3;
   logic       pdpc_relative_3;
   logic       pdpc_active_3;
   logic [1:0] pdpc_scale_3;
@@ -178,7 +178,7 @@ module imd_pred_lane
     .offset    (side_offset_3),
     .reverse   (side_reverse_3),
     .smooth    (side_smooth_3),
-    .flat      (pdpc_flat_3),
+    .planar    (pdpc_planar_3),
     .relative  (pdpc_relative_3),
     .active    (pdpc_active_3),
     .scale     (pdpc_scale_3),
@@ -319,7 +319,6 @@ module imd_pred_lane
     .offset   (side_offset_3),
     .reverse  (side_reverse_3),
     .smooth   (side_smooth_3),
-    .flat     (pdpc_flat_3),
     .relative (pdpc_relative_3),
     .group    (side_5)
   );
@@ -330,7 +329,7 @@ module imd_pred_lane
 
   typedef struct packed {
     logic       active;
-    logic       flat;
+    logic       planar;
     logic       relative;
     logic [1:0] scale;
     logic [1:0] along;
@@ -340,16 +339,26 @@ module imd_pred_lane
   pdpc_t                  pdpc_pipe [PDPC_FIRST:PDPC_LAST];
   logic [SAMPLE_BITS-1:0] side_pipe [5:PDPC_LAST][4][4];
 
-  assign pdpc_pipe[PDPC_FIRST] = '{pdpc_active_3, pdpc_flat_3, pdpc_relative_3, pdpc_scale_3, pdpc_along_3,
+  assign pdpc_pipe[PDPC_FIRST] = '{pdpc_active_3, pdpc_planar_3, pdpc_relative_3, pdpc_scale_3, pdpc_along_3,
                                    pdpc_across_3};
   assign side_pipe[5] = side_5;
 
+  // Planar reads its PDPC samples from its own taps, which hold the filtered left sample of
+  // each row and the top samples of the tile columns. Group 1 takes the top samples.
   always_ff @(posedge clk) begin
     for (int s = PDPC_FIRST + 1; s <= PDPC_LAST; s++) begin
       pdpc_pipe[s] <= pdpc_pipe[s-1];
     end
     for (int s = 6; s <= PDPC_LAST; s++) begin
       side_pipe[s] <= side_pipe[s-1];
+    end
+    if (pdpc_pipe[7].planar) begin
+      for (int n = 0; n < 4; n++) begin
+        side_pipe[8][0][n] <= taps_7[n][0];
+        side_pipe[8][1][n] <= taps_7[0][n+1];
+        side_pipe[8][2][n] <= taps_7[n][0];
+        side_pipe[8][3][n] <= taps_7[n][0];
+      end
     end
   end
 
@@ -403,6 +412,7 @@ module imd_pred_lane
   logic       smooth_6;
   logic       linear_6;
   logic       flat_6;
+  logic       dc_6;
   logic [2:0] log2w_6;
   logic [2:0] log2h_6;
   logic [2:0] tx_6;
@@ -416,6 +426,7 @@ module imd_pred_lane
     smooth_6 <= tile_5.smooth;
     linear_6 <= tile_5.linear;
     flat_6 <= tile_5.planar || tile_5.dc;
+    dc_6 <= tile_5.dc;
     log2w_6 <= tile_5.log2w;
     log2h_6 <= tile_5.log2h;
     tx_6 <= tile_5.tx;
@@ -429,6 +440,7 @@ module imd_pred_lane
   logic       gauss_7;
   logic       smooth_7;
   logic       linear_7;
+  logic       dc_7;
   logic [2:0] log2w_7;
   logic [2:0] log2h_7;
   logic [2:0] tx_7;
@@ -446,6 +458,7 @@ module imd_pred_lane
     gauss_7 <= gauss_6;
     smooth_7 <= smooth_6;
     linear_7 <= linear_6;
+    dc_7 <= dc_6;
     log2w_7 <= log2w_6;
     log2h_7 <= log2h_6;
     tx_7 <= tx_6;
@@ -495,6 +508,7 @@ module imd_pred_lane
     .smooth      (smooth_7),
     .linear      (linear_7),
     .planar      (flat_7),
+    .dc          (dc_7),
     .corner_copy (corner_copy_7),
     .fraction    (fraction_7),
     .log2w       (log2w_7),
@@ -507,6 +521,7 @@ module imd_pred_lane
   );
 
   // filter and clip the rows, cycles 8 and 9
+  logic [SAMPLE_BITS-1:0] clipped_9 [4][4];
   logic [SAMPLE_BITS-1:0] sample_10 [4][4];
 
   for (genvar r = 0; r < 4; r++) begin : g_row
@@ -519,6 +534,7 @@ module imd_pred_lane
       .weight_a (weight_a_8[r]),
       .weight_b (weight_b_8[r]),
       .weight_c (weight_c_8[r]),
+      .clipped  (clipped_9[r]),
       .sample   (sample_10[r])
     );
   end
@@ -541,11 +557,12 @@ module imd_pred_lane
     .clk      (clk),
     .group    (side_pipe[PDPC_LAST]),
     .active   (pdpc_pipe[PDPC_LAST].active),
-    .flat     (pdpc_pipe[PDPC_LAST].flat),
+    .planar   (pdpc_pipe[PDPC_LAST].planar),
     .relative (pdpc_pipe[PDPC_LAST].relative),
     .scale    (pdpc_pipe[PDPC_LAST].scale),
     .along    (pdpc_pipe[PDPC_LAST].along),
     .across   (pdpc_pipe[PDPC_LAST].across),
+    .clipped  (clipped_9),
     .sample   (sample_10),
     .filtered (filtered_10)
   );

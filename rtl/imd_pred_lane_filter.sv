@@ -13,6 +13,7 @@ module imd_pred_lane_filter
   input  logic [8:0]           weight_b [4],
   input  logic [5:0]           weight_c [4],
 
+  output logic [SAMPLE_BITS-1:0] clipped [4],
   output logic [SAMPLE_BITS-1:0] sample [4]
 );
 
@@ -122,16 +123,20 @@ module imd_pred_lane_filter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int x = 0; x < 4; x++) begin
       if (whole[x][11]) begin
-        sample[x] <= '0;
+        clipped[x] = '0;
       end else if (whole[x][10]) begin
-        sample[x] <= '1;
+        clipped[x] = '1;
       end else begin
-        sample[x] <= whole[x][9:0];
+        clipped[x] = whole[x][9:0];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sample <= clipped;
   end
 
 endmodule

@@ -7,11 +7,12 @@ module imd_pred_lane_pdpc
 
   input  logic [SAMPLE_BITS-1:0] group [4][4],
   input  logic                   active,
-  input  logic                   flat,
+  input  logic                   planar,
   input  logic                   relative,
   input  logic [1:0]             scale,
   input  logic [1:0]             along,
   input  logic [1:0]             across,
+  input  logic [SAMPLE_BITS-1:0] clipped [4][4],
 
   input  logic [SAMPLE_BITS-1:0] sample [4][4],
   output logic [SAMPLE_BITS-1:0] filtered [4][4]
@@ -22,9 +23,9 @@ module imd_pred_lane_pdpc
   localparam logic [5:0] ALONG_SHIFTS [4] = '{6'h15, 6'h37, 6'h3e, 6'h2a};
   localparam logic [5:0] ACROSS_SHIFTS [4] = '{6'h11, 6'h26, 6'h14, 6'h08};
 
-  // shift of each column and row weight, 6 for none
-  logic [2:0] along_shift [4];
-  logic [2:0] across_shift [4];
+  // one-hot weight shift of each column and row, none where the weight is zero
+  logic [5:0] along_shift [4];
+  logic [5:0] across_shift [4];
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
@@ -33,56 +34,78 @@ module imd_pred_lane_pdpc
 
       along_code = {1'b0, along, 2'(n), 1'b0} >> scale;
       across_code = {1'b0, across, 2'(n), 1'b0} >> scale;
-      along_shift[n] = active && along_code < 6'd6 ? along_code[2:0] : 3'd6;
-      across_shift[n] = flat && across_code < 6'd6 ? across_code[2:0] : 3'd6;
+      along_shift[n] = active ? 6'(6'd1 << along_code) & ALONG_SHIFTS[n] : 6'd0;
+      across_shift[n] = planar ? 6'(6'd1 << across_code) & ACROSS_SHIFTS[n] : 6'd0;
     end
   end
 
-  logic [SAMPLE_BITS-1:0] group_late [4][4];
-  logic [2:0]             along_late [4];
-  logic [2:0]             across_late [4];
-  logic                   shared_late;
-  logic                   relative_late;
-
-  always_ff @(posedge clk) begin
-    group_late <= group;
-    along_late <= along_shift;
-    across_late <= across_shift;
-    shared_late <= flat || relative;
-    relative_late <= relative;
-  end
-
-  // weighted differences to the left and top samples, rounded and added to the prediction
-  function automatic logic signed [17:0] weighted(input logic signed [11:0] difference, input logic [2:0] shift,
-                                                  input logic [5:0] shifts);
-    weighted = '0;
+  // Split a weighted difference d * 32 >> k into its whole part in units of 64 and the
+  // six bits below it.
+  function automatic logic [16:0] split(input logic signed [SAMPLE_BITS:0] difference, input logic [5:0] shift);
+    logic [SAMPLE_BITS:0] whole;
+    logic [5:0]           rest;
+    whole = '0;
+    rest = '0;
     for (int k = 0; k < 6; k++) begin
-      if (shifts[k] && shift == 3'(k)) begin
-        weighted = 18'(difference) <<< (5 - k);
+      if (shift[k]) begin
+        whole |= 11'(difference >>> (k + 1));
+        rest |= 6'(difference << (5 - k));
       end
     end
+    return {whole, rest};
   endfunction
+
+  // Weight the differences to the prediction a cycle early, from the clipped samples before
+  // their register, so that the last cycle only adds. Modes 18 and 50 take theirs to the
+  // corner, which group 1 holds.
+  logic signed [SAMPLE_BITS-1:0] left_term [4][4];
+  logic signed [SAMPLE_BITS-1:0] top_term [4][4];
+  logic [1:0]                    carry [4][4];
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       for (int i = 0; i < 4; i++) begin
         logic [SAMPLE_BITS-1:0] side;
         logic [SAMPLE_BITS-1:0] base;
-        logic signed [17:0]     sum;
-        logic signed [12:0]     result;
+        logic [16:0]            left;
+        logic [16:0]            top;
+        logic [7:0]             low;
 
-        side = i == 1 && shared_late ? group_late[0][r] : group_late[i][r];
-        base = relative_late ? group_late[1][0] : sample[r][i];
-        sum = weighted($signed({2'b00, side}) - $signed({2'b00, base}), along_late[i], ALONG_SHIFTS[i])
-            + weighted($signed({2'b00, group_late[1][i]}) - $signed({2'b00, sample[r][i]}), across_late[r],
-                       ACROSS_SHIFTS[r])
-            + 18'sd32;
-        result = $signed({3'b000, sample[r][i]}) + 13'(sum >>> 6);
+        side = i == 1 && (planar || relative) ? group[0][r] : group[i][r];
+        base = relative ? group[1][0] : clipped[r][i];
+        left = split($signed({1'b0, side}) - $signed({1'b0, base}), along_shift[i]);
+        top = split($signed({1'b0, group[1][i]}) - $signed({1'b0, clipped[r][i]}), across_shift[r]);
+        low = {2'b00, left[5:0]} + {2'b00, top[5:0]} + 8'd32;
+        left_term[r][i] = left[15:6];
+        top_term[r][i] = top[15:6];
+        carry[r][i] = low[7:6];
+      end
+    end
+  end
+
+  logic signed [SAMPLE_BITS-1:0] left_late [4][4];
+  logic signed [SAMPLE_BITS-1:0] top_late [4][4];
+  logic [1:0]                    carry_late [4][4];
+
+  always_ff @(posedge clk) begin
+    left_late <= left_term;
+    top_late <= top_term;
+    carry_late <= carry;
+  end
+
+  // add the terms to the prediction
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      for (int i = 0; i < 4; i++) begin
+        logic signed [11:0] result;
+
+        result = $signed({2'b00, sample[r][i]}) + 12'(left_late[r][i]) + 12'(top_late[r][i])
+               + $signed({10'd0, carry_late[r][i]});
 
         // clip, for modes 18 and 50
         if (result < 0) begin
           filtered[r][i] = '0;
-        end else if (result > 13'sd1023) begin
+        end else if (result > 12'sd1023) begin
           filtered[r][i] = '1;
         end else begin
           filtered[r][i] = result[SAMPLE_BITS-1:0];

@@ -14,7 +14,7 @@ module imd_pred_lane_reach (
   output logic [4:0] offset [4],
   output logic       reverse,
   output logic       smooth,
-  output logic       flat,
+  output logic       planar,
   output logic       relative,
   output logic       active,
   output logic [1:0] scale,
@@ -75,14 +75,14 @@ module imd_pred_lane_reach (
 
   // nScale, and which side the tile runs along
   logic       mode_vertical;
-  logic       mode_flat;
+  logic       mode_planar;
   logic       mode_relative;
   logic [2:0] side_log2;
   logic [4:0] angular_scale;
   logic [1:0] flat_scale;
 
   assign mode_vertical = ((in_mode >= 7'd34) ^ replaced) || in_mode < 7'd2;
-  assign mode_flat = in_mode < 7'd2;
+  assign mode_planar = in_mode == 7'd0;
   assign mode_relative = in_mode == 7'd18 || in_mode == 7'd50;
   assign side_log2 = mode_vertical ? in_log2h : in_log2w;
   assign angular_scale = {2'b00, side_log2} + 5'd8 - {1'b0, inverse_log2};
@@ -96,7 +96,7 @@ module imd_pred_lane_reach (
 
   // register the mode, cycle 0
   logic        vertical_1;
-  logic        flat_1;
+  logic        planar_1;
   logic        relative_1;
   logic        active_1;
   logic        smooth_1;
@@ -105,14 +105,13 @@ module imd_pred_lane_reach (
   logic [2:0]  along_1;
   logic [2:0]  across_1;
   logic [2:0]  log2h_1;
-  logic [2:0]  tx_1;
 
   always_ff @(posedge clk) begin
     vertical_1 <= mode_vertical;
-    flat_1 <= mode_flat;
+    planar_1 <= mode_planar;
     relative_1 <= mode_relative;
-    active_1 <= mode_flat || mode_relative || (angular && !angular_scale[4]);
-    smooth_1 <= !in_chroma && {1'b0, in_log2w} + {1'b0, in_log2h} > 4'd5 && (in_mode == 7'd0 || (in_mode == 7'd2 && !replaced));
+    active_1 <= mode_planar || mode_relative || (angular && !angular_scale[4]);
+    smooth_1 <= !in_chroma && {1'b0, in_log2w} + {1'b0, in_log2h} > 4'd5 && in_mode == 7'd2 && !replaced;
     if (angular) begin
       scale_1 <= angular_scale[4] ? 2'd0 : (angular_scale[3:0] > 4'd2 ? 2'd2 : angular_scale[1:0]);
     end else begin
@@ -122,7 +121,6 @@ module imd_pred_lane_reach (
     along_1 <= tile_along;
     across_1 <= tile_across;
     log2h_1 <= in_log2h;
-    tx_1 <= in_tx;
   end
 
   // Find the opposite-side step of each column and the columns with a weight, cycle 1.
@@ -130,7 +128,6 @@ module imd_pred_lane_reach (
   logic [16:0] product [4];
   logic [6:0]  step [4];
   logic [3:0]  used;
-  logic        across_used;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -138,37 +135,32 @@ module imd_pred_lane_reach (
       step[i] = 7'(product[i] >> 9);
       used[i] = active_1 && along_1 <= 3'd2 && (6'({along_1, 2'(i)}) << 1) >> scale_1 < 6'd6;
     end
-    across_used = flat_1 && across_1 <= 3'd1 && (6'({across_1, 2'b00}) << 1) >> scale_1 < 6'd6;
   end
 
   logic       vertical_2;
-  logic       flat_2;
+  logic       planar_2;
   logic       relative_2;
   logic       active_2;
   logic       smooth_2;
   logic [1:0] scale_2;
   logic [6:0] step_2 [4];
   logic [3:0] used_2;
-  logic       across_used_2;
   logic [2:0] along_2;
   logic [2:0] across_2;
   logic [2:0] log2h_2;
-  logic [2:0] tx_2;
 
   always_ff @(posedge clk) begin
     vertical_2 <= vertical_1;
-    flat_2 <= flat_1;
+    planar_2 <= planar_1;
     relative_2 <= relative_1;
     active_2 <= active_1;
     smooth_2 <= smooth_1;
     scale_2 <= scale_1;
     step_2 <= step;
     used_2 <= used;
-    across_used_2 <= across_used;
     along_2 <= along_1;
     across_2 <= across_1;
     log2h_2 <= log2h_1;
-    tx_2 <= tx_1;
   end
 
   // place the run in the L array and the groups in the run, cycle 2
@@ -177,11 +169,9 @@ module imd_pred_lane_reach (
   logic [6:0] corner;
   logic [6:0] far_step;
   logic [6:0] run_start;
-  logic [6:0] top_start;
   logic [4:0] group [4];
 
   assign corner = 7'd2 << log2h_2;
-  assign top_start = corner + 7'd1 + {2'b00, tx_2, 2'b00};
 
   always_comb begin
     far_step = step_2[0];
@@ -203,23 +193,15 @@ module imd_pred_lane_reach (
       end
     end
 
-    // planar and DC take the top samples of the tile columns as group 1
-    if (flat_2) begin
-      if (!used_2[0]) begin
-        run_start = top_start;
-        group[1] = '0;
-      end else begin
-        group[1] = across_used_2 ? 5'(top_start - run_start) : 5'd0;
-      end
-    end
   end
 
+  // the filtered run starts one entry lower, for the [1 2 1] filter
   always_ff @(posedge clk) begin
-    start <= run_start;
+    start <= smooth_2 ? run_start - 7'd1 : run_start;
     offset <= group;
     reverse <= vertical_2;
     smooth <= smooth_2;
-    flat <= flat_2;
+    planar <= planar_2;
     relative <= relative_2;
     active <= active_2;
     scale <= scale_2;

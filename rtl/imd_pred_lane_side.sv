@@ -11,18 +11,20 @@ module imd_pred_lane_side
   input  logic [4:0]                     offset [4],
   input  logic                           reverse,
   input  logic                           smooth,
-  input  logic                           flat,
   input  logic                           relative,
 
   output logic [SAMPLE_BITS-1:0]         group [4][4]
 );
 
-  localparam int RUN = 22;
+  localparam int RUN = 20;
   localparam int COARSE = RUN + 7;
   localparam int SPAN = 128;
 
   // Over all block sizes, modes and tiles, group i starts only at the run offsets set in REACH[i].
-  localparam logic [16:0] REACH [4] = '{17'h1113f, 17'h0237f, 17'h0003f, 17'h0010f};
+  localparam logic [16:0] REACH [4] = '{17'h1113f, 17'h0017f, 17'h0003f, 17'h0010f};
+
+  // run entries that the filtered mode 2 reads
+  localparam int SMOOTHED = 7;
 
   logic [SAMPLE_BITS-1:0] entry [REF_LEN];
 
@@ -32,13 +34,12 @@ module imd_pred_lane_side
     end
   end
 
-  // Shift by the multiples of 8 in the cut's cycle, since the array arrives late. Run entry 0
-  // sits one below the start, for the reference filter.
+  // shift by the multiples of 8 in the cut's cycle, since the array arrives late
   logic [SAMPLE_BITS-1:0] coarse [7:3][SPAN];
 
   always_comb begin
     for (int p = 0; p < SPAN; p++) begin
-      coarse[7][p] = p >= 1 && p <= REF_LEN ? entry[p-1] : '0;
+      coarse[7][p] = p < REF_LEN ? entry[p] : '0;
     end
     for (int k = 6; k >= 3; k--) begin
       for (int p = 0; p < SPAN; p++) begin
@@ -71,7 +72,6 @@ module imd_pred_lane_side
   logic [4:0]             offset_late [4];
   logic                   reverse_late;
   logic                   smooth_late;
-  logic                   flat_late;
   logic                   relative_late;
   logic [SAMPLE_BITS-1:0] corner_late;
 
@@ -83,7 +83,6 @@ module imd_pred_lane_side
     offset_late <= offset;
     reverse_late <= reverse;
     smooth_late <= smooth;
-    flat_late <= flat;
     relative_late <= relative;
     corner_late <= corner;
   end
@@ -114,8 +113,8 @@ module imd_pred_lane_side
       run[j] = fine[0][j];
     end
     if (smooth_late) begin
-      for (int j = 1; j < RUN - 1; j++) begin
-        run[j] = SAMPLE_BITS'(({2'b00, fine[0][j-1]} + {1'b0, fine[0][j], 1'b0} + {2'b00, fine[0][j+1]} + 12'd2) >> 2);
+      for (int j = 0; j < SMOOTHED; j++) begin
+        run[j] = SAMPLE_BITS'(({2'b00, fine[0][j]} + {1'b0, fine[0][j+1], 1'b0} + {2'b00, fine[0][j+2]} + 12'd2) >> 2);
       end
     end
   end
@@ -129,7 +128,7 @@ module imd_pred_lane_side
         picked[i][e] = '0;
         for (int o = 0; o <= 16; o++) begin
           if (REACH[i][o] && offset_late[i] == 5'(o)) begin
-            picked[i][e] = run[1+o+e];
+            picked[i][e] = run[o+e];
           end
         end
       end
@@ -141,7 +140,7 @@ module imd_pred_lane_side
       for (int r = 0; r < 4; r++) begin
         if (i == 1 && relative_late) begin
           group[i][r] <= corner_late;
-        end else if (reverse_late && !(i == 1 && flat_late)) begin
+        end else if (reverse_late) begin
           group[i][r] <= picked[i][3-r];
         end else begin
           group[i][r] <= picked[i][r];

@@ -28,11 +28,12 @@ module imd_pred_lane_taps
 
   logic [SAMPLE_BITS-1:0] flat [10];
 
+  // DC keeps its side samples for PDPC and takes its own value at below-left and above-right
   always_comb begin
     for (int i = 0; i < 10; i++) begin
-      if (dc) begin
+      if (dc && (i == 4 || i == 5)) begin
         flat[i] = in_dc;
-      end else if (planar_smooth) begin
+      end else if (planar && planar_smooth) begin
         flat[i] = smoothed(SOURCE[i]);
       end else begin
         flat[i] = window[SOURCE[i]];

@@ -7,6 +7,7 @@ module imd_pred_lane_weights (
   input  logic       smooth,
   input  logic       linear,
   input  logic [3:0] planar,
+  input  logic       dc,
   input  logic       corner_copy,
   input  logic [4:0] fraction [4],
   input  logic [2:0] log2w,
@@ -138,6 +139,17 @@ module imd_pred_lane_weights (
   localparam table_t SMOOTH_CODES = tabulate(SMOOTH);
   localparam table_t LINEAR_CODES = tabulate(LINEAR);
 
+  // PDPC weight 32 >> ((2 * d) >> nScale) at distance d from the edge, for DC
+  logic [1:0] dc_scale;
+
+  assign dc_scale = 2'(({1'b0, log2w} + {1'b0, log2h} - 4'd2) >> 2);
+
+  function automatic logic signed [6:0] dc_weight(input logic [2:0] tile, input logic [1:0] offset);
+    logic [5:0] shift;
+    shift = {tile, offset, 1'b0} >> dc_scale;
+    return shift < 6'd6 ? 7'sd32 - 7'(6'd32 >> shift) : 7'sd32;
+  endfunction
+
   // look the row weights up, then place the planar weights
   logic [23:0]       row_code [4];
   logic [8:0]        planar_a [4];
@@ -153,7 +165,7 @@ module imd_pred_lane_weights (
       end else begin
         row_code[r] = CUBIC_CODES[fraction[r]];
       end
-      planar_a[r] = digits(7'((6'({ty, 2'b00}) + 6'(r) + 6'd1) << (3'd5 - log2h)), 3);
+      planar_a[r] = digits(dc ? dc_weight(ty, 2'(r)) : 7'((6'({ty, 2'b00}) + 6'(r) + 6'd1) << (3'd5 - log2h)), 3);
     end
   end
 
@@ -162,7 +174,7 @@ module imd_pred_lane_weights (
 
   always_comb begin
     for (int x = 0; x < 4; x++) begin
-      slot_column[x] = 7'((6'({tx, 2'b00}) + 6'(x) + 6'd1) << (3'd5 - log2w));
+      slot_column[x] = dc ? dc_weight(tx, 2'(x)) : 7'((6'({tx, 2'b00}) + 6'(x) + 6'd1) << (3'd5 - log2w));
     end
   end
 
