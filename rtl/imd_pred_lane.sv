@@ -155,7 +155,8 @@ module imd_pred_lane
   );
 
   // find the PDPC run and groups, cycles 0 to 2
-  logic [6:0] side_start_3;
+  logic [11:0] side_block_3 [3];
+  logic [2:0] side_fine_3;
   logic [4:0] side_offset_3 [4];
   logic       side_reverse_3;
   logic       side_smooth_3;
@@ -174,7 +175,8 @@ module imd_pred_lane
     .in_chroma (in_chroma),
     .in_tx     (in_tx),
     .in_ty     (in_ty),
-    .start     (side_start_3),
+    .block     (side_block_3),
+    .fine      (side_fine_3),
     .offset    (side_offset_3),
     .reverse   (side_reverse_3),
     .smooth    (side_smooth_3),
@@ -308,19 +310,20 @@ module imd_pred_lane
     .pick         (pick_5)
   );
 
-  // cut the PDPC side samples, cycles 3 and 4
-  logic [SAMPLE_BITS-1:0] side_5 [4][4];
+  // cut the PDPC side samples, cycles 3 to 5
+  logic [SAMPLE_BITS-1:0] side_6 [4][4];
 
   imd_pred_lane_side u_side (
     .clk      (clk),
     .in_ref   (in_ref),
     .log2h    (tile_3.log2h),
-    .start    (side_start_3),
+    .block    (side_block_3),
+    .fine     (side_fine_3),
     .offset   (side_offset_3),
     .reverse  (side_reverse_3),
     .smooth   (side_smooth_3),
     .relative (pdpc_relative_3),
-    .group    (side_5)
+    .group    (side_6)
   );
 
   // carry the PDPC terms to the combine
@@ -337,11 +340,11 @@ module imd_pred_lane
   } pdpc_t;
 
   pdpc_t                  pdpc_pipe [PDPC_FIRST:PDPC_LAST];
-  logic [SAMPLE_BITS-1:0] side_pipe [5:PDPC_LAST][4][4];
+  logic [SAMPLE_BITS-1:0] side_pipe [6:PDPC_LAST][4][4];
 
   assign pdpc_pipe[PDPC_FIRST] = '{pdpc_active_3, pdpc_planar_3, pdpc_relative_3, pdpc_scale_3, pdpc_along_3,
                                    pdpc_across_3};
-  assign side_pipe[5] = side_5;
+  assign side_pipe[6] = side_6;
 
   // Planar reads its PDPC samples from its own taps, which hold the filtered left sample of
   // each row and the top samples of the tile columns. Group 1 takes the top samples.
@@ -349,8 +352,12 @@ module imd_pred_lane
     for (int s = PDPC_FIRST + 1; s <= PDPC_LAST; s++) begin
       pdpc_pipe[s] <= pdpc_pipe[s-1];
     end
-    for (int s = 6; s <= PDPC_LAST; s++) begin
-      side_pipe[s] <= side_pipe[s-1];
+    for (int s = 7; s <= PDPC_LAST; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int n = 0; n < 4; n++) begin
+          side_pipe[s][i][n] <= ~side_pipe[s-1][i][n];
+        end
+      end
     end
     if (pdpc_pipe[7].planar) begin
       for (int n = 0; n < 4; n++) begin
@@ -358,6 +365,17 @@ module imd_pred_lane
         side_pipe[8][1][n] <= taps_7[0][n+1];
         side_pipe[8][2][n] <= taps_7[n][0];
         side_pipe[8][3][n] <= taps_7[n][0];
+      end
+    end
+  end
+
+  // the side samples are held inverted at odd stages, as the tag is
+  logic [SAMPLE_BITS-1:0] side_9 [4][4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int n = 0; n < 4; n++) begin
+        side_9[i][n] = ~side_pipe[9][i][n];
       end
     end
   end
@@ -555,7 +573,7 @@ module imd_pred_lane
 
   imd_pred_lane_pdpc u_pdpc (
     .clk      (clk),
-    .group    (side_pipe[PDPC_LAST]),
+    .group    (side_9),
     .active   (pdpc_pipe[PDPC_LAST].active),
     .planar   (pdpc_pipe[PDPC_LAST].planar),
     .relative (pdpc_pipe[PDPC_LAST].relative),

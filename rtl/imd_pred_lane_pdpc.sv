@@ -40,7 +40,7 @@ module imd_pred_lane_pdpc
   end
 
   // Split a weighted difference d * 32 >> k into its whole part in units of 64 and the
-  // six bits below it.
+  // six bits below it, to add the parts apart.
   function automatic logic [16:0] split(input logic signed [SAMPLE_BITS:0] difference, input logic [5:0] shift);
     logic [SAMPLE_BITS:0] whole;
     logic [5:0]           rest;
@@ -55,52 +55,51 @@ module imd_pred_lane_pdpc
     return {whole, rest};
   endfunction
 
-  // Weight the differences to the prediction a cycle early, from the clipped samples before
-  // their register, so that the last cycle only adds. Modes 18 and 50 take theirs to the
-  // corner, which group 1 holds.
-  logic signed [SAMPLE_BITS-1:0] left_term [4][4];
-  logic signed [SAMPLE_BITS-1:0] top_term [4][4];
-  logic [1:0]                    carry [4][4];
+  // Take the differences to the prediction a cycle early, from the clipped samples before
+  // their register. Modes 18 and 50 take theirs to the corner, which group 1 holds.
+  logic signed [SAMPLE_BITS:0] left_difference [4][4];
+  logic signed [SAMPLE_BITS:0] top_difference [4][4];
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       for (int i = 0; i < 4; i++) begin
         logic [SAMPLE_BITS-1:0] side;
         logic [SAMPLE_BITS-1:0] base;
-        logic [16:0]            left;
-        logic [16:0]            top;
-        logic [7:0]             low;
 
         side = i == 1 && (planar || relative) ? group[0][r] : group[i][r];
         base = relative ? group[1][0] : clipped[r][i];
-        left = split($signed({1'b0, side}) - $signed({1'b0, base}), along_shift[i]);
-        top = split($signed({1'b0, group[1][i]}) - $signed({1'b0, clipped[r][i]}), across_shift[r]);
-        low = {2'b00, left[5:0]} + {2'b00, top[5:0]} + 8'd32;
-        left_term[r][i] = left[15:6];
-        top_term[r][i] = top[15:6];
-        carry[r][i] = low[7:6];
+        left_difference[r][i] = $signed({1'b0, side}) - $signed({1'b0, base});
+        top_difference[r][i] = $signed({1'b0, group[1][i]}) - $signed({1'b0, clipped[r][i]});
       end
     end
   end
 
-  logic signed [SAMPLE_BITS-1:0] left_late [4][4];
-  logic signed [SAMPLE_BITS-1:0] top_late [4][4];
-  logic [1:0]                    carry_late [4][4];
+  logic signed [SAMPLE_BITS:0] left_late [4][4];
+  logic signed [SAMPLE_BITS:0] top_late [4][4];
+  logic [5:0]                  along_late [4];
+  logic [5:0]                  across_late [4];
 
   always_ff @(posedge clk) begin
-    left_late <= left_term;
-    top_late <= top_term;
-    carry_late <= carry;
+    left_late <= left_difference;
+    top_late <= top_difference;
+    along_late <= along_shift;
+    across_late <= across_shift;
   end
 
-  // add the terms to the prediction
+  // weight, round and add the terms to the prediction
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       for (int i = 0; i < 4; i++) begin
+        logic [16:0]        left;
+        logic [16:0]        top;
+        logic [7:0]         low;
         logic signed [11:0] result;
 
-        result = $signed({2'b00, sample[r][i]}) + 12'(left_late[r][i]) + 12'(top_late[r][i])
-               + $signed({10'd0, carry_late[r][i]});
+        left = split(left_late[r][i], along_late[i]);
+        top = split(top_late[r][i], across_late[r]);
+        low = {2'b00, left[5:0]} + {2'b00, top[5:0]} + 8'd32;
+        result = $signed({2'b00, sample[r][i]}) + 12'($signed(left[15:6])) + 12'($signed(top[15:6]))
+               + $signed({10'd0, low[7:6]});
 
         // clip, for modes 18 and 50
         if (result < 0) begin

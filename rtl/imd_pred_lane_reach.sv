@@ -10,7 +10,8 @@ module imd_pred_lane_reach (
   input  logic [2:0] in_tx,
   input  logic [2:0] in_ty,
 
-  output logic [6:0] start,
+  output logic [11:0] block [3],
+  output logic [2:0] fine,
   output logic [4:0] offset [4],
   output logic       reverse,
   output logic       smooth,
@@ -43,31 +44,47 @@ module imd_pred_lane_reach (
     endcase
   end
 
-  // inverse angle and floor(log2(3 * invAngle - 2)) of the angular candidates
-  logic [12:0] mode_inverse;
-  logic [3:0]  inverse_log2;
-  logic        angular;
+  // inverse angles of the angular candidates, in the order of their table index
+  localparam int INVERSE [16] = '{0, 512, 468, 565, 420, 1365, 161, 4096, 2048, 96, 630, 364, 0, 0, 0, 0};
+
+  // opposite-side step ((x + 1) * invAngle + 256) >> 9 of column x = 4 * along + i
+  typedef logic [15:0][2:0][3:0][6:0] step_table_t;
+
+  function automatic step_table_t step_table();
+    step_table_t steps;
+    for (int v = 0; v < 16; v++) begin
+      for (int a = 0; a < 3; a++) begin
+        for (int i = 0; i < 4; i++) begin
+          steps[v][a][i] = 7'(((4 * a + i + 1) * INVERSE[v] + 256) >> 9);
+        end
+      end
+    end
+    return steps;
+  endfunction
+
+  localparam step_table_t STEPS = step_table();
+
+  // table index and floor(log2(3 * invAngle - 2)) of the angular candidates
+  logic [3:0] mode_index;
+  logic [3:0] inverse_log2;
+  logic       angular;
 
   always_comb begin
     angular = 1'b1;
     case ({in_mode, replaced})
-      {7'd2, 1'b0}: {mode_inverse, inverse_log2} = {13'd512, 4'd10};
-      {7'd2, 1'b1}: {mode_inverse, inverse_log2} = {13'd468, 4'd10};
-      {7'd3, 1'b0}: {mode_inverse, inverse_log2} = {13'd565, 4'd10};
-      {7'd3, 1'b1}: {mode_inverse, inverse_log2} = {13'd420, 4'd10};
-      {7'd10, 1'b0}: {mode_inverse, inverse_log2} = {13'd1365, 4'd11};
-      {7'd10, 1'b1}: {mode_inverse, inverse_log2} = {13'd161, 4'd8};
-      {7'd54, 1'b0}: {mode_inverse, inverse_log2} = {13'd4096, 4'd13};
-      {7'd56, 1'b0}: {mode_inverse, inverse_log2} = {13'd2048, 4'd12};
-      {7'd56, 1'b1}: {mode_inverse, inverse_log2} = {13'd96, 4'd8};
-      {7'd58, 1'b0}: {mode_inverse, inverse_log2} = {13'd1365, 4'd11};
-      {7'd58, 1'b1}: {mode_inverse, inverse_log2} = {13'd161, 4'd8};
-      {7'd64, 1'b0}: {mode_inverse, inverse_log2} = {13'd630, 4'd10};
-      {7'd64, 1'b1}: {mode_inverse, inverse_log2} = {13'd364, 4'd10};
-      {7'd65, 1'b0}: {mode_inverse, inverse_log2} = {13'd565, 4'd10};
-      {7'd65, 1'b1}: {mode_inverse, inverse_log2} = {13'd420, 4'd10};
+      {7'd2, 1'b0}: {mode_index, inverse_log2} = {4'd1, 4'd10};
+      {7'd2, 1'b1}: {mode_index, inverse_log2} = {4'd2, 4'd10};
+      {7'd3, 1'b0}, {7'd65, 1'b0}: {mode_index, inverse_log2} = {4'd3, 4'd10};
+      {7'd3, 1'b1}, {7'd65, 1'b1}: {mode_index, inverse_log2} = {4'd4, 4'd10};
+      {7'd10, 1'b0}, {7'd58, 1'b0}: {mode_index, inverse_log2} = {4'd5, 4'd11};
+      {7'd10, 1'b1}, {7'd58, 1'b1}: {mode_index, inverse_log2} = {4'd6, 4'd8};
+      {7'd54, 1'b0}: {mode_index, inverse_log2} = {4'd7, 4'd13};
+      {7'd56, 1'b0}: {mode_index, inverse_log2} = {4'd8, 4'd12};
+      {7'd56, 1'b1}: {mode_index, inverse_log2} = {4'd9, 4'd8};
+      {7'd64, 1'b0}: {mode_index, inverse_log2} = {4'd10, 4'd10};
+      {7'd64, 1'b1}: {mode_index, inverse_log2} = {4'd11, 4'd10};
       default: begin
-        {mode_inverse, inverse_log2} = {13'd0, 4'd15};
+        {mode_index, inverse_log2} = {4'd0, 4'd15};
         angular = 1'b0;
       end
     endcase
@@ -101,7 +118,7 @@ module imd_pred_lane_reach (
   logic        active_1;
   logic        smooth_1;
   logic [1:0]  scale_1;
-  logic [12:0] inverse_1;
+  logic [3:0]  index_1;
   logic [2:0]  along_1;
   logic [2:0]  across_1;
   logic [2:0]  log2h_1;
@@ -117,7 +134,7 @@ module imd_pred_lane_reach (
     end else begin
       scale_1 <= flat_scale;
     end
-    inverse_1 <= mode_inverse;
+    index_1 <= mode_index;
     along_1 <= tile_along;
     across_1 <= tile_across;
     log2h_1 <= in_log2h;
@@ -125,14 +142,12 @@ module imd_pred_lane_reach (
 
   // Find the opposite-side step of each column and the columns with a weight, cycle 1.
   // Steps are zero for the modes that read straight across.
-  logic [16:0] product [4];
   logic [6:0]  step [4];
   logic [3:0]  used;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      product[i] = 17'({along_1, 2'(i)} + 5'd1) * 17'(inverse_1) + 17'd256;
-      step[i] = 7'(product[i] >> 9);
+      step[i] = along_1 <= 3'd2 ? STEPS[index_1][along_1[1:0]][i] : 7'd0;
       used[i] = active_1 && along_1 <= 3'd2 && (6'({along_1, 2'(i)}) << 1) >> scale_1 < 6'd6;
     end
   end
@@ -193,11 +208,26 @@ module imd_pred_lane_reach (
       end
     end
 
+    // Filtered mode 2 reads groups one entry apart. Take nine raw entries, one below the
+    // run, and filter them a cycle later.
+    if (smooth_2) begin
+      run_start = run_start - 7'd1;
+      group[0] = 5'd0;
+      group[1] = 5'd4;
+      group[2] = 5'd0;
+      group[3] = 5'd8;
+    end
   end
 
-  // the filtered run starts one entry lower, for the [1 2 1] filter
+  // Select the run in steps of 8 as one-hot copies, one for every nine run entries, as each
+  // bit drives 90 inputs.
   always_ff @(posedge clk) begin
-    start <= smooth_2 ? run_start - 7'd1 : run_start;
+    for (int c = 0; c < 3; c++) begin
+      for (int q = 0; q < 12; q++) begin
+        block[c][q] <= run_start[6:3] == 4'(q);
+      end
+    end
+    fine <= run_start[2:0];
     offset <= group;
     reverse <= vertical_2;
     smooth <= smooth_2;

@@ -7,7 +7,8 @@ module imd_pred_lane_side
 
   input  logic [REF_LEN*SAMPLE_BITS-1:0] in_ref,
   input  logic [2:0]                     log2h,
-  input  logic [6:0]                     start,
+  input  logic [11:0]                    block [3],
+  input  logic [2:0]                     fine,
   input  logic [4:0]                     offset [4],
   input  logic                           reverse,
   input  logic                           smooth,
@@ -18,13 +19,9 @@ module imd_pred_lane_side
 
   localparam int RUN = 20;
   localparam int COARSE = RUN + 7;
-  localparam int SPAN = 128;
 
   // Over all block sizes, modes and tiles, group i starts only at the run offsets set in REACH[i].
   localparam logic [16:0] REACH [4] = '{17'h1113f, 17'h0017f, 17'h0003f, 17'h0010f};
-
-  // run entries that the filtered mode 2 reads
-  localparam int SMOOTHED = 7;
 
   logic [SAMPLE_BITS-1:0] entry [REF_LEN];
 
@@ -34,23 +31,15 @@ module imd_pred_lane_side
     end
   end
 
-  // shift by the multiples of 8 in the cut's cycle, since the array arrives late
-  logic [SAMPLE_BITS-1:0] coarse [7:3][SPAN];
+  // take the run in steps of 8 in the cut's cycle, since the array arrives late
+  logic [SAMPLE_BITS-1:0] coarse [COARSE];
 
   always_comb begin
-    for (int p = 0; p < SPAN; p++) begin
-      coarse[7][p] = p < REF_LEN ? entry[p] : '0;
-    end
-    for (int k = 6; k >= 3; k--) begin
-      for (int p = 0; p < SPAN; p++) begin
-        if (p >= COARSE + (1 << k) - 8) begin
-          coarse[k][p] = '0;
-        end else if (start[k] && p + (1 << k) < SPAN) begin
-          coarse[k][p] = coarse[k+1][p+(1<<k)];
-        end else if (start[k]) begin
-          coarse[k][p] = '0;
-        end else begin
-          coarse[k][p] = coarse[k+1][p];
+    for (int p = 0; p < COARSE; p++) begin
+      coarse[p] = '0;
+      for (int q = 0; q < 12; q++) begin
+        if (8 * q + p < REF_LEN) begin
+          coarse[p] |= entry[8*q+p] & {SAMPLE_BITS{block[p/9][q]}};
         end
       end
     end
@@ -76,10 +65,8 @@ module imd_pred_lane_side
   logic [SAMPLE_BITS-1:0] corner_late;
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < COARSE; p++) begin
-      coarse_late[p] <= coarse[3][p];
-    end
-    fine_late <= start[2:0];
+    coarse_late <= coarse;
+    fine_late <= fine;
     offset_late <= offset;
     reverse_late <= reverse;
     smooth_late <= smooth;
@@ -88,33 +75,19 @@ module imd_pred_lane_side
   end
 
   // shift by the last steps
-  logic [SAMPLE_BITS-1:0] fine [4][COARSE];
+  logic [SAMPLE_BITS-1:0] level [4][COARSE];
 
   always_comb begin
-    fine[3] = coarse_late;
+    level[3] = coarse_late;
     for (int k = 2; k >= 0; k--) begin
       for (int p = 0; p < COARSE; p++) begin
         if (p >= RUN + (1 << k) - 1) begin
-          fine[k][p] = '0;
+          level[k][p] = '0;
         end else if (fine_late[k]) begin
-          fine[k][p] = fine[k+1][p+(1<<k)];
+          level[k][p] = level[k+1][p+(1<<k)];
         end else begin
-          fine[k][p] = fine[k+1][p];
+          level[k][p] = level[k+1][p];
         end
-      end
-    end
-  end
-
-  // [1 2 1] filter where the mode reads the filtered array
-  logic [SAMPLE_BITS-1:0] run [RUN];
-
-  always_comb begin
-    for (int j = 0; j < RUN; j++) begin
-      run[j] = fine[0][j];
-    end
-    if (smooth_late) begin
-      for (int j = 0; j < SMOOTHED; j++) begin
-        run[j] = SAMPLE_BITS'(({2'b00, fine[0][j]} + {1'b0, fine[0][j+1], 1'b0} + {2'b00, fine[0][j+2]} + 12'd2) >> 2);
       end
     end
   end
@@ -128,23 +101,50 @@ module imd_pred_lane_side
         picked[i][e] = '0;
         for (int o = 0; o <= 16; o++) begin
           if (REACH[i][o] && offset_late[i] == 5'(o)) begin
-            picked[i][e] = run[o+e];
+            picked[i][e] = level[0][o+e];
           end
         end
       end
     end
   end
 
+  logic [SAMPLE_BITS-1:0] group_late [4][4];
+  logic                   smooth_group;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       for (int r = 0; r < 4; r++) begin
         if (i == 1 && relative_late) begin
-          group[i][r] <= corner_late;
+          group_late[i][r] <= corner_late;
         end else if (reverse_late) begin
-          group[i][r] <= picked[i][3-r];
+          group_late[i][r] <= picked[i][3-r];
         end else begin
-          group[i][r] <= picked[i][r];
+          group_late[i][r] <= picked[i][r];
         end
+      end
+    end
+    smooth_group <= smooth_late;
+  end
+
+  // [1 2 1] filter of filtered mode 2, whose nine raw entries sit in groups 0, 1 and 3
+  logic [SAMPLE_BITS-1:0] raw [9];
+  logic [SAMPLE_BITS-1:0] smoothed [7];
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      raw[e] = group_late[0][e];
+      raw[4+e] = group_late[1][e];
+    end
+    raw[8] = group_late[3][0];
+    for (int j = 0; j < 7; j++) begin
+      smoothed[j] = SAMPLE_BITS'(({2'b00, raw[j]} + {1'b0, raw[j+1], 1'b0} + {2'b00, raw[j+2]} + 12'd2) >> 2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      for (int e = 0; e < 4; e++) begin
+        group[i][e] <= smooth_group ? smoothed[i+e] : group_late[i][e];
       end
     end
   end
