@@ -163,6 +163,46 @@ few side samples that no window reaches (modes 19, 46 and 49 with a 32-sample
 side) sit at fixed entries of the array (32, 40, 48 and 56), which the lane
 reads directly, so the long shapes need no projected array prepared ahead.
 
+PDPC is applied within the same 11 cycles. DC goes through the row filter
+like planar, with its taps holding the unfiltered top and left samples of the
+tile and the DC value at below-left and above-right. The filter then weights
+the difference of each side sample to the DC value by 32 less its PDPC
+weight, which gives the filtered DC sample directly. Planar, modes 18 and 50
+and the angular modes add their terms to the clipped sample in the last two
+cycles:
+
+==========================  ======  ===================================================
+sub-module                  cycles  work
+==========================  ======  ===================================================
+``imd_pred_lane_reach``     0 to 2  nScale, the opposite-side step of each tile column
+                                    (a table of ``((x + 1) * invAngle + 256) >> 9``),
+                                    the start of a 20-entry run of the L array as a
+                                    one-hot step of 8 and a fine step, and the offset
+                                    of each 4-entry group in the run
+``imd_pred_lane_side``      3 to 5  the run in steps of 8 (cycle 3), then the fine step,
+                                    the four groups, left-column groups turned around
+                                    and the corner in group 1 for modes 18 and 50
+                                    (cycle 4); the [1 2 1] filter for mode 2 where the
+                                    block is filtered (cycle 5)
+``imd_pred_lane``           6 to 8  the groups carried to the combine; planar replaces
+                                    them in cycle 8 with its own left and top samples
+                                    from the taps, which are filtered where planar is
+``imd_pred_lane_pdpc``      9, 10   the differences to the clipped sample before its
+                                    register (cycle 9), then the weighted terms, each
+                                    split into its whole part and the six bits below
+                                    the rounding point, added to the sample and
+                                    clipped (cycle 10)
+==========================  ======  ===================================================
+
+The weights are ``32 >> k``, so the combine shifts rather than multiplies, and
+a weight of zero drops the term. Modes 18 and 50 take the difference to the
+corner, and only they can leave the sample range. Note that the group offsets
+that the cut decodes (``REACH``) and the weight shifts that the combine decodes
+(``ALONG_SHIFTS``, ``ACROSS_SHIFTS``) are only those that occur over the 26
+candidates and 21 block sizes. If you change either list, derive them again
+from the model and run the lane unit bench over every block size, mode and
+tile.
+
 Cost lane
 ---------
 
