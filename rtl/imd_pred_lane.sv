@@ -156,16 +156,16 @@ module imd_pred_lane
 
   // find the PDPC run and groups, cycles 0 to 2
   logic [11:0] side_block_3 [3];
-  logic [2:0] side_fine_3;
-  logic [4:0] side_offset_3 [4];
-  logic       side_reverse_3;
-  logic       side_smooth_3;
-  logic       pdpc_planar_3;
-  logic       pdpc_relative_3;
-  logic       pdpc_active_3;
-  logic [1:0] pdpc_scale_3;
-  logic [1:0] pdpc_along_3;
-  logic [1:0] pdpc_across_3;
+  logic [2:0]  side_fine_3;
+  logic [4:0]  side_offset_3 [4];
+  logic        side_reverse_3;
+  logic        side_smooth_3;
+  logic        pdpc_planar_3;
+  logic        pdpc_relative_3;
+  logic        pdpc_active_3;
+  logic [1:0]  pdpc_scale_3;
+  logic [1:0]  pdpc_along_3;
+  logic [1:0]  pdpc_across_3;
 
   imd_pred_lane_reach u_reach (
     .clk       (clk),
@@ -346,11 +346,14 @@ module imd_pred_lane
                                    pdpc_across_3};
   assign side_pipe[6] = side_6;
 
+  // Hold the PDPC fields and side samples inverted at every other stage, as the tag is, so
+  // that the chains need no inverters. The fields are true at odd stages, the side samples
+  // at even ones.
   // Planar reads its PDPC samples from its own taps, which hold the filtered left sample of
   // each row and the top samples of the tile columns. Group 1 takes the top samples.
   always_ff @(posedge clk) begin
     for (int s = PDPC_FIRST + 1; s <= PDPC_LAST; s++) begin
-      pdpc_pipe[s] <= pdpc_pipe[s-1];
+      pdpc_pipe[s] <= ~pdpc_pipe[s-1];
     end
     for (int s = 7; s <= PDPC_LAST; s++) begin
       for (int i = 0; i < 4; i++) begin
@@ -369,8 +372,11 @@ module imd_pred_lane
     end
   end
 
-  // the side samples are held inverted at odd stages, as the tag is
+  // fields and samples as the combine takes them
+  pdpc_t                  pdpc_9;
   logic [SAMPLE_BITS-1:0] side_9 [4][4];
+
+  assign pdpc_9 = pdpc_pipe[PDPC_LAST];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -568,18 +574,18 @@ module imd_pred_lane
     vertical_10 <= vertical_9;
   end
 
-  // apply PDPC and order the tile, cycle 10
+  // finish PDPC and order the tile, cycles 9 and 10
   logic [SAMPLE_BITS-1:0] filtered_10 [4][4];
 
   imd_pred_lane_pdpc u_pdpc (
     .clk      (clk),
     .group    (side_9),
-    .active   (pdpc_pipe[PDPC_LAST].active),
-    .planar   (pdpc_pipe[PDPC_LAST].planar),
-    .relative (pdpc_pipe[PDPC_LAST].relative),
-    .scale    (pdpc_pipe[PDPC_LAST].scale),
-    .along    (pdpc_pipe[PDPC_LAST].along),
-    .across   (pdpc_pipe[PDPC_LAST].across),
+    .active   (pdpc_9.active),
+    .planar   (pdpc_9.planar),
+    .relative (pdpc_9.relative),
+    .scale    (pdpc_9.scale),
+    .along    (pdpc_9.along),
+    .across   (pdpc_9.across),
     .clipped  (clipped_9),
     .sample   (sample_10),
     .filtered (filtered_10)

@@ -40,15 +40,15 @@ module imd_pred_lane_pdpc
   end
 
   // Split a weighted difference d * 32 >> k into its whole part in units of 64 and the
-  // six bits below it, to add the parts apart.
-  function automatic logic [16:0] split(input logic signed [SAMPLE_BITS:0] difference, input logic [5:0] shift);
-    logic [SAMPLE_BITS:0] whole;
-    logic [5:0]           rest;
+  // six bits below it, to add the parts apart. The whole part fits ten bits, as k >= 0.
+  function automatic logic [15:0] split(input logic signed [SAMPLE_BITS:0] difference, input logic [5:0] shift);
+    logic [SAMPLE_BITS-1:0] whole;
+    logic [5:0]             rest;
     whole = '0;
     rest = '0;
     for (int k = 0; k < 6; k++) begin
       if (shift[k]) begin
-        whole |= 11'(difference >>> (k + 1));
+        whole |= SAMPLE_BITS'(difference >>> (k + 1));
         rest |= 6'(difference << (5 - k));
       end
     end
@@ -90,16 +90,16 @@ module imd_pred_lane_pdpc
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       for (int i = 0; i < 4; i++) begin
-        logic [16:0]        left;
-        logic [16:0]        top;
-        logic [7:0]         low;
+        logic [15:0]        left;
+        logic [15:0]        top;
+        logic [1:0]         carry;
         logic signed [11:0] result;
 
         left = split(left_late[r][i], along_late[i]);
         top = split(top_late[r][i], across_late[r]);
-        low = {2'b00, left[5:0]} + {2'b00, top[5:0]} + 8'd32;
+        carry = 2'(({2'b00, left[5:0]} + {2'b00, top[5:0]} + 8'd32) >> 6);
         result = $signed({2'b00, sample[r][i]}) + 12'($signed(left[15:6])) + 12'($signed(top[15:6]))
-               + $signed({10'd0, low[7:6]});
+               + $signed({10'd0, carry});
 
         // clip, for modes 18 and 50
         if (result < 0) begin

@@ -1,26 +1,26 @@
 // Prediction lane PDPC reach
 
 module imd_pred_lane_reach (
-  input  logic       clk,
+  input  logic        clk,
 
-  input  logic [6:0] in_mode,
-  input  logic [2:0] in_log2w,
-  input  logic [2:0] in_log2h,
-  input  logic       in_chroma,
-  input  logic [2:0] in_tx,
-  input  logic [2:0] in_ty,
+  input  logic [6:0]  in_mode,
+  input  logic [2:0]  in_log2w,
+  input  logic [2:0]  in_log2h,
+  input  logic        in_chroma,
+  input  logic [2:0]  in_tx,
+  input  logic [2:0]  in_ty,
 
   output logic [11:0] block [3],
-  output logic [2:0] fine,
-  output logic [4:0] offset [4],
-  output logic       reverse,
-  output logic       smooth,
-  output logic       planar,
-  output logic       relative,
-  output logic       active,
-  output logic [1:0] scale,
-  output logic [1:0] along,
-  output logic [1:0] across
+  output logic [2:0]  fine,
+  output logic [4:0]  offset [4],
+  output logic        reverse,
+  output logic        smooth,
+  output logic        planar,
+  output logic        relative,
+  output logic        active,
+  output logic [1:0]  scale,
+  output logic [1:0]  along,
+  output logic [1:0]  across
 );
 
   // wide-angle replacement of the candidates with PDPC
@@ -96,14 +96,14 @@ module imd_pred_lane_reach (
   logic       mode_relative;
   logic [2:0] side_log2;
   logic [4:0] angular_scale;
-  logic [1:0] flat_scale;
+  logic [1:0] block_scale;
 
   assign mode_vertical = ((in_mode >= 7'd34) ^ replaced) || in_mode < 7'd2;
   assign mode_planar = in_mode == 7'd0;
   assign mode_relative = in_mode == 7'd18 || in_mode == 7'd50;
   assign side_log2 = mode_vertical ? in_log2h : in_log2w;
   assign angular_scale = {2'b00, side_log2} + 5'd8 - {1'b0, inverse_log2};
-  assign flat_scale = 2'(({1'b0, in_log2w} + {1'b0, in_log2h} - 4'd2) >> 2);
+  assign block_scale = 2'(({1'b0, in_log2w} + {1'b0, in_log2h} - 4'd2) >> 2);
 
   logic [2:0] tile_along;
   logic [2:0] tile_across;
@@ -132,7 +132,7 @@ module imd_pred_lane_reach (
     if (angular) begin
       scale_1 <= angular_scale[4] ? 2'd0 : (angular_scale[3:0] > 4'd2 ? 2'd2 : angular_scale[1:0]);
     end else begin
-      scale_1 <= flat_scale;
+      scale_1 <= block_scale;
     end
     index_1 <= mode_index;
     along_1 <= tile_along;
