@@ -41,4 +41,5 @@ drc-seed2    ebe010f, layout final-5     sign-off DRC, second draw: pass        
 drc-seed3    ebe010f, layout final-5     sign-off DRC, third draw: pass                                                                              ``signoff.rst``
 ovf-1        3d7265c, target 0.85        GDS                                    +4.8 (+272.5)   0         6.7        292       0         32,355 um2  ``overflow.rst``
 ovf-2        as ovf-1, placer seed 2     GDS                                    +10.5 (+213.3)  0         2.8        277       0         32,901 um2  ``overflow.rst``
+pdpc-1       3b04f1d                     synthesis: 134,221 cells                                                                                    ``pdpc.rst``
 ===========  ==========================  =====================================  ==============  ========  =========  ========  ========  ==========  ====================
