@@ -19,7 +19,9 @@ instance names ``u_search.g_lane[0]`` and ``u_finalist.u_lane`` in
 ``build/synth/lampanga_imd.v``. The lane bench figures come from
 ``scripts/unit_lane.sh``, which runs 12,012 tiles (three passes over every
 block size, mode and tile position, each with new reference arrays) back to
-back and again with 30% idle cycles.
+back and again with 30% idle cycles. For main, its lane files were built
+with the same bench and vectors; the 2,109 wrong tiles all belong to the 12
+candidates with PDPC.
 
 ===============================  ===================  ====================
 figure                           main (2d53282)       pdpc-1 (3b04f1d)
@@ -29,17 +31,18 @@ registers                        26,044               29,440
 search lane registers            4,205                5,903
 finalist lane registers          4,106                5,804
 synthesis timing estimate        missed by 54 ps      missed by 119 ps
-lane unit bench                  fails                12,012 of 12,012
-                                                      tiles in both runs
+lane unit bench                  9,903 of 12,012      12,012 of 12,012
+                                 tiles back to back   tiles in both runs
 top-level bench                  not run              12 of 12 runs
 ===============================  ===================  ====================
 
 The change misses its budget of 7,000 cells a lane by far: it adds 24,595
 cells, about 12,300 a lane, and 3,396 registers. Trial synthesis of the new
-sub-modules alone puts most of it in three places: the one-hot cut of the run and the group selects (about 4,000 cells a
-lane), the combine, whose 16 samples each take two differences, two
-shifts and a four-input add (about 4,000), and the groups and differences
-carried from cycle 5 to cycle 10 (about 900 registers). The design is now far
+sub-modules alone puts most of it in three places: the one-hot cut of the
+run and the group selects (about 4,000 cells a lane), the combine, whose 16
+samples each take two differences, two shifts and a four-input add (about
+4,000), and the groups and differences carried from cycle 5 to cycle 10
+(about 900 registers). The design is now far
 over the 110,000 cells that one sign-off run holds, so a whole sign-off run
 should not be started on it.
 
