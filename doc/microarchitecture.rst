@@ -185,7 +185,7 @@ sub-module                  cycles  work
                                     (cycle 4); the [1 2 1] filter for mode 2 where the
                                     block is filtered (cycle 5)
 ``imd_pred_lane``           6 to 8  the groups carried to the combine; planar replaces
-                                    them in cycle 8 with its own left and top samples
+                                    them in cycle 7 with its own left and top samples
                                     from the taps, which are filtered where planar is
 ``imd_pred_lane_pdpc``      9, 10   the differences to the clipped sample before its
                                     register (cycle 9), then the weighted terms, each
