@@ -34,6 +34,7 @@ synthesis timing estimate        missed by 54 ps      missed by 119 ps
 lane unit bench                  9,903 of 12,012      12,012 of 12,012
                                  tiles back to back   tiles in both runs
 top-level bench                  not run              12 of 12 runs
+sign-off bench check             not run              16 of 16 items
 ===============================  ===================  ====================
 
 The change misses its budget of 7,000 cells a lane by far: it adds 24,595
@@ -53,5 +54,10 @@ missed by 63 ps with its latest path at the ``rank_info`` port, so the
 estimate of paths outside the lanes moves with the size of the design. No
 lane path is the latest in either run.
 
+The top-level figures come from ``bash scripts/bench.sh`` and from
+``signoff run signoff/lampanga_imd.toml --only bench --out build/so_bench -j 2``,
+which gave ``ctu_cycles`` 99,531 and ``neighbour_loop`` 26, as before. The unit
+benches of the search, scheduler, neighbour path and fabric also pass.
+
 Not checked: the layout, the equivalence of the netlist with the RTL, and the
-sign-off bench run.
+other sign-off checks.
