@@ -154,6 +154,40 @@ module imd_pred_lane
     .along_inverse  (along_inverse_1)
   );
 
+  // find the PDPC run and groups, cycles 0 to 2
+  logic [11:0] side_block_3 [3];
+  logic [2:0]  side_fine_3;
+  logic [4:0]  side_offset_3 [4];
+  logic        side_reverse_3;
+  logic        side_smooth_3;
+  logic        pdpc_planar_3;
+  logic        pdpc_relative_3;
+  logic        pdpc_active_3;
+  logic [1:0]  pdpc_scale_3;
+  logic [1:0]  pdpc_along_3;
+  logic [1:0]  pdpc_across_3;
+
+  imd_pred_lane_reach u_reach (
+    .clk       (clk),
+    .in_mode   (in_mode),
+    .in_log2w  (in_log2w),
+    .in_log2h  (in_log2h),
+    .in_chroma (in_chroma),
+    .in_tx     (in_tx),
+    .in_ty     (in_ty),
+    .block     (side_block_3),
+    .fine      (side_fine_3),
+    .offset    (side_offset_3),
+    .reverse   (side_reverse_3),
+    .smooth    (side_smooth_3),
+    .planar    (pdpc_planar_3),
+    .relative  (pdpc_relative_3),
+    .active    (pdpc_active_3),
+    .scale     (pdpc_scale_3),
+    .along     (pdpc_along_3),
+    .across    (pdpc_across_3)
+  );
+
   // place the rows, cycle 1
   tile_t              tile_2;
   logic [4:0]         fraction_2 [4];
@@ -276,6 +310,82 @@ module imd_pred_lane
     .pick         (pick_5)
   );
 
+  // cut the PDPC side samples, cycles 3 to 5
+  logic [SAMPLE_BITS-1:0] side_6 [4][4];
+
+  imd_pred_lane_side u_side (
+    .clk      (clk),
+    .in_ref   (in_ref),
+    .log2h    (tile_3.log2h),
+    .block    (side_block_3),
+    .fine     (side_fine_3),
+    .offset   (side_offset_3),
+    .reverse  (side_reverse_3),
+    .smooth   (side_smooth_3),
+    .relative (pdpc_relative_3),
+    .group    (side_6)
+  );
+
+  // carry the PDPC terms to the combine
+  localparam int PDPC_FIRST = 3;
+  localparam int PDPC_LAST = 9;
+
+  typedef struct packed {
+    logic       active;
+    logic       planar;
+    logic       relative;
+    logic [1:0] scale;
+    logic [1:0] along;
+    logic [1:0] across;
+  } pdpc_t;
+
+  pdpc_t                  pdpc_pipe [PDPC_FIRST:PDPC_LAST];
+  logic [SAMPLE_BITS-1:0] side_pipe [6:PDPC_LAST][4][4];
+
+  assign pdpc_pipe[PDPC_FIRST] = '{pdpc_active_3, pdpc_planar_3, pdpc_relative_3, pdpc_scale_3, pdpc_along_3,
+                                   pdpc_across_3};
+  assign side_pipe[6] = side_6;
+
+  // Hold the PDPC fields and side samples inverted at every other stage, as the tag is, so
+  // that the chains need no inverters. The fields are true at odd stages, the side samples
+  // at even ones.
+  // Planar reads its PDPC samples from its own taps, which hold the filtered left sample of
+  // each row and the top samples of the tile columns. Group 1 takes the top samples.
+  always_ff @(posedge clk) begin
+    for (int s = PDPC_FIRST + 1; s <= PDPC_LAST; s++) begin
+      pdpc_pipe[s] <= ~pdpc_pipe[s-1];
+    end
+    for (int s = 7; s <= PDPC_LAST; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int n = 0; n < 4; n++) begin
+          side_pipe[s][i][n] <= ~side_pipe[s-1][i][n];
+        end
+      end
+    end
+    if (pdpc_pipe[7].planar) begin
+      for (int n = 0; n < 4; n++) begin
+        side_pipe[8][0][n] <= taps_7[n][0];
+        side_pipe[8][1][n] <= taps_7[0][n+1];
+        side_pipe[8][2][n] <= taps_7[n][0];
+        side_pipe[8][3][n] <= taps_7[n][0];
+      end
+    end
+  end
+
+  // fields and samples as the combine takes them
+  pdpc_t                  pdpc_9;
+  logic [SAMPLE_BITS-1:0] side_9 [4][4];
+
+  assign pdpc_9 = pdpc_pipe[PDPC_LAST];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int n = 0; n < 4; n++) begin
+        side_9[i][n] = ~side_pipe[9][i][n];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     tile_4.planar <= tile_3.planar;
     tile_4.dc <= tile_3.dc;
@@ -326,6 +436,7 @@ module imd_pred_lane
   logic       smooth_6;
   logic       linear_6;
   logic       flat_6;
+  logic       dc_6;
   logic [2:0] log2w_6;
   logic [2:0] log2h_6;
   logic [2:0] tx_6;
@@ -339,6 +450,7 @@ module imd_pred_lane
     smooth_6 <= tile_5.smooth;
     linear_6 <= tile_5.linear;
     flat_6 <= tile_5.planar || tile_5.dc;
+    dc_6 <= tile_5.dc;
     log2w_6 <= tile_5.log2w;
     log2h_6 <= tile_5.log2h;
     tx_6 <= tile_5.tx;
@@ -352,6 +464,7 @@ module imd_pred_lane
   logic       gauss_7;
   logic       smooth_7;
   logic       linear_7;
+  logic       dc_7;
   logic [2:0] log2w_7;
   logic [2:0] log2h_7;
   logic [2:0] tx_7;
@@ -369,6 +482,7 @@ module imd_pred_lane
     gauss_7 <= gauss_6;
     smooth_7 <= smooth_6;
     linear_7 <= linear_6;
+    dc_7 <= dc_6;
     log2w_7 <= log2w_6;
     log2h_7 <= log2h_6;
     tx_7 <= tx_6;
@@ -418,6 +532,7 @@ module imd_pred_lane
     .smooth      (smooth_7),
     .linear      (linear_7),
     .planar      (flat_7),
+    .dc          (dc_7),
     .corner_copy (corner_copy_7),
     .fraction    (fraction_7),
     .log2w       (log2w_7),
@@ -430,6 +545,7 @@ module imd_pred_lane
   );
 
   // filter and clip the rows, cycles 8 and 9
+  logic [SAMPLE_BITS-1:0] clipped_9 [4][4];
   logic [SAMPLE_BITS-1:0] sample_10 [4][4];
 
   for (genvar r = 0; r < 4; r++) begin : g_row
@@ -442,6 +558,7 @@ module imd_pred_lane
       .weight_a (weight_a_8[r]),
       .weight_b (weight_b_8[r]),
       .weight_c (weight_c_8[r]),
+      .clipped  (clipped_9[r]),
       .sample   (sample_10[r])
     );
   end
@@ -457,10 +574,26 @@ module imd_pred_lane
     vertical_10 <= vertical_9;
   end
 
-  // order the tile, cycle 10
+  // finish PDPC and order the tile, cycles 9 and 10
+  logic [SAMPLE_BITS-1:0] filtered_10 [4][4];
+
+  imd_pred_lane_pdpc u_pdpc (
+    .clk      (clk),
+    .group    (side_9),
+    .active   (pdpc_9.active),
+    .planar   (pdpc_9.planar),
+    .relative (pdpc_9.relative),
+    .scale    (pdpc_9.scale),
+    .along    (pdpc_9.along),
+    .across   (pdpc_9.across),
+    .clipped  (clipped_9),
+    .sample   (sample_10),
+    .filtered (filtered_10)
+  );
+
   imd_pred_lane_output u_output (
     .clk      (clk),
-    .sample   (sample_10),
+    .sample   (filtered_10),
     .vertical (vertical_10),
     .pred     (out_pred)
   );
