@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placed cells and registers by unit of a routed netlist."""
+"""Cells and registers by unit of a synthesized or routed netlist."""
 
 import argparse
 import collections
@@ -11,6 +11,14 @@ import sys
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
 CLOCK_TREE = re.compile(r"^(clkbuf|clkload|clkinv|cts)")
 UNIT = re.compile(r"^\\?(u_[a-z_]+)")
+
+
+def unit_name(name, depth):
+    # the first levels of the instance path, or None at the top level
+    if not UNIT.match(name):
+        return None
+    levels = name.lstrip("\\").split(".")[:-1]
+    return ".".join(levels[:depth]) if levels else None
 
 
 def read_output_pins(lib_dir):
@@ -65,6 +73,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--lib-dir", required=True)
+    parser.add_argument("--depth", type=int, default=1,
+                        help="levels of the instance path that name a unit")
     parser.add_argument("--macro-outputs", default="rd_out,dout,Q,QA,QB",
                         help="output pin names of the SRAM macros")
     args = parser.parse_args()
@@ -95,9 +105,8 @@ def main():
             kind[name] = "clock"
         else:
             kind[name] = "logic"
-        match = UNIT.match(name)
         if kind[name] in ("register", "macro"):
-            unit_of[name] = match.group(1) if match else "top level"
+            unit_of[name] = unit_name(name, args.depth) or "top level"
         output_pins = outputs.get(master, macro_outputs)
         for pin, nets in pins.items():
             if pin in output_pins:
@@ -136,25 +145,30 @@ def main():
                 frontier.append(source)
 
     # count by unit
-    table = collections.defaultdict(lambda: [0, 0, 0])
+    table = collections.defaultdict(lambda: [0, 0, 0, 0])
     totals = collections.Counter()
     for master, name, _ in instances:
         totals[kind[name]] += 1
         if kind[name] == "register":
             table[unit_of[name]][0] += 1
+            if master.startswith("ICG"):
+                table[unit_of[name]][3] += 1
+                totals["gate"] += 1
         elif kind[name] == "logic":
             table[unit_of.get(name, "ports and unattributed")][1] += 1
         elif kind[name] == "macro":
             table[unit_of[name]][2] += 1
 
     print("unit_cells: logic cells go to the unit of the nearest register or SRAM that they feed")
-    print(f"{'unit':<24} {'registers':>10} {'logic':>10} {'cells':>10} {'SRAMs':>6}")
+    print("unit_cells: registers include the clock gates, which are also counted alone")
+    print(f"{'unit':<40} {'registers':>10} {'gates':>7} {'logic':>10} {'cells':>10} {'SRAMs':>6}")
     for unit in sorted(table, key=lambda u: -(table[u][0] + table[u][1])):
-        registers, logic, macros = table[unit]
-        print(f"{unit:<24} {registers:>10,} {logic:>10,} {registers + logic:>10,} {macros:>6}")
+        registers, logic, macros, gates = table[unit]
+        print(f"{unit:<40} {registers:>10,} {gates:>7,} {logic:>10,} {registers + logic:>10,} {macros:>6}")
     placed = totals["register"] + totals["logic"] + totals["clock"]
-    print(f"{'clock tree':<24} {'':>10} {totals['clock']:>10,} {totals['clock']:>10,}")
-    print(f"{'total logic cells':<24} {totals['register']:>10,} {totals['logic']:>10,} {placed:>10,} {totals['macro']:>6}")
+    print(f"{'clock tree':<40} {'':>10} {'':>7} {totals['clock']:>10,} {totals['clock']:>10,}")
+    print(f"{'total logic cells':<40} {totals['register']:>10,} {totals['gate']:>7,} {totals['logic']:>10,} {placed:>10,} "
+          f"{totals['macro']:>6}")
     print(f"taps {totals['tap']:,}, fill {totals['fill']:,}")
 
 
