@@ -164,8 +164,6 @@ module imd_neighbour_gather
   logic [3:0]   span_sum;
   int           width_samples;
   int           height_samples;
-  logic [3:0]   luma_offset;
-  logic [3:0]   chroma_offset;
 
   // registered block context
   logic [2:0]   block_log2w;
@@ -226,6 +224,14 @@ module imd_neighbour_gather
   logic [1:0]           chroma_left_rotate [4];
   logic [15:0]          chroma_top_mask [4];
   logic [1:0]           chroma_top_rotate [4];
+  logic [15:0]          luma_left_first;
+  logic [15:0]          luma_top_first;
+  logic [1:0]           luma_left_halves [1:3];
+  logic [1:0]           luma_top_halves [1:3];
+  logic [15:0]          chroma_left_full [2];
+  logic [15:0]          chroma_top_full [2];
+  logic [1:0]           chroma_left_quarters [2];
+  logic [1:0]           chroma_top_quarters [2];
   logic [15:0]          luma_top_line;
   logic [15:0]          chroma_top_line;
   logic [TILE_BITS-1:0] luma_top_word;
@@ -240,7 +246,17 @@ module imd_neighbour_gather
   sample_t              chroma_left [64];
   sample_t              chroma_top [64];
 
-  // registered masks of the block in flight
+  // masks of the block in flight, decoded from its registered size and position
+  logic [2:0]           mask_log2w;
+  logic [2:0]           mask_log2h;
+  logic [2:0]           mask_bx;
+  logic                 mask_top;
+  int                   mask_width;
+  int                   mask_height;
+  logic                 mask_tall32;
+  logic                 mask_wide32;
+  logic [3:0]           mask_luma_offset;
+  logic [3:0]           mask_chroma_offset;
   logic [15:0]          left_mask;
   logic [15:0]          below_mask;
   logic [1:0]           below_rotate;
@@ -743,8 +759,6 @@ module imd_neighbour_gather
   assign chroma = shape_has_chroma(block.shape);
   assign width_samples = 1 << log2w;
   assign height_samples = 1 << log2h;
-  assign luma_offset = {block.bx[1:0], 2'b00};
-  assign chroma_offset = {block.bx[2:1], 2'b00};
   assign reads = plan_left_words + plan_above_words + plan_right_words + plan_below_words;
 
   // Register the decode for the data path
@@ -878,47 +892,64 @@ module imd_neighbour_gather
                                 chroma_right_found, chroma_fill_ok[1], chroma_fill_ok[0]);
   end
 
-  // Register the block's masks
+  // Register the block's size and position, and decode the masks after these registers. Most mask bits
+  // are equal or constant, and synthesis keeps every register of the RTL, so whole masks would cost a
+  // register a bit.
   always_ff @(posedge clk) begin
-    left_mask <= span_mask(0, height_samples);
-    below_mask <= span_mask(height_samples, 2 * height_samples);
+    mask_log2w <= log2w;
+    mask_log2h <= log2h;
+    mask_bx <= block.bx[2:0];
+    mask_top <= block.by == 4'd0;
     below_rotate <= 2'((16 - height_samples) / 4);
-    above_mask <= span_mask(0, width_samples);
-    right_mask <= span_mask(width_samples, 2 * width_samples);
     right_rotate <= 2'((16 - width_samples) / 4);
-    line_first_mask <= window_mask(luma_offset, 1'b1);
-    line_second_mask <= window_mask(luma_offset, 1'b0);
-    dc_left_mask <= log2h >= 3'd4 ? 16'hffff : span_mask(0, height_samples);
-    dc_cb_left_mask <= tall32 ? 16'hffff : span_mask(0, height_samples / 2);
-    dc_cr_left_mask <= tall32 ? 16'hffff : span_mask(8, 8 + height_samples / 2);
-    chroma_low_mask <= span_mask(0, height_samples / 2);
-    chroma_below_mask <= span_mask(height_samples / 2, height_samples);
     chroma_below_rotate <= 2'((16 - height_samples / 2) / 4);
-    chroma_above_mask <= span_mask(0, width_samples / 2);
-    chroma_right_mask <= span_mask(width_samples / 2, width_samples);
     chroma_right_rotate <= 2'((16 - width_samples / 2) / 4);
-    chroma_line_first_mask <= window_mask(chroma_offset, 1'b1);
-    chroma_line_second_mask <= window_mask(chroma_offset, 1'b0);
+  end
+
+  assign mask_width = 1 << mask_log2w;
+  assign mask_height = 1 << mask_log2h;
+  assign mask_tall32 = mask_log2h == 3'd5;
+  assign mask_wide32 = mask_log2w == 3'd5;
+  assign mask_luma_offset = {mask_bx[1:0], 2'b00};
+  assign mask_chroma_offset = {mask_bx[2:1], 2'b00};
+
+  // Decode the block's masks
+  always_comb begin
+    left_mask = span_mask(0, mask_height);
+    below_mask = span_mask(mask_height, 2 * mask_height);
+    above_mask = span_mask(0, mask_width);
+    right_mask = span_mask(mask_width, 2 * mask_width);
+    line_first_mask = window_mask(mask_luma_offset, 1'b1);
+    line_second_mask = window_mask(mask_luma_offset, 1'b0);
+    dc_left_mask = mask_log2h >= 3'd4 ? 16'hffff : span_mask(0, mask_height);
+    dc_cb_left_mask = mask_tall32 ? 16'hffff : span_mask(0, mask_height / 2);
+    dc_cr_left_mask = mask_tall32 ? 16'hffff : span_mask(8, 8 + mask_height / 2);
+    chroma_low_mask = span_mask(0, mask_height / 2);
+    chroma_below_mask = span_mask(mask_height / 2, mask_height);
+    chroma_above_mask = span_mask(0, mask_width / 2);
+    chroma_right_mask = span_mask(mask_width / 2, mask_width);
+    chroma_line_first_mask = window_mask(mask_chroma_offset, 1'b1);
+    chroma_line_second_mask = window_mask(mask_chroma_offset, 1'b0);
   end
 
   // A top block takes its above samples from the above line, at the block's offset in the word.
-  always_ff @(posedge clk) begin
-    if (log2w >= 3'd4) begin
-      dc_above_mask <= 16'hffff;
-    end else if (block.by == 4'd0) begin
-      dc_above_mask <= span_mask(int'(luma_offset), int'(luma_offset) + width_samples);
+  always_comb begin
+    if (mask_log2w >= 3'd4) begin
+      dc_above_mask = 16'hffff;
+    end else if (mask_top) begin
+      dc_above_mask = span_mask(int'(mask_luma_offset), int'(mask_luma_offset) + mask_width);
     end else begin
-      dc_above_mask <= span_mask(0, width_samples);
+      dc_above_mask = span_mask(0, mask_width);
     end
-    if (wide32) begin
-      dc_cb_above_mask <= 16'hffff;
-      dc_cr_above_mask <= 16'hffff;
-    end else if (block.by == 4'd0) begin
-      dc_cb_above_mask <= span_mask(int'(chroma_offset), int'(chroma_offset) + width_samples / 2);
-      dc_cr_above_mask <= span_mask(int'(chroma_offset), int'(chroma_offset) + width_samples / 2);
+    if (mask_wide32) begin
+      dc_cb_above_mask = 16'hffff;
+      dc_cr_above_mask = 16'hffff;
+    end else if (mask_top) begin
+      dc_cb_above_mask = span_mask(int'(mask_chroma_offset), int'(mask_chroma_offset) + mask_width / 2);
+      dc_cr_above_mask = span_mask(int'(mask_chroma_offset), int'(mask_chroma_offset) + mask_width / 2);
     end else begin
-      dc_cb_above_mask <= span_mask(0, width_samples / 2);
-      dc_cr_above_mask <= span_mask(8, 8 + width_samples / 2);
+      dc_cb_above_mask = span_mask(0, mask_width / 2);
+      dc_cr_above_mask = span_mask(8, 8 + mask_width / 2);
     end
   end
 
@@ -1053,18 +1084,46 @@ module imd_neighbour_gather
     end
   end
 
-  // The masks need no reset of their own, since the read pipeline's reset clears them.
+  // Register the word masks. Luma words 1 to 3 take a whole word or the copy's low half, and chroma
+  // words 1 and 3 a whole word or the copy's pattern, so two bits hold each of their masks. The masks
+  // need no reset of their own, since the read pipeline's reset clears them.
   always_ff @(posedge clk) begin
-    luma_left_mask <= luma_left_next;
-    luma_top_mask <= luma_top_next;
-    chroma_left_mask <= chroma_left_next;
-    chroma_top_mask <= chroma_top_next;
+    luma_left_first <= luma_left_next[0];
+    luma_top_first <= luma_top_next[0];
+    for (int w = 1; w < 4; w++) begin
+      luma_left_halves[w] <= {luma_left_next[w][8], luma_left_next[w][0]};
+      luma_top_halves[w] <= {luma_top_next[w][8], luma_top_next[w][0]};
+    end
+    for (int h = 0; h < 2; h++) begin
+      chroma_left_full[h] <= chroma_left_next[2 * h];
+      chroma_top_full[h] <= chroma_top_next[2 * h];
+      chroma_left_quarters[h] <= {chroma_left_next[2 * h + 1][4], chroma_left_next[2 * h + 1][0]};
+      chroma_top_quarters[h] <= {chroma_top_next[2 * h + 1][4], chroma_top_next[2 * h + 1][0]};
+    end
     luma_left_rotate <= luma_left_rotate_next;
     luma_top_rotate <= luma_top_rotate_next;
     chroma_left_rotate <= chroma_left_rotate_next;
     chroma_top_rotate <= chroma_top_rotate_next;
     luma_top_line <= {16{luma_line_data_op.valid && !luma_line_data_op.corner}};
     chroma_top_line <= {16{chroma_line_data_op.valid && !chroma_line_data_op.corner}};
+  end
+
+  // Expand the word masks
+  always_comb begin
+    luma_left_mask[0] = luma_left_first;
+    luma_top_mask[0] = luma_top_first;
+    for (int h = 0; h < 2; h++) begin
+      chroma_left_mask[2 * h] = chroma_left_full[h];
+      chroma_top_mask[2 * h] = chroma_top_full[h];
+    end
+    for (int w = 1; w < 4; w++) begin
+      luma_left_mask[w] = {{8{luma_left_halves[w][1]}}, {8{luma_left_halves[w][0]}}};
+      luma_top_mask[w] = {{8{luma_top_halves[w][1]}}, {8{luma_top_halves[w][0]}}};
+    end
+    for (int h = 0; h < 2; h++) begin
+      chroma_left_mask[2 * h + 1] = {2{{4{chroma_left_quarters[h][1]}}, {4{chroma_left_quarters[h][0]}}}};
+      chroma_top_mask[2 * h + 1] = {2{{4{chroma_top_quarters[h][1]}}, {4{chroma_top_quarters[h][0]}}}};
+    end
   end
 
   // Capture words. Each sample has its own copy of the line select, to keep the fan-out at ten.
