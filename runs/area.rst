@@ -1,0 +1,191 @@
+Area recovery outside the prediction lane, run area-1
+=====================================================
+
+The sign-off run fits in memory only near 110,000 synthesized cells, and PDPC
+in the prediction lane will add cells. This run looks for area that does no
+work in the other units and removes the two largest pieces that could be
+taken without changing any port, cycle for cycle.
+
+Where the cells are
+-------------------
+
+The table attributes the synthesized netlist of the main tree (commit
+2d53282, 109,626 cells) to units. Registers are attributed by their instance
+names. A clock gate goes to the unit of the registers that it clocks, and
+every other cell to the unit of the nearest register or SRAM that it feeds,
+by a walk back from the registers through the logic. Logic shared by several
+units therefore lands in one of them, and the split between a builder and the
+slots that it feeds is only indicative. The 30 SRAMs are not counted::
+
+    make synth THREADS=3
+    python3 scripts/unit_cells.py build/synth/lampanga_imd.v \
+        --lib-dir $FLOW_HOME/platforms/asap7/lib/NLDM --depth 2
+
+``--depth`` sets how many levels of the instance path name a unit (1 gives the
+units below, 2 and 3 the sub-modules).
+
+=========================  ==========  ===========  ======  ======
+unit                       flip-flops  clock gates  logic   cells
+=========================  ==========  ===========  ======  ======
+``u_neighbour``            12,448      1,881        25,328  39,657
+``u_search``               6,614       146          27,924  34,684
+``u_finalist``             5,747       264          24,202  30,213
+``u_scheduler``            399         24           2,261   2,684
+``u_orig``                 369         56           725     1,150
+``u_ingest``               461         24           372     857
+resets, ports              6           0            345     351
+total                      26,044      2,395        81,157  109,596
+=========================  ==========  ===========  ======  ======
+
+Large sub-modules, from the same netlist:
+
+=====================================  ==========  ===========  ======  ======
+sub-module                             flip-flops  clock gates  logic   cells
+=====================================  ==========  ===========  ======  ======
+``u_finalist.u_lane`` (lane)           4,106       0            22,504  26,610
+``u_search.g_lane[0]`` (lane)          4,205       0            21,884  26,089
+``u_neighbour.u_gather``               6,533       959          13,972  21,464
+ of which ``u_edges``                  2,124       410          1,885   4,419
+ of which the four word buffers        2,560       512          6,399   9,471
+ of which the DC sums                  465         18           3,978   4,461
+ of which its own registers            1,348       19           1,485   2,852
+``u_neighbour.u_slots``                3,977       666          6,360   11,003
+ of which luma slot 0 and its builder  980         164          4,321   5,465
+ of which chroma slot 0                1,000       167          1,649   2,816
+``u_search.g_cost[0]``                 965         4            3,528   4,497
+``u_neighbour.u_luma_port``            868         112          1,511   2,491
+``u_neighbour.u_chroma_port``          542         58           1,271   1,871
+``u_finalist.u_tiles``                 970         162          210     1,342
+=====================================  ==========  ===========  ======  ======
+
+Two properties of the netlist matter for what follows. Synthesis keeps every
+register of the RTL, including those that are constant or equal to another,
+so duplicated state costs its full price. The flip-flops have only an
+inverted output, so a register whose value passes unchanged to another
+register, or leaves the unit in its own polarity, costs an inverter on one or
+both sides. Of the 26,044 flip-flops, 7,057 drive only inverters and 7,488 are
+fed by an inverter of their own, and the netlist holds 20,857 inverters.
+
+What does no work
+-----------------
+
+The units outside the prediction lanes were read against the
+microarchitecture document. The arrays are sized to what the shapes use: the
+luma slots hold 97, 73 and 41 entries and the chroma slots 49 and 33, the
+longest arrays of the shapes each slot takes. The gather's word buffers hold
+the 64 samples of a 32-sample side and its below-left or above-right
+continuation, and the corner registers hold one entry for each block row of
+each shape (114 luma, 36 chroma). The cost lane carries 12, 13 and 14 bits
+through its butterflies, exactly what the ranges need. What remains:
+
+=  =========================================================  =========  ============  =====
+#  finding                                                    registers  cells, about  taken
+=  =========================================================  =========  ============  =====
+1  gather block masks and word masks, equal or constant bits  418        500           yes
+2  original tile copied with an inverter on each side         0          300           yes
+3  above-line capture registers in the gather                 320        600           no
+4  search block table entry for slot 3                        60         150           no
+5  lambda per descriptor and per slot                         96         200           no
+6  other copies with inverters on both sides                  0          800 at most   no
+7  clock gates that drive five or six flip-flops each         0          1,500         no
+8  constant registers outside the lanes                       50         100           no
+=  =========================================================  =========  ============  =====
+
+The gather registered 18 masks of 16 bits every cycle from the block's size and
+position, and each held only a few distinct bits. The per-word masks of its
+buffers repeat their bits in groups of four or eight (item 1). The search
+copied the original buffer's output register, so each bit passed an inverter
+after the first register and another after the copy (item 2). The gather
+holds the above-line SRAM's output for a cycle in 320 registers, which could
+go if the reads were issued a cycle later (item 3). The search's block table
+keeps an entry for slot 3, which the scheduler never gives out (item 4).
+Lambda changes only between CTUs, yet the slot queue holds it for each
+descriptor (48 bits) and the search for each slot (64 bits) (item 5). Other
+values pass unchanged between registers with an inverter on each side: the
+ingest's write data, the intake's column and row words, the corner write
+pipeline and the finalist's skid entry (item 6). The 2,395 clock gates drive
+five or six flip-flops each (item 7). About 50 registers outside the lanes
+are constant, such as the ranker's first round bests and the DC rounding
+terms (item 8).
+
+Items 1 and 2 change no port, cycle for cycle, and were taken. Item 3 would
+put the SRAM's 218 ps clock-to-output in front of the adders of the DC sums,
+which are among the longest paths of the gather. Items 4 and 5 hold only
+under the scheduler's slot order and the CTU order, so the search and
+neighbour units would no longer behave the same at their own ports, and the
+search unit bench uses slot 3 and a lambda for each block. Item 6 was
+measured only for the original tile. For port registers and for copies that
+feed wide multiplexers the inverter is expected to move rather than go.
+Item 7 is a setting of the synthesis script in ``tools/`` and lies outside
+this run. Item 8 is small.
+
+Changes
+-------
+
+The gather now registers the block's size, the low bits of its column and
+whether it lies on the top row, and decodes its masks from these registers.
+The per-word masks keep word 0 of each luma buffer and words 0 and 2 of each
+chroma buffer whole and hold the other words in two bits each, because those
+words only ever take a whole word, the copy's low half (luma) or the copy's
+pattern of alternate quarters (chroma). The search keeps the original tile
+inverted, so that the original buffer's output register feeds it directly and
+it feeds the cost lane directly.
+
+Each step was synthesized with ``make synth THREADS=3``. The timing figure is
+the synthesis estimate of the layout at 714 ps:
+
+=================================  =========  =========  =========  ===============
+tree                               cells      registers  area um2   estimate
+=================================  =========  =========  =========  ===============
+main (2d53282)                     109,626    26,044     28,701.0   missed by 54 ps
+gather masks (4165ae2)             109,094    25,626     28,554.1   missed by 56 ps
+original tile inverted (5cbce6c)   108,413    25,626     28,506.0   missed by 56 ps
+=================================  =========  =========  =========  ===============
+
+Together the two changes take 1,213 cells and 418 registers. In the final
+netlist no flip-flop of the original buffer's output drives an inverter,
+against 160 before, 17 of the search's own flip-flops are fed by an inverter,
+against 177, and the netlist holds 20,393 inverters. By unit the neighbour
+path went from 39,657 to 39,122 cells and the search from 34,684 to 34,224.
+The finalist, which neither change touches, went from 30,213 to 29,998, which
+shows the spread between netlists.
+
+The estimate moves by several picoseconds, and the cell count by a few
+hundred, from one netlist to the next even where the change touches no path
+near the limit. A variant that also held luma word 0 in quarters and chroma
+words 0 and 2 in pairs removed 56 more registers but gave 109,420 cells and
+missed by 64 ps, on a path in the finalist lane's decode; with the inverted
+tile it gave 108,779 cells and missed by 86 ps, on the luma builder's path into
+slot 0. Synthesized alone, the gather gave 28,018 cells before, 27,795 with the
+change taken and 27,247 with the variant. The variant was not taken, since the
+estimate of the whole netlist is what the limit holds.
+
+Verification
+------------
+
+Each step passed the same checks as the main tree:
+
+=================================  ==========================================
+check                              result at each step
+=================================  ==========================================
+``scripts/unit_neighbour.sh``      PASS
+``scripts/unit_search.sh``         26 passed, 4 failed, as on main
+``scripts/unit_scheduler.sh``      PASS
+``scripts/unit_fabric.sh``         PASS
+``scripts/bench.sh``               12 of 12 runs passed
+=================================  ==========================================
+
+The four failures of the search bench are its model runs (``search_1``,
+``search_2``, ``search_6`` and the finalist's), which compare against the
+reference model with PDPC, and the lane does not have PDPC yet. They fail on
+main at the same cycle with the same values. ``scripts/unit_lane.sh`` was not
+run, for the same reason.
+
+The gather was also run beside its previous version on random inputs, with
+every output compared each cycle, for three seeds of 300,000 cycles and about
+30,000 builds each. No output differed. With one mask bit changed on purpose,
+10,885 of 100,000 cycles differed. That testbench is not part of the
+repository.
+
+Not checked: the sign-off run, equivalence of the netlist, placement and the
+layout's timing.
