@@ -142,23 +142,58 @@ gather masks (4165ae2)             109,094    25,626     28,554.1   missed by 56
 original tile inverted (5cbce6c)   108,413    25,626     28,506.0   missed by 56 ps
 =================================  =========  =========  =========  ===============
 
-Together the two changes take 1,213 cells and 418 registers. In the final
-netlist no flip-flop of the original buffer's output drives an inverter,
-against 160 before, 17 of the search's own flip-flops are fed by an inverter,
-against 177, and the netlist holds 20,393 inverters. By unit the neighbour
-path went from 39,657 to 39,122 cells and the search from 34,684 to 34,224.
-The finalist, which neither change touches, went from 30,213 to 29,998, which
-shows the spread between netlists.
+In these netlists the two changes take 1,213 cells and 418 registers. On the
+original tile's path 30 inverters remain, against 233 after the first change
+alone.
 
-The estimate moves by several picoseconds, and the cell count by a few
-hundred, from one netlist to the next even where the change touches no path
-near the limit. A variant that also held luma word 0 in quarters and chroma
-words 0 and 2 in pairs removed 56 more registers but gave 109,420 cells and
-missed by 64 ps, on a path in the finalist lane's decode; with the inverted
-tile it gave 108,779 cells and missed by 86 ps, on the luma builder's path into
-slot 0. Synthesized alone, the gather gave 28,018 cells before, 27,795 with the
-change taken and 27,247 with the variant. The variant was not taken, since the
-estimate of the whole netlist is what the limit holds.
+How much of that is real
+------------------------
+
+The cell count of a full synthesis at 714 ps moves by far more than these
+changes from one equivalent netlist to the next. Reordering the terms of one
+AND in the scheduler (``issue`` or the end-of-CTU test, which leaves the
+function as it was) gave these counts for the main tree and for the tree with
+both changes:
+
+=========================  ==============================  ==============================
+scheduler as written       main (2d53282)                  both changes (5cbce6c)
+=========================  ==============================  ==============================
+unchanged                  109,626 cells, 28,701.0 um2,    108,413 cells, 28,506.0 um2,
+                           missed by 54 ps                 missed by 56 ps
+``issue`` reordered        108,972 cells, 28,625.2 um2,    110,632 cells, 28,638.8 um2,
+                           missed by 58 ps                 missed by 55 ps
+end-of-CTU test reordered  109,879 cells, 28,713.0 um2,    110,572 cells, 28,657.2 um2,
+                           missed by 58 ps                 missed by 58 ps
+=========================  ==============================  ==============================
+
+Over the three pairs the changes add 380 cells on average and take 79 um2,
+and the spread of one tree (907 cells for main, 2,219 with the changes) is
+larger than either change. Between the two counts of the changed tree that
+differ most, the two lanes, the gather and the cost lane all grew together,
+which points at timing repair across the whole netlist rather than at the
+changed logic.
+Reorderings of two-term ANDs gave the same netlist as before.
+
+With the clocks relaxed to 3,000 ps, which takes most of the repair out, the
+main tree gave 105,110 and 105,052 cells (as written and with ``issue``
+reordered) and the tree with both changes 104,638 and 104,570, about 475
+fewer. The gather masks alone gave 104,168 cells there, so at that clock the
+inverted tile added cells, though its own inverters went from 248 to 64; the
+rest of the difference lies again in the gather, which it does not touch.
+
+What can be relied on is therefore the structure, with 418 fewer registers,
+180 to 200 fewer inverters on the original tile's path and no added logic
+beyond the mask decode. The full synthesis count at 714 ps cannot resolve a
+saving of this size, and a single synthesis is not enough to judge any change
+below about 2,000 cells.
+
+A variant that also held luma word 0 in quarters and chroma words 0 and 2 in
+pairs removed 56 more registers but gave 109,420 cells and missed by 64 ps,
+on a path in the finalist lane's decode, and with the inverted tile 108,779
+cells and missed by 86 ps, on the luma builder's path into slot 0. Synthesized
+alone, the gather gave 28,018 cells before, 27,795 with the change taken and
+27,247 with the variant. The variant was not taken, because 86 ps lies far
+outside the spread above.
 
 Verification
 ------------
