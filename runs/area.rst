@@ -3,8 +3,8 @@ Area recovery outside the prediction lane, run area-1
 
 The sign-off run fits in memory only near 110,000 synthesized cells, and PDPC
 in the prediction lane will add cells. This run looks for area that does no
-work in the other units and removes the two largest pieces that could be
-taken without changing any port, cycle for cycle.
+work in the other units and removes two pieces of it that could be taken
+without changing any port, cycle for cycle.
 
 Where the cells are
 -------------------
@@ -171,14 +171,13 @@ and the spread of one tree (907 cells for main, 2,219 with the changes) is
 larger than either change. Between the two counts of the changed tree that
 differ most, the two lanes, the gather and the cost lane all grew together,
 which points at timing repair across the whole netlist rather than at the
-changed logic.
-Reorderings of two-term ANDs gave the same netlist as before.
+changed logic. Reorderings of two-term ANDs gave the same netlist as before.
 
 With the clocks relaxed to 3,000 ps, which takes most of the repair out, the
 main tree gave 105,110 and 105,052 cells (as written and with ``issue``
 reordered) and the tree with both changes 104,638 and 104,570, about 475
 fewer. The gather masks alone gave 104,168 cells there, so at that clock the
-inverted tile added cells, though its own inverters went from 248 to 64; the
+inverted tile added cells, though its own inverters went from 248 to 64. The
 rest of the difference lies again in the gather, which it does not touch.
 
 What can be relied on is therefore the structure, with 418 fewer registers,
