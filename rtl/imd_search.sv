@@ -180,17 +180,13 @@ module imd_search
     );
   end
 
-  // Register the original tile for all cost lanes, inverted. The flip-flops give only an inverted output,
-  // so a plain copy of the original buffer's output register would need an inverter on each side.
+  // register the original tile for all cost lanes
   logic [TILE_BITS-1:0]  orig_tile;
-  logic [TILE_BITS-1:0]  orig_tile_inverted;
   logic [ORIG_LATENCY:0] orig_due;
 
   always_ff @(posedge clk) begin
-    orig_tile_inverted <= ~orig_rd_data;
+    orig_tile <= orig_rd_data;
   end
-
-  assign orig_tile = ~orig_tile_inverted;
 
   always_ff @(posedge clk) begin
     if (rst) begin
