@@ -3,8 +3,9 @@ Area recovery outside the prediction lane, run area-1
 
 The sign-off run fits in memory only near 110,000 synthesized cells, and PDPC
 in the prediction lane will add cells. This run looks for area that does no
-work in the other units and removes two pieces of it that could be taken
-without changing any port, cycle for cycle.
+work in the other units and removes the piece of it that could be taken
+without changing any port, cycle for cycle, and that held up over several
+netlists.
 
 Where the cells are
 -------------------
@@ -108,99 +109,98 @@ five or six flip-flops each (item 7). About 50 registers outside the lanes
 are constant, such as the ranker's first round bests and the DC rounding
 terms (item 8).
 
-Items 1 and 2 change no port, cycle for cycle, and were taken. Item 3 would
-put the SRAM's 218 ps clock-to-output in front of the adders of the DC sums,
-which are among the longest paths of the gather. Items 4 and 5 hold only
-under the scheduler's slot order and the CTU order, so the search and
-neighbour units would no longer behave the same at their own ports, and the
-search unit bench uses slot 3 and a lambda for each block. Item 6 was
-measured only for the original tile. For port registers and for copies that
-feed wide multiplexers the inverter is expected to move rather than go.
-Item 7 is a setting of the synthesis script in ``tools/`` and lies outside
-this run. Item 8 is small.
+Items 1 and 2 change no port, cycle for cycle. Item 1 was taken. Item 2 was
+taken and then withdrawn, as shown below. Item 3 would put the SRAM's 218 ps
+clock-to-output in front of the adders of the DC sums, which are among the
+longest paths of the gather. Items 4 and 5 hold only under the scheduler's
+slot order and the CTU order, so the search and neighbour units would no
+longer behave the same at their own ports, and the search unit bench uses
+slot 3 and a lambda for each block. Item 6 is of the same kind as item 2. Item
+7 is a setting of the synthesis script in ``tools/`` and lies outside this
+run. Item 8 is small.
 
-Changes
--------
+Change
+------
 
 The gather now registers the block's size, the low bits of its column and
 whether it lies on the top row, and decodes its masks from these registers.
 The per-word masks keep word 0 of each luma buffer and words 0 and 2 of each
 chroma buffer whole and hold the other words in two bits each, because those
 words only ever take a whole word, the copy's low half (luma) or the copy's
-pattern of alternate quarters (chroma). The search keeps the original tile
-inverted, so that the original buffer's output register feeds it directly and
-it feeds the cost lane directly.
+pattern of alternate quarters (chroma).
 
-Each step was synthesized with ``make synth THREADS=3``. The timing figure is
+Each tree was synthesized with ``make synth THREADS=3``. The timing figure is
 the synthesis estimate of the layout at 714 ps:
 
-=================================  =========  =========  =========  ===============
-tree                               cells      registers  area um2   estimate
-=================================  =========  =========  =========  ===============
-main (2d53282)                     109,626    26,044     28,701.0   missed by 54 ps
-gather masks (4165ae2)             109,094    25,626     28,554.1   missed by 56 ps
-original tile inverted (5cbce6c)   108,413    25,626     28,506.0   missed by 56 ps
-=================================  =========  =========  =========  ===============
+===================================  =========  =========  =========  ===============
+tree                                 cells      registers  area um2   estimate
+===================================  =========  =========  =========  ===============
+main (2d53282)                       109,626    26,044     28,701.0   missed by 54 ps
+gather masks (4165ae2)               109,094    25,626     28,554.1   missed by 56 ps
+and the original tile inverted       108,413    25,626     28,506.0   missed by 56 ps
+===================================  =========  =========  =========  ===============
 
-In these netlists the two changes take 1,213 cells and 418 registers. On the
-original tile's path 30 inverters remain, against 233 after the first change
-alone.
+The third tree held the original tile inverted in the search (commit 5cbce6c,
+taken back in ec6cb54), so that the original buffer's output register fed it
+and it fed the cost lane without inverters. On that path 30 inverters
+remained, against 233 with the gather change alone.
 
-How much of that is real
-------------------------
+How much of it is real
+----------------------
 
-The cell count of a full synthesis at 714 ps moves by far more than these
-changes from one equivalent netlist to the next. Reordering the terms of one
-AND in the scheduler (``issue`` or the end-of-CTU test, which leaves the
-function as it was) gave these counts for the main tree and for the tree with
-both changes:
+The cell count of a full synthesis at 714 ps moves by more than these changes
+from one equivalent netlist to the next. Reordering the terms of one AND in
+the scheduler (``issue`` or the end-of-CTU test, which leaves the function as
+it was) gave these figures:
 
-=========================  ==============================  ==============================
-scheduler as written       main (2d53282)                  both changes (5cbce6c)
-=========================  ==============================  ==============================
-unchanged                  109,626 cells, 28,701.0 um2,    108,413 cells, 28,506.0 um2,
-                           missed by 54 ps                 missed by 56 ps
-``issue`` reordered        108,972 cells, 28,625.2 um2,    110,632 cells, 28,638.8 um2,
-                           missed by 58 ps                 missed by 55 ps
-end-of-CTU test reordered  109,879 cells, 28,713.0 um2,    110,572 cells, 28,657.2 um2,
-                           missed by 58 ps                 missed by 58 ps
-=========================  ==============================  ==============================
+==========================  ==========================  ==========================  ==========================
+scheduler as written        main (2d53282)              gather masks (4165ae2)      and the tile inverted
+==========================  ==========================  ==========================  ==========================
+unchanged                   109,626 cells, 28,701.0     109,094 cells, 28,554.1     108,413 cells, 28,506.0
+                            um2, missed by 54 ps        um2, missed by 56 ps        um2, missed by 56 ps
+``issue`` reordered         108,972 cells, 28,625.2     108,669 cells, 28,512.4     110,632 cells, 28,638.8
+                            um2, missed by 58 ps        um2, missed by 67 ps        um2, missed by 55 ps
+end-of-CTU test reordered   109,879 cells, 28,713.0     108,908 cells, 28,518.2     110,572 cells, 28,657.2
+                            um2, missed by 58 ps        um2, missed by 57 ps        um2, missed by 58 ps
+==========================  ==========================  ==========================  ==========================
 
-Over the three pairs the changes add 380 cells on average and take 79 um2,
-and the spread of one tree (907 cells for main, 2,219 with the changes) is
-larger than either change. Between the two counts of the changed tree that
-differ most, the two lanes, the gather and the cost lane all grew together,
-which points at timing repair across the whole netlist rather than at the
-changed logic. Reorderings of two-term ANDs gave the same netlist as before.
+The gather change takes cells in every pair (532, 303 and 971, 602 on
+average) and 151 um2 on average. The inverted tile adds 982 cells on average
+on top of it (681 fewer, then 1,963 and 1,664 more), so it was taken back.
+Between the two counts of a tree that differ most, the two lanes, the gather
+and the cost lane all grew together, which points at timing repair across the
+whole netlist rather than at the changed logic. Reorderings of two-term ANDs
+gave the same netlist as before.
 
 With the clocks relaxed to 3,000 ps, which takes most of the repair out, the
 main tree gave 105,110 and 105,052 cells (as written and with ``issue``
-reordered) and the tree with both changes 104,638 and 104,570, about 475
-fewer. The gather masks alone gave 104,168 cells there, so at that clock the
-inverted tile added cells, though its own inverters went from 248 to 64. The
-rest of the difference lies again in the gather, which it does not touch.
+reordered), the gather change 104,168 and 104,550, and the inverted tile on
+top 104,638 and 104,570. The gather change thus takes 500 to 950 cells there,
+and the inverted tile again takes none, though its own inverters went from
+248 to 64.
 
-What can be relied on is therefore the structure, with 418 fewer registers,
-180 to 200 fewer inverters on the original tile's path and no added logic
-beyond the mask decode. The full synthesis count at 714 ps cannot resolve a
-saving of this size, and a single synthesis is not enough to judge any change
-below about 2,000 cells.
+The estimate of the gather change ranges from 56 to 67 ps over the three
+netlists, against 54 to 58 ps for main. The 67 ps lies in the finalist lane's
+filter and the others at the ports, none of them on logic that the change
+touches, and a single synthesis is not enough to judge a change below about
+2,000 cells or 10 ps.
 
 A variant that also held luma word 0 in quarters and chroma words 0 and 2 in
 pairs removed 56 more registers but gave 109,420 cells and missed by 64 ps,
 on a path in the finalist lane's decode, and with the inverted tile 108,779
 cells and missed by 86 ps, on the luma builder's path into slot 0. Synthesized
 alone, the gather gave 28,018 cells before, 27,795 with the change taken and
-27,247 with the variant. The variant was not taken, because 86 ps lies far
-outside the spread above.
+27,247 with the variant. The variant was not taken, because of its single
+result at 64 ps and the lack of time for its own set of netlists.
 
 Verification
 ------------
 
-Each step passed the same checks as the main tree:
+The gather change and the inverted tile each passed the same checks as the
+main tree, and the tree as committed has the RTL of 4165ae2:
 
 =================================  ==========================================
-check                              result at each step
+check                              result for each tree
 =================================  ==========================================
 ``scripts/unit_neighbour.sh``      PASS
 ``scripts/unit_search.sh``         26 passed, 4 failed, as on main
