@@ -54,7 +54,9 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+# One site of padding a side. With PDPC in both lanes, a netlist of 136,355 cells padded by two sites asked the global
+# placer for 100.5% of the free core (GPL-0301); one site gave the netlist of 134,221 cells 87.5%.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
 # The placer swells cells where its trial routes are crowded until the crowded gcells reach this share of their
