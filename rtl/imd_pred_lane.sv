@@ -5,8 +5,11 @@ module imd_pred_lane
 #(
   parameter int TAG_WIDTH = 8,
 
+  // rows of the back end: 4 for a tile a cycle, 1 for a tile every four cycles
+  parameter int ROWS = 4,
+
   // fixed by the pipeline: cycles from a tile to its prediction, and to its reference array
-  parameter int PRED_LATENCY = 11,
+  parameter int PRED_LATENCY = ROWS == 4 ? 11 : 14,
   parameter int REF_DELAY = 3
 ) (
   input  logic                           clk,
@@ -30,8 +33,12 @@ module imd_pred_lane
   output logic [TAG_WIDTH-1:0]           out_tag
 );
 
-  if (PRED_LATENCY != 11 || REF_DELAY != 3) begin : g_timing
-    $error("imd_pred_lane: PRED_LATENCY is 11 and REF_DELAY is 3");
+  if (ROWS != 4 && ROWS != 1) begin : g_rows_check
+    $error("imd_pred_lane: ROWS is 4 or 1");
+  end
+
+  if (PRED_LATENCY != (ROWS == 4 ? 11 : 14) || REF_DELAY != 3) begin : g_timing
+    $error("imd_pred_lane: PRED_LATENCY is 11 at four rows and 14 at one, and REF_DELAY is 3");
   end
 
   // the decode knows the candidate modes only
@@ -73,6 +80,16 @@ module imd_pred_lane
   end
 
   assign out_valid = valid_pipe[PRED_LATENCY-1];
+
+  // a lane of one row takes a tile every four cycles at most
+  if (ROWS == 1) begin : g_spacing_check
+    always_ff @(posedge clk) begin
+      if (!rst && in_valid) begin
+        assert (valid_pipe[2:0] == 3'd0)
+          else $error("imd_pred_lane: tile within four cycles of the last one");
+      end
+    end
+  end
   assign out_tag = PRED_LATENCY % 2 == 1 ? ~tag_pipe[PRED_LATENCY-1] : tag_pipe[PRED_LATENCY-1];
 
   // decoded tile, carried along the stages
@@ -339,50 +356,98 @@ module imd_pred_lane
     logic [1:0] across;
   } pdpc_t;
 
-  pdpc_t                  pdpc_pipe [PDPC_FIRST:PDPC_LAST];
-  logic [SAMPLE_BITS-1:0] side_pipe [6:PDPC_LAST][4][4];
+  pdpc_t pdpc_pipe [PDPC_FIRST:PDPC_LAST];
 
   assign pdpc_pipe[PDPC_FIRST] = '{pdpc_active_3, pdpc_planar_3, pdpc_relative_3, pdpc_scale_3, pdpc_along_3,
                                    pdpc_across_3};
-  assign side_pipe[6] = side_6;
 
-  // Hold the PDPC fields and side samples inverted at every other stage, as the tag is, so
-  // that the chains need no inverters. The fields are true at odd stages, the side samples
-  // at even ones.
-  // Planar reads its PDPC samples from its own taps, which hold the filtered left sample of
-  // each row and the top samples of the tile columns. Group 1 takes the top samples.
+  // Hold the PDPC fields inverted at every other stage, as the tag is, so that the chain
+  // needs no inverters. The fields are true at odd stages. A lane of one row loads each
+  // stage with its tile only, so that the fields stay for the four rows.
   always_ff @(posedge clk) begin
     for (int s = PDPC_FIRST + 1; s <= PDPC_LAST; s++) begin
-      pdpc_pipe[s] <= ~pdpc_pipe[s-1];
-    end
-    for (int s = 7; s <= PDPC_LAST; s++) begin
-      for (int i = 0; i < 4; i++) begin
-        for (int n = 0; n < 4; n++) begin
-          side_pipe[s][i][n] <= ~side_pipe[s-1][i][n];
-        end
-      end
-    end
-    if (pdpc_pipe[7].planar) begin
-      for (int n = 0; n < 4; n++) begin
-        side_pipe[8][0][n] <= taps_7[n][0];
-        side_pipe[8][1][n] <= taps_7[0][n+1];
-        side_pipe[8][2][n] <= taps_7[n][0];
-        side_pipe[8][3][n] <= taps_7[n][0];
+      if (ROWS == 4 || valid_pipe[s-2]) begin
+        pdpc_pipe[s] <= ~pdpc_pipe[s-1];
       end
     end
   end
 
   // fields and samples as the combine takes them
   pdpc_t                  pdpc_9;
-  logic [SAMPLE_BITS-1:0] side_9 [4][4];
+  logic [SAMPLE_BITS-1:0] side_9 [4][ROWS];
+  logic [SAMPLE_BITS-1:0] top_9 [4];
 
   assign pdpc_9 = pdpc_pipe[PDPC_LAST];
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int n = 0; n < 4; n++) begin
-        side_9[i][n] = ~side_pipe[9][i][n];
+  if (ROWS == 4) begin : g_side_tile
+    logic [SAMPLE_BITS-1:0] side_pipe [6:PDPC_LAST][4][4];
+
+    assign side_pipe[6] = side_6;
+
+    // Hold the side samples inverted at every other stage, true at even ones.
+    // Planar reads its PDPC samples from its own taps, which hold the filtered left sample of
+    // each row and the top samples of the tile columns. Group 1 takes the top samples.
+    always_ff @(posedge clk) begin
+      for (int s = 7; s <= PDPC_LAST; s++) begin
+        for (int i = 0; i < 4; i++) begin
+          for (int n = 0; n < 4; n++) begin
+            side_pipe[s][i][n] <= ~side_pipe[s-1][i][n];
+          end
+        end
       end
+      if (pdpc_pipe[7].planar) begin
+        for (int n = 0; n < 4; n++) begin
+          side_pipe[8][0][n] <= taps_7[n][0];
+          side_pipe[8][1][n] <= taps_7[0][n+1];
+          side_pipe[8][2][n] <= taps_7[n][0];
+          side_pipe[8][3][n] <= taps_7[n][0];
+        end
+      end
+    end
+
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        for (int n = 0; n < 4; n++) begin
+          side_9[i][n] = ~side_pipe[9][i][n];
+        end
+      end
+    end
+
+    assign top_9 = side_9[1];
+  end else begin : g_side_row
+    // Hold the groups for the four rows, and from cycle 7 carry the samples of one row in
+    // groups 0, 2 and 3 and the top samples to the combine. The combine reads group 1 of a
+    // row from the top samples, so it is not carried.
+    localparam int LEFT_GROUPS [3] = '{0, 2, 3};
+
+    logic [SAMPLE_BITS-1:0] side_hold [4][4];
+    logic [SAMPLE_BITS-1:0] left_8 [3];
+    logic [SAMPLE_BITS-1:0] top_8 [4];
+    logic [SAMPLE_BITS-1:0] left_9 [3];
+
+    always_ff @(posedge clk) begin
+      if (valid_pipe[5]) begin
+        side_hold <= side_6;
+      end
+    end
+
+    // planar takes the left sample of the row and the top samples from its taps
+    always_ff @(posedge clk) begin
+      for (int g = 0; g < 3; g++) begin
+        left_8[g] <= pdpc_pipe[7].planar ? taps_7[0][0] : side_hold[LEFT_GROUPS[g]][row_7];
+      end
+      for (int n = 0; n < 4; n++) begin
+        top_8[n] <= pdpc_pipe[7].planar ? taps_7[0][n+1] : side_hold[1][n];
+      end
+      left_9 <= left_8;
+      top_9 <= top_8;
+    end
+
+    always_comb begin
+      for (int g = 0; g < 3; g++) begin
+        side_9[LEFT_GROUPS[g]][0] = left_9[g];
+      end
+      side_9[1][0] = '0;
     end
   end
 
@@ -403,26 +468,73 @@ module imd_pred_lane
     shift_4 <= shift_3;
   end
 
-  // carry the tile past the cut
+  // Carry the tile past the cut. A lane of one row holds the tile here for its four rows.
   late_t      tile_5;
   logic [4:0] fraction_5 [4];
   logic [4:0] shift_5 [4];
+  logic       hold_5;
+
+  assign hold_5 = ROWS == 4 || valid_pipe[3];
 
   always_ff @(posedge clk) begin
-    tile_5 <= tile_4;
-    fraction_5 <= fraction_4;
-    shift_5 <= shift_4;
+    if (hold_5) begin
+      tile_5 <= tile_4;
+      fraction_5 <= fraction_4;
+      shift_5 <= shift_4;
+    end
+  end
+
+  // count the rows of a held tile, from cycle 5
+  logic [1:0] row_5;
+  logic [1:0] row_6;
+  logic [1:0] row_7;
+  logic [1:0] row_9;
+
+  if (ROWS == 4) begin : g_tile_rows
+    assign row_5 = 2'd0;
+    assign row_6 = 2'd0;
+    assign row_7 = 2'd0;
+    assign row_9 = 2'd0;
+  end else begin : g_row_count
+    logic [1:0] row_8;
+
+    always_ff @(posedge clk) begin
+      if (rst || valid_pipe[3]) begin
+        row_5 <= 2'd0;
+      end else begin
+        row_5 <= row_5 + 2'd1;
+      end
+      row_6 <= row_5;
+      row_7 <= row_6;
+      row_8 <= row_7;
+      row_9 <= row_8;
+    end
+  end
+
+  // rows of the held tile that enter the back end this cycle
+  logic [4:0] fraction_rows_5 [ROWS];
+  logic [4:0] shift_rows_5 [ROWS];
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      fraction_rows_5[r] = fraction_5[row_5+2'(r)];
+      shift_rows_5[r] = shift_5[row_5+2'(r)];
+    end
   end
 
   // take the row taps, cycles 5 and 6
-  logic [SAMPLE_BITS-1:0] taps_7 [4][7];
+  logic [SAMPLE_BITS-1:0] taps_7 [ROWS][7];
 
-  imd_pred_lane_taps u_taps (
+  imd_pred_lane_taps #(
+    .ROWS (ROWS)
+  ) u_taps (
     .clk           (clk),
     .window        (window_5),
     .in_dc         (dc_5),
     .pick          (pick_5),
-    .shift         (shift_5),
+    .load          (ROWS == 4 || valid_pipe[4]),
+    .row           (row_6),
+    .shift         (shift_rows_5),
     .planar        (tile_5.planar),
     .dc            (tile_5.dc),
     .planar_smooth (tile_5.planar_smooth),
@@ -441,7 +553,7 @@ module imd_pred_lane
   logic [2:0] log2h_6;
   logic [2:0] tx_6;
   logic [2:0] ty_6;
-  logic [4:0] fraction_6 [4];
+  logic [4:0] fraction_6 [ROWS];
 
   always_ff @(posedge clk) begin
     vertical_6 <= tile_5.vertical;
@@ -455,7 +567,7 @@ module imd_pred_lane
     log2h_6 <= tile_5.log2h;
     tx_6 <= tile_5.tx;
     ty_6 <= tile_5.ty;
-    fraction_6 <= fraction_5;
+    fraction_6 <= fraction_rows_5;
   end
 
   // carry the tile to the differences
@@ -469,12 +581,12 @@ module imd_pred_lane
   logic [2:0] log2h_7;
   logic [2:0] tx_7;
   logic [2:0] ty_7;
-  logic [4:0] fraction_7 [4];
-  logic [3:0] flat_7;
-  logic [4:0] flat_step_7 [4];
-  logic [3:0] flat_sample_7 [4];
-  logic [3:0] upper_7 [4];
-  logic [3:0] swap_7 [4];
+  logic [4:0]      fraction_7 [ROWS];
+  logic [ROWS-1:0] flat_7;
+  logic [4:0]      flat_step_7 [ROWS];
+  logic [3:0]      flat_sample_7 [ROWS];
+  logic [3:0]      upper_7 [ROWS];
+  logic [3:0]      swap_7 [ROWS];
 
   always_ff @(posedge clk) begin
     vertical_7 <= vertical_6;
@@ -495,8 +607,8 @@ module imd_pred_lane
   // smoothing filters also trade their outer differences, so that the smaller weight
   // takes the two-digit row.
   always_ff @(posedge clk) begin
-    flat_7 <= {4{flat_6}};
-    for (int r = 0; r < 4; r++) begin
+    flat_7 <= {ROWS{flat_6}};
+    for (int r = 0; r < ROWS; r++) begin
       flat_step_7[r] <= {5{flat_6}};
       flat_sample_7[r] <= {4{flat_6}};
       upper_7[r] <= {4{fraction_6[r][4] && (gauss_6 || smooth_6 || fraction_6[r][3:0] != 4'd0)}};
@@ -505,15 +617,17 @@ module imd_pred_lane
   end
 
   // take the tap differences and the filter weights, cycle 7
-  logic signed [10:0]   near_8 [4][4];
-  logic signed [10:0]   second_8 [4][4];
-  logic signed [10:0]   third_8 [4][4];
-  logic [SAMPLE_BITS:0] base_8 [4][4];
-  logic [8:0]           weight_a_8 [4][4];
-  logic [8:0]           weight_b_8 [4][4];
-  logic [5:0]           weight_c_8 [4][4];
+  logic signed [10:0]   near_8 [ROWS][4];
+  logic signed [10:0]   second_8 [ROWS][4];
+  logic signed [10:0]   third_8 [ROWS][4];
+  logic [SAMPLE_BITS:0] base_8 [ROWS][4];
+  logic [8:0]           weight_a_8 [ROWS][4];
+  logic [8:0]           weight_b_8 [ROWS][4];
+  logic [5:0]           weight_c_8 [ROWS][4];
 
-  imd_pred_lane_delta u_delta (
+  imd_pred_lane_delta #(
+    .ROWS (ROWS)
+  ) u_delta (
     .clk         (clk),
     .taps        (taps_7),
     .planar_step (flat_step_7),
@@ -526,7 +640,9 @@ module imd_pred_lane
     .base        (base_8)
   );
 
-  imd_pred_lane_weights u_weights (
+  imd_pred_lane_weights #(
+    .ROWS (ROWS)
+  ) u_weights (
     .clk         (clk),
     .gauss       (gauss_7),
     .smooth      (smooth_7),
@@ -535,6 +651,7 @@ module imd_pred_lane
     .dc          (dc_7),
     .corner_copy (corner_copy_7),
     .fraction    (fraction_7),
+    .row         (row_7),
     .log2w       (log2w_7),
     .log2h       (log2h_7),
     .tx          (tx_7),
@@ -545,10 +662,10 @@ module imd_pred_lane
   );
 
   // filter and clip the rows, cycles 8 and 9
-  logic [SAMPLE_BITS-1:0] clipped_9 [4][4];
-  logic [SAMPLE_BITS-1:0] sample_10 [4][4];
+  logic [SAMPLE_BITS-1:0] clipped_9 [ROWS][4];
+  logic [SAMPLE_BITS-1:0] sample_10 [ROWS][4];
 
-  for (genvar r = 0; r < 4; r++) begin : g_row
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
     imd_pred_lane_filter u_filter (
       .clk      (clk),
       .near     (near_8[r]),
@@ -575,11 +692,15 @@ module imd_pred_lane
   end
 
   // finish PDPC and order the tile, cycles 9 and 10
-  logic [SAMPLE_BITS-1:0] filtered_10 [4][4];
+  logic [SAMPLE_BITS-1:0] filtered_10 [ROWS][4];
 
-  imd_pred_lane_pdpc u_pdpc (
+  imd_pred_lane_pdpc #(
+    .ROWS (ROWS)
+  ) u_pdpc (
     .clk      (clk),
     .group    (side_9),
+    .above    (top_9),
+    .row      (row_9),
     .active   (pdpc_9.active),
     .planar   (pdpc_9.planar),
     .relative (pdpc_9.relative),
@@ -591,11 +712,33 @@ module imd_pred_lane
     .filtered (filtered_10)
   );
 
-  imd_pred_lane_output u_output (
-    .clk      (clk),
-    .sample   (filtered_10),
-    .vertical (vertical_10),
-    .pred     (out_pred)
-  );
+  if (ROWS == 4) begin : g_tile_order
+    imd_pred_lane_output u_output (
+      .clk      (clk),
+      .sample   (filtered_10),
+      .vertical (vertical_10),
+      .pred     (out_pred)
+    );
+  end else begin : g_row_order
+    logic [1:0] row_10;
+
+    always_ff @(posedge clk) begin
+      row_10 <= row_9;
+    end
+
+    // Write each row into its place of the tile as it arrives, a horizontal mode's row
+    // being a column of the tile. The tile is whole once its last row is written.
+    always_ff @(posedge clk) begin
+      for (int y = 0; y < 4; y++) begin
+        for (int x = 0; x < 4; x++) begin
+          if (vertical_10 && 2'(y) == row_10) begin
+            out_pred[SAMPLE_BITS*(4*y+x) +: SAMPLE_BITS] <= filtered_10[0][x];
+          end else if (!vertical_10 && 2'(x) == row_10) begin
+            out_pred[SAMPLE_BITS*(4*y+x) +: SAMPLE_BITS] <= filtered_10[0][y];
+          end
+        end
+      end
+    end
+  end
 
 endmodule

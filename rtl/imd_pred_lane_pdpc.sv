@@ -2,20 +2,24 @@
 
 module imd_pred_lane_pdpc
   import imd_pkg::SAMPLE_BITS;
-(
+#(
+  parameter int ROWS = 4
+) (
   input  logic                   clk,
 
-  input  logic [SAMPLE_BITS-1:0] group [4][4],
+  input  logic [SAMPLE_BITS-1:0] group [4][ROWS],
+  input  logic [SAMPLE_BITS-1:0] above [4],
+  input  logic [1:0]             row,
   input  logic                   active,
   input  logic                   planar,
   input  logic                   relative,
   input  logic [1:0]             scale,
   input  logic [1:0]             along,
   input  logic [1:0]             across,
-  input  logic [SAMPLE_BITS-1:0] clipped [4][4],
+  input  logic [SAMPLE_BITS-1:0] clipped [ROWS][4],
 
-  input  logic [SAMPLE_BITS-1:0] sample [4][4],
-  output logic [SAMPLE_BITS-1:0] filtered [4][4]
+  input  logic [SAMPLE_BITS-1:0] sample [ROWS][4],
+  output logic [SAMPLE_BITS-1:0] filtered [ROWS][4]
 );
 
   // Over all block sizes, modes and tiles, the weight of column i is 32 >> k only for the
@@ -25,17 +29,22 @@ module imd_pred_lane_pdpc
 
   // one-hot weight shift of each column and row, none where the weight is zero
   logic [5:0] along_shift [4];
-  logic [5:0] across_shift [4];
+  logic [5:0] across_shift [ROWS];
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       logic [5:0] along_code;
-      logic [5:0] across_code;
 
       along_code = {1'b0, along, 2'(n), 1'b0} >> scale;
-      across_code = {1'b0, across, 2'(n), 1'b0} >> scale;
       along_shift[n] = active ? 6'(6'd1 << along_code) & ALONG_SHIFTS[n] : 6'd0;
-      across_shift[n] = planar ? 6'(6'd1 << across_code) & ACROSS_SHIFTS[n] : 6'd0;
+    end
+    for (int r = 0; r < ROWS; r++) begin
+      logic [5:0] across_code;
+      logic [1:0] tile_row;
+
+      tile_row = row + 2'(r);
+      across_code = {1'b0, across, tile_row, 1'b0} >> scale;
+      across_shift[r] = planar ? 6'(6'd1 << across_code) & ACROSS_SHIFTS[tile_row] : 6'd0;
     end
   end
 
@@ -57,27 +66,32 @@ module imd_pred_lane_pdpc
 
   // Take the differences to the prediction a cycle early, from the clipped samples before
   // their register. Modes 18 and 50 take theirs to the corner, which group 1 holds.
-  logic signed [SAMPLE_BITS:0] left_difference [4][4];
-  logic signed [SAMPLE_BITS:0] top_difference [4][4];
+  // Group 1 holds the samples above the tile, so its entry for a row is read from above.
+  logic signed [SAMPLE_BITS:0] left_difference [ROWS][4];
+  logic signed [SAMPLE_BITS:0] top_difference [ROWS][4];
 
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < ROWS; r++) begin
       for (int i = 0; i < 4; i++) begin
         logic [SAMPLE_BITS-1:0] side;
         logic [SAMPLE_BITS-1:0] base;
 
-        side = i == 1 && (planar || relative) ? group[0][r] : group[i][r];
-        base = relative ? group[1][0] : clipped[r][i];
+        if (i == 1) begin
+          side = planar || relative ? group[0][r] : above[row+2'(r)];
+        end else begin
+          side = group[i][r];
+        end
+        base = relative ? above[0] : clipped[r][i];
         left_difference[r][i] = $signed({1'b0, side}) - $signed({1'b0, base});
-        top_difference[r][i] = $signed({1'b0, group[1][i]}) - $signed({1'b0, clipped[r][i]});
+        top_difference[r][i] = $signed({1'b0, above[i]}) - $signed({1'b0, clipped[r][i]});
       end
     end
   end
 
-  logic signed [SAMPLE_BITS:0] left_late [4][4];
-  logic signed [SAMPLE_BITS:0] top_late [4][4];
+  logic signed [SAMPLE_BITS:0] left_late [ROWS][4];
+  logic signed [SAMPLE_BITS:0] top_late [ROWS][4];
   logic [5:0]                  along_late [4];
-  logic [5:0]                  across_late [4];
+  logic [5:0]                  across_late [ROWS];
 
   always_ff @(posedge clk) begin
     left_late <= left_difference;
@@ -88,7 +102,7 @@ module imd_pred_lane_pdpc
 
   // weight, round and add the terms to the prediction
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < ROWS; r++) begin
       for (int i = 0; i < 4; i++) begin
         logic [15:0]        left;
         logic [15:0]        top;

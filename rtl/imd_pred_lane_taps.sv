@@ -2,18 +2,22 @@
 
 module imd_pred_lane_taps
   import imd_pkg::SAMPLE_BITS;
-(
+#(
+  parameter int ROWS = 4
+) (
   input  logic                   clk,
 
   input  logic [SAMPLE_BITS-1:0] window [24],
   input  logic [SAMPLE_BITS-1:0] in_dc,
   input  logic [4:0]             pick [10],
-  input  logic [4:0]             shift [4],
+  input  logic                   load,
+  input  logic [1:0]             row,
+  input  logic [4:0]             shift [ROWS],
   input  logic                   planar,
   input  logic                   dc,
   input  logic                   planar_smooth,
 
-  output logic [SAMPLE_BITS-1:0] taps [4][7]
+  output logic [SAMPLE_BITS-1:0] taps [ROWS][7]
 );
 
   // [1 2 1] filter of the planar samples
@@ -73,41 +77,46 @@ module imd_pred_lane_taps
     end
   end
 
-  // shift each row right by its offset, largest step first
-  localparam int STEPS [4] = '{2, 3, 4, 5};
+  // Shift each row right by its offset, largest step first. Row r of the tile shifts
+  // by less than 1 << (r + 2), while a lane that steps through the rows takes any of them.
+  function automatic int steps(input int r);
+    return ROWS == 4 ? r + 2 : 5;
+  endfunction
 
   // Register the main array ahead of the row shifts, as the remap, the smoothing and
   // the shifts together take two cycles. Each shift bit gets a copy for every output
   // of its level, because one bit would drive up to 220 inputs.
   logic [SAMPLE_BITS-1:0] main_late [24];
-  logic [21:0]            shift_late [4][5];
-  logic [3:0]             flat_late;
+  logic [21:0]            shift_late [ROWS][5];
+  logic [ROWS-1:0]        flat_late;
 
   always_ff @(posedge clk) begin
-    main_late <= main;
-    for (int r = 0; r < 4; r++) begin
-      for (int k = 0; k < STEPS[r]; k++) begin
+    if (load) begin
+      main_late <= main;
+    end
+    for (int r = 0; r < ROWS; r++) begin
+      for (int k = 0; k < steps(r); k++) begin
         for (int p = 0; p < 7 + (1 << k) - 1; p++) begin
           shift_late[r][k][p] <= shift[r][k];
         end
       end
     end
-    flat_late <= {4{planar || dc}};
+    flat_late <= {ROWS{planar || dc}};
   end
 
-  logic [SAMPLE_BITS-1:0] level [4][6][24];
-  logic [SAMPLE_BITS-1:0] row [4][7];
+  logic [SAMPLE_BITS-1:0] level [ROWS][6][24];
+  logic [SAMPLE_BITS-1:0] row_taps [ROWS][7];
 
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < ROWS; r++) begin
       for (int k = 0; k < 6; k++) begin
         for (int p = 0; p < 24; p++) begin
           level[r][k][p] = '0;
         end
       end
-      level[r][STEPS[r]] = main_late;
+      level[r][steps(r)] = main_late;
 
-      for (int k = STEPS[r] - 1; k >= 0; k--) begin
+      for (int k = steps(r) - 1; k >= 0; k--) begin
         for (int p = 0; p < 7 + (1 << k) - 1; p++) begin
           if (shift_late[r][k][p] && p + (1 << k) < 24) begin
             level[r][k][p] = level[r][k+1][p+(1<<k)];
@@ -118,18 +127,18 @@ module imd_pred_lane_taps
       end
 
       for (int j = 0; j < 7; j++) begin
-        row[r][j] = level[r][0][j];
+        row_taps[r][j] = level[r][0][j];
       end
 
       // planar rows start with their own left sample
       if (flat_late[r]) begin
-        row[r][0] = main_late[7+r];
+        row_taps[r][0] = main_late[7+int'(row)+r];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    taps <= row;
+    taps <= row_taps;
   end
 
 endmodule

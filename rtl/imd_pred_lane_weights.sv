@@ -1,23 +1,26 @@
 // Prediction lane filter weights
 
-module imd_pred_lane_weights (
+module imd_pred_lane_weights #(
+  parameter int ROWS = 4
+) (
   input  logic       clk,
 
   input  logic       gauss,
   input  logic       smooth,
   input  logic       linear,
-  input  logic [3:0] planar,
+  input  logic [ROWS-1:0] planar,
   input  logic       dc,
   input  logic       corner_copy,
-  input  logic [4:0] fraction [4],
+  input  logic [4:0] fraction [ROWS],
+  input  logic [1:0] row,
   input  logic [2:0] log2w,
   input  logic [2:0] log2h,
   input  logic [2:0] tx,
   input  logic [2:0] ty,
 
-  output logic [8:0] weight_a [4][4],
-  output logic [8:0] weight_b [4][4],
-  output logic [5:0] weight_c [4][4]
+  output logic [8:0] weight_a [ROWS][4],
+  output logic [8:0] weight_b [ROWS][4],
+  output logic [5:0] weight_c [ROWS][4]
 );
 
   // 4-tap interpolation filter fC of H.266 Table 24
@@ -151,11 +154,11 @@ module imd_pred_lane_weights (
   endfunction
 
   // look the row weights up, then place the planar weights
-  logic [23:0]       row_code [4];
-  logic [8:0]        planar_a [4];
+  logic [23:0]       row_code [ROWS];
+  logic [8:0]        planar_a [ROWS];
 
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < ROWS; r++) begin
       if (linear) begin
         row_code[r] = LINEAR_CODES[fraction[r]];
       end else if (smooth) begin
@@ -165,7 +168,7 @@ module imd_pred_lane_weights (
       end else begin
         row_code[r] = CUBIC_CODES[fraction[r]];
       end
-      planar_a[r] = digits(dc ? dc_weight(ty, 2'(r)) : 7'((6'({ty, 2'b00}) + 6'(r) + 6'd1) << (3'd5 - log2h)), 3);
+      planar_a[r] = digits(dc ? dc_weight(ty, row + 2'(r)) : 7'((6'({ty, row + 2'(r)}) + 6'd1) << (3'd5 - log2h)), 3);
     end
   end
 
@@ -181,9 +184,9 @@ module imd_pred_lane_weights (
   // Give every sample its own codes, so that none of them drives more than one filter.
   // The last sample of a corner copy gets no weights and keeps its base tap.
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < ROWS; r++) begin
       for (int x = 0; x < 4; x++) begin
-        if (r == 3 && x == 3 && corner_copy) begin
+        if (row + 2'(r) == 2'd3 && x == 3 && corner_copy) begin
           weight_a[r][x] <= '0;
           weight_b[r][x] <= '0;
           weight_c[r][x] <= '0;

@@ -8,31 +8,38 @@ mkdir -p "$work"
 
 lane_files=$(ls "$root"/rtl/imd_pred_lane*.sv)
 
-# lint the lane
-echo "unit_lane: lint"
-verilator --lint-only -Wall --top-module imd_pred_lane "$root/rtl/imd_pkg.sv" $lane_files > "$work/lint.log" 2>&1 || true
-grep -E '^%(Warning|Error)' "$work/lint.log" | grep -v -E "imd_pkg.sv|Exiting due" | sed 's/^/  /' || true
+# lint the lane at four rows and at one
+for rows in 4 1; do
+  echo "unit_lane: lint, $rows rows"
+  verilator --lint-only -Wall --top-module imd_pred_lane -GROWS=$rows "$root/rtl/imd_pkg.sv" $lane_files \
+    > "$work/lint_$rows.log" 2>&1 || true
+  grep -E '^%(Warning|Error)' "$work/lint_$rows.log" | grep -v -E "imd_pkg.sv|Exiting due" | sed 's/^/  /' || true
+done
 
 # three passes over every block size, mode and tile position, each with new references
 echo "unit_lane: writing vectors"
 python3 "$root/model/vectors.py" lane 12012 7 "$work/vectors" | sed 's/^/  /'
 
-echo "unit_lane: building in $work"
-verilator --binary --timing --assert -j 2 -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
-  --top-module imd_pred_lane_tb -Mdir "$work/obj" \
-  "$root/rtl/imd_pkg.sv" $lane_files \
-  "$root/tb/unit/imd_pred_lane_tb.sv" > "$work/build.log" 2>&1 || {
-  tail -n 40 "$work/build.log"
-  exit 1
-}
+# build the full lane and the lane of one row
+for rows in 4 1; do
+  echo "unit_lane: building $rows rows in $work/obj_$rows"
+  verilator --binary --timing --assert -j 2 -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+    --top-module imd_pred_lane_tb -GROWS=$rows -Mdir "$work/obj_$rows" \
+    "$root/rtl/imd_pkg.sv" $lane_files \
+    "$root/tb/unit/imd_pred_lane_tb.sv" > "$work/build_$rows.log" 2>&1 || {
+    tail -n 40 "$work/build_$rows.log"
+    exit 1
+  }
+done
 
-# run back to back and with idle cycles
+# run back to back and with idle cycles, the lane of one row with a tile every four cycles at most
 failed=0
 run() {
   local name="$1"
-  shift
-  echo "unit_lane: $name $*"
-  if "$work/obj/Vimd_pred_lane_tb" "+vectors=$work/vectors/lane.hex" "$@" > "$work/$name.log" 2>&1 \
+  local rows="$2"
+  shift 2
+  echo "unit_lane: $name, $rows rows $*"
+  if "$work/obj_$rows/Vimd_pred_lane_tb" "+vectors=$work/vectors/lane.hex" "$@" > "$work/$name.log" 2>&1 \
      && grep -q '^PASS' "$work/$name.log"; then
     grep -E 'tiles checked, [0-9]+ mode' "$work/$name.log" | sed 's/^/  /'
   else
@@ -42,8 +49,10 @@ run() {
   fi
 }
 
-run back_to_back +gap=0
-run idle_cycles +gap=30 +seed=3
+run back_to_back 4 +gap=0
+run idle_cycles 4 +gap=30 +seed=3
+run row_back_to_back 1 +gap=0
+run row_idle_cycles 1 +gap=30 +seed=3
 
 if [ "$failed" -ne 0 ]; then
   echo "unit_lane: FAIL"

@@ -1,11 +1,16 @@
 // Prediction lane bench
 
-module imd_pred_lane_tb;
+module imd_pred_lane_tb #(
+  parameter int ROWS = 4
+);
 
   import imd_pkg::*;
 
   localparam int TAG_WIDTH = 16;
-  localparam int PRED_LATENCY = 11;
+  localparam int PRED_LATENCY = ROWS == 4 ? 11 : 14;
+
+  // a lane of one row takes a tile every four cycles at most
+  localparam int SPACING = ROWS == 4 ? 1 : 4;
   localparam int REF_DELAY = 3;
   localparam int MAX_VECTORS = 32768;
   localparam int VECTOR_BITS = 1160;
@@ -37,6 +42,7 @@ module imd_pred_lane_tb;
 
   imd_pred_lane #(
     .TAG_WIDTH    (TAG_WIDTH),
+    .ROWS         (ROWS),
     .PRED_LATENCY (PRED_LATENCY),
     .REF_DELAY    (REF_DELAY)
   ) u_dut (
@@ -169,9 +175,10 @@ module imd_pred_lane_tb;
   // drive the tiles, with idle cycles when asked
   int  next = 0;
   bit  running = 1'b0;
+  int  last_issue = -SPACING;
 
   always @(posedge clk) begin
-    if (running && next < count && $urandom_range(99) >= gap_percent) begin
+    if (running && next < count && cycle + 1 - last_issue >= SPACING && $urandom_range(99) >= gap_percent) begin
       in_valid <= 1'b1;
       in_log2w <= vectors[next][179:177];
       in_log2h <= vectors[next][176:174];
@@ -181,6 +188,7 @@ module imd_pred_lane_tb;
       in_ty <= vectors[next][162:160];
       in_tag <= TAG_WIDTH'(next);
       issued_at[next] <= cycle + 1;
+      last_issue <= cycle + 1;
       next <= next + 1;
     end else begin
       in_valid <= 1'b0;
@@ -196,8 +204,8 @@ module imd_pred_lane_tb;
     dummy = $urandom(seed);
     repeat (4) @(posedge clk);
     rst = 1'b0;
-    $display("imd_pred_lane_tb: %0d vectors from %s, %0d%% idle cycles, seed %0d", count, vector_file,
-             gap_percent, seed);
+    $display("imd_pred_lane_tb: %0d rows, %0d vectors from %s, %0d%% idle cycles, seed %0d", ROWS, count,
+             vector_file, gap_percent, seed);
     running = 1'b1;
     wait (next == count);
     repeat (PRED_LATENCY + 4) @(posedge clk);
