@@ -4,7 +4,7 @@ module imd_finalist
   import imd_pkg::SAMPLE_BITS, imd_pkg::TILE_BITS, imd_pkg::REF_LEN, imd_pkg::CREF_LEN;
   import imd_pkg::INFO_BITS, imd_pkg::block_id_t, imd_pkg::cand_mode;
 #(
-  parameter int PRED_LATENCY = 11,
+  parameter int PRED_LATENCY = 14,
   parameter int REF_DELAY = 3
 ) (
   input  logic                             clk,
@@ -32,8 +32,10 @@ module imd_finalist
   output logic [3:0]                       slot_release
 );
 
-  // Six tiles in flight give the finalist lane about 0.4 tiles a cycle,
-  // more than the finalists of a CTU need.
+  // The finalist lane has a back end of one row, so it takes a tile every four cycles.
+  // Six tiles in flight cover its latency at that rate.
+  localparam int LANE_ROWS = 1;
+  localparam int SPACING = 4;
   localparam int TILE_DEPTH = 6;
   localparam int BLOCK_DEPTH = 4;
 
@@ -54,7 +56,8 @@ module imd_finalist
 
   imd_finalist_issue #(
     .REF_DELAY   (REF_DELAY),
-    .CREDITS     (TILE_DEPTH)
+    .CREDITS     (TILE_DEPTH),
+    .SPACING     (SPACING)
   ) u_issue (
     .clk           (clk),
     .rst           (rst),
@@ -92,6 +95,7 @@ module imd_finalist
 
   imd_pred_lane #(
     .TAG_WIDTH    (1),
+    .ROWS         (LANE_ROWS),
     .PRED_LATENCY (PRED_LATENCY),
     .REF_DELAY    (REF_DELAY)
   ) u_lane (

@@ -5,7 +5,10 @@ module imd_finalist_issue
   import imd_pkg::cand_mode, imd_pkg::shape_log2w, imd_pkg::shape_log2h;
 #(
   parameter int REF_DELAY = 3,
-  parameter int CREDITS = 10
+  parameter int CREDITS = 10,
+
+  // cycles from one tile to the next at the least
+  parameter int SPACING = 1
 ) (
   input  logic                             clk,
   input  logic                             rst,
@@ -93,9 +96,31 @@ module imd_finalist_issue
   assign shape = current_valid ? current_shape : res_id.shape;
   assign cand = current_valid ? current_cand : res_cand;
 
+  // space the tiles as the lane takes them
+  localparam int SPACING_BITS = SPACING > 1 ? $clog2(SPACING) : 1;
+
+  logic [SPACING_BITS-1:0] spacing_wait;
+  logic                    spaced;
+
+  assign spaced = spacing_wait == '0;
+
+  if (SPACING > 1) begin : g_spacing
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        spacing_wait <= '0;
+      end else if (issue) begin
+        spacing_wait <= SPACING_BITS'(SPACING - 1);
+      end else if (!spaced) begin
+        spacing_wait <= spacing_wait - 1'b1;
+      end
+    end
+  end else begin : g_every_cycle
+    assign spacing_wait = '0;
+  end
+
   // An idle lane takes the first tile straight from the result.
   assign take_idle = accept && !next_valid && block_space && !current_valid;
-  assign issue = credit_ok && (current_valid || take_idle);
+  assign issue = credit_ok && spaced && (current_valid || take_idle);
 
   imd_finalist_walk u_walk (
     .clk           (clk),
