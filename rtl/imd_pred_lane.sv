@@ -5,11 +5,11 @@ module imd_pred_lane
 #(
   parameter int TAG_WIDTH = 8,
 
-  // rows of the back end: 4 for a tile a cycle, 1 for a tile every four cycles
+  // rows of the back end (4, 2 or 1), which takes a tile every 4 / ROWS cycles
   parameter int ROWS = 4,
 
   // fixed by the pipeline: cycles from a tile to its prediction, and to its reference array
-  parameter int PRED_LATENCY = ROWS == 4 ? 11 : 14,
+  parameter int PRED_LATENCY = 10 + 4 / ROWS,
   parameter int REF_DELAY = 3
 ) (
   input  logic                           clk,
@@ -33,12 +33,12 @@ module imd_pred_lane
   output logic [TAG_WIDTH-1:0]           out_tag
 );
 
-  if (ROWS != 4 && ROWS != 1) begin : g_rows_check
-    $error("imd_pred_lane: ROWS is 4 or 1");
+  if (ROWS != 4 && ROWS != 2 && ROWS != 1) begin : g_rows_check
+    $error("imd_pred_lane: ROWS is 4, 2 or 1");
   end
 
-  if (PRED_LATENCY != (ROWS == 4 ? 11 : 14) || REF_DELAY != 3) begin : g_timing
-    $error("imd_pred_lane: PRED_LATENCY is 11 at four rows and 14 at one, and REF_DELAY is 3");
+  if (PRED_LATENCY != 10 + 4 / ROWS || REF_DELAY != 3) begin : g_timing
+    $error("imd_pred_lane: PRED_LATENCY is 10 + 4 / ROWS and REF_DELAY is 3");
   end
 
   // the decode knows the candidate modes only
@@ -81,12 +81,12 @@ module imd_pred_lane
 
   assign out_valid = valid_pipe[PRED_LATENCY-1];
 
-  // a lane of one row takes a tile every four cycles at most
-  if (ROWS == 1) begin : g_spacing_check
+  // a narrow lane takes a tile every 4 / ROWS cycles at most
+  if (ROWS < 4) begin : g_spacing_check
     always_ff @(posedge clk) begin
       if (!rst && in_valid) begin
-        assert (valid_pipe[2:0] == 3'd0)
-          else $error("imd_pred_lane: tile within four cycles of the last one");
+        assert (valid_pipe[4/ROWS-2:0] == '0)
+          else $error("imd_pred_lane: tile within %0d cycles of the last one", 4 / ROWS);
       end
     end
   end
@@ -362,8 +362,8 @@ module imd_pred_lane
                                    pdpc_across_3};
 
   // Hold the PDPC fields inverted at every other stage, as the tag is, so that the chain
-  // needs no inverters. The fields are true at odd stages. A lane of one row loads each
-  // stage with its tile only, so that the fields stay for the four rows.
+  // needs no inverters. The fields are true at odd stages. A narrow lane loads each stage
+  // with its tile only, so that the fields stay while its rows go on.
   always_ff @(posedge clk) begin
     for (int s = PDPC_FIRST + 1; s <= PDPC_LAST; s++) begin
       if (ROWS == 4 || valid_pipe[s-2]) begin
@@ -415,15 +415,15 @@ module imd_pred_lane
 
     assign top_9 = side_9[1];
   end else begin : g_side_row
-    // Hold the groups for the four rows, and from cycle 7 carry the samples of one row in
-    // groups 0, 2 and 3 and the top samples to the combine. The combine reads group 1 of a
-    // row from the top samples, so it is not carried.
+    // Hold the groups while the rows go on, and from cycle 7 carry the samples of the lane
+    // rows in groups 0, 2 and 3 and the top samples to the combine. The combine reads
+    // group 1 of a row from the top samples, so it is not carried.
     localparam int LEFT_GROUPS [3] = '{0, 2, 3};
 
     logic [SAMPLE_BITS-1:0] side_hold [4][4];
-    logic [SAMPLE_BITS-1:0] left_8 [3];
+    logic [SAMPLE_BITS-1:0] left_8 [3][ROWS];
     logic [SAMPLE_BITS-1:0] top_8 [4];
-    logic [SAMPLE_BITS-1:0] left_9 [3];
+    logic [SAMPLE_BITS-1:0] left_9 [3][ROWS];
 
     always_ff @(posedge clk) begin
       if (valid_pipe[5]) begin
@@ -434,7 +434,9 @@ module imd_pred_lane
     // planar takes the left sample of the row and the top samples from its taps
     always_ff @(posedge clk) begin
       for (int g = 0; g < 3; g++) begin
-        left_8[g] <= pdpc_pipe[7].planar ? taps_7[0][0] : side_hold[LEFT_GROUPS[g]][row_7];
+        for (int r = 0; r < ROWS; r++) begin
+          left_8[g][r] <= pdpc_pipe[7].planar ? taps_7[r][0] : side_hold[LEFT_GROUPS[g]][row_7+2'(r)];
+        end
       end
       for (int n = 0; n < 4; n++) begin
         top_8[n] <= pdpc_pipe[7].planar ? taps_7[0][n+1] : side_hold[1][n];
@@ -444,10 +446,12 @@ module imd_pred_lane
     end
 
     always_comb begin
-      for (int g = 0; g < 3; g++) begin
-        side_9[LEFT_GROUPS[g]][0] = left_9[g];
+      for (int r = 0; r < ROWS; r++) begin
+        for (int g = 0; g < 3; g++) begin
+          side_9[LEFT_GROUPS[g]][r] = left_9[g][r];
+        end
+        side_9[1][r] = '0;
       end
-      side_9[1][0] = '0;
     end
   end
 
@@ -468,7 +472,7 @@ module imd_pred_lane
     shift_4 <= shift_3;
   end
 
-  // Carry the tile past the cut. A lane of one row holds the tile here for its four rows.
+  // Carry the tile past the cut. A narrow lane holds the tile here while its rows go on.
   late_t      tile_5;
   logic [4:0] fraction_5 [4];
   logic [4:0] shift_5 [4];
@@ -502,7 +506,7 @@ module imd_pred_lane
       if (rst || valid_pipe[3]) begin
         row_5 <= 2'd0;
       end else begin
-        row_5 <= row_5 + 2'd1;
+        row_5 <= row_5 + 2'(ROWS);
       end
       row_6 <= row_5;
       row_7 <= row_6;
@@ -726,15 +730,17 @@ module imd_pred_lane
       row_10 <= row_9;
     end
 
-    // Write each row into its place of the tile as it arrives, a horizontal mode's row
+    // Write the rows into their places of the tile as they arrive, a horizontal mode's row
     // being a column of the tile. The tile is whole once its last row is written.
     always_ff @(posedge clk) begin
-      for (int y = 0; y < 4; y++) begin
-        for (int x = 0; x < 4; x++) begin
-          if (vertical_10 && 2'(y) == row_10) begin
-            out_pred[SAMPLE_BITS*(4*y+x) +: SAMPLE_BITS] <= filtered_10[0][x];
-          end else if (!vertical_10 && 2'(x) == row_10) begin
-            out_pred[SAMPLE_BITS*(4*y+x) +: SAMPLE_BITS] <= filtered_10[0][y];
+      for (int r = 0; r < ROWS; r++) begin
+        for (int y = 0; y < 4; y++) begin
+          for (int x = 0; x < 4; x++) begin
+            if (vertical_10 && 2'(y) == row_10 + 2'(r)) begin
+              out_pred[SAMPLE_BITS*(4*y+x) +: SAMPLE_BITS] <= filtered_10[r][x];
+            end else if (!vertical_10 && 2'(x) == row_10 + 2'(r)) begin
+              out_pred[SAMPLE_BITS*(4*y+x) +: SAMPLE_BITS] <= filtered_10[r][y];
+            end
           end
         end
       end

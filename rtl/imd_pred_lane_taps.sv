@@ -78,9 +78,10 @@ module imd_pred_lane_taps
   end
 
   // Shift each row right by its offset, largest step first. Row r of the tile shifts
-  // by less than 1 << (r + 2), while a lane that steps through the rows takes any of them.
+  // by less than 1 << (r + 2), and lane row r of a narrow lane takes tile rows up to
+  // r + 4 - ROWS.
   function automatic int steps(input int r);
-    return ROWS == 4 ? r + 2 : 5;
+    return r + 6 - ROWS;
   endfunction
 
   // Register the main array ahead of the row shifts, as the remap, the smoothing and

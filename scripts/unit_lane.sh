@@ -8,8 +8,8 @@ mkdir -p "$work"
 
 lane_files=$(ls "$root"/rtl/imd_pred_lane*.sv)
 
-# lint the lane at four rows and at one
-for rows in 4 1; do
+# lint the lane at four, two and one rows
+for rows in 4 2 1; do
   echo "unit_lane: lint, $rows rows"
   verilator --lint-only -Wall --top-module imd_pred_lane -GROWS=$rows "$root/rtl/imd_pkg.sv" $lane_files \
     > "$work/lint_$rows.log" 2>&1 || true
@@ -20,8 +20,8 @@ done
 echo "unit_lane: writing vectors"
 python3 "$root/model/vectors.py" lane 12012 7 "$work/vectors" | sed 's/^/  /'
 
-# build the full lane and the lane of one row
-for rows in 4 1; do
+# build the full lane and the narrow ones
+for rows in 4 2 1; do
   echo "unit_lane: building $rows rows in $work/obj_$rows"
   verilator --binary --timing --assert -j 2 -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
     --top-module imd_pred_lane_tb -GROWS=$rows -Mdir "$work/obj_$rows" \
@@ -32,7 +32,7 @@ for rows in 4 1; do
   }
 done
 
-# run back to back and with idle cycles, the lane of one row with a tile every four cycles at most
+# run back to back and with idle cycles, a narrow lane with a tile every 4 / ROWS cycles at most
 failed=0
 run() {
   local name="$1"
@@ -51,6 +51,8 @@ run() {
 
 run back_to_back 4 +gap=0
 run idle_cycles 4 +gap=30 +seed=3
+run half_back_to_back 2 +gap=0
+run half_idle_cycles 2 +gap=30 +seed=3
 run row_back_to_back 1 +gap=0
 run row_idle_cycles 1 +gap=30 +seed=3
 

@@ -7,10 +7,10 @@ module imd_pred_lane_tb #(
   import imd_pkg::*;
 
   localparam int TAG_WIDTH = 16;
-  localparam int PRED_LATENCY = ROWS == 4 ? 11 : 14;
+  localparam int PRED_LATENCY = 10 + 4 / ROWS;
 
-  // a lane of one row takes a tile every four cycles at most
-  localparam int SPACING = ROWS == 4 ? 1 : 4;
+  // a narrow lane takes a tile every 4 / ROWS cycles at most
+  localparam int SPACING = 4 / ROWS;
   localparam int REF_DELAY = 3;
   localparam int MAX_VECTORS = 32768;
   localparam int VECTOR_BITS = 1160;
