@@ -4,7 +4,7 @@ module imd_finalist
   import imd_pkg::SAMPLE_BITS, imd_pkg::TILE_BITS, imd_pkg::REF_LEN, imd_pkg::CREF_LEN;
   import imd_pkg::INFO_BITS, imd_pkg::block_id_t, imd_pkg::cand_mode;
 #(
-  parameter int PRED_LATENCY = 14,
+  parameter int PRED_LATENCY = 12,
   parameter int REF_DELAY = 3
 ) (
   input  logic                             clk,
@@ -32,10 +32,9 @@ module imd_finalist
   output logic [3:0]                       slot_release
 );
 
-  // The finalist lane has a back end of one row, so it takes a tile every four cycles.
-  // Six tiles in flight cover its latency at that rate.
-  localparam int LANE_ROWS = 1;
-  localparam int SPACING = 4;
+  // The finalist lane has a back end of two rows, so it takes a tile every other cycle.
+  localparam int LANE_ROWS = 2;
+  localparam int SPACING = 4 / LANE_ROWS;
   localparam int TILE_DEPTH = 6;
   localparam int BLOCK_DEPTH = 4;
 
