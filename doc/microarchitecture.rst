@@ -149,6 +149,8 @@ Prediction lane
 
 ``imd_pred_lane`` predicts one 4x4 tile of one candidate a cycle, fully
 pipelined, with ``PRED_LATENCY`` (11) cycles from ``in_valid`` to ``out_valid``.
+This is the search lane. The finalist lane is the same module with a
+narrower back end, described at the end of this section.
 Its inputs for each tile are the block size (log2 width and height, 2 to 5),
 chroma flag, mode number (nominal, before wide-angle replacement), tile
 position and an opaque tag, and ``REF_DELAY`` (3) cycles later the block's
@@ -202,6 +204,45 @@ that the cut decodes (``REACH``) and the weight shifts that the combine decodes
 candidates and 21 block sizes. If you change either list, derive them again
 from the model and run the lane unit bench over every block size, mode and
 tile.
+
+The parameter ``ROWS`` sets how many rows of a tile the back end works on in
+a cycle. The front end, from the decode to the cut, the projection and the
+side cut, runs once a tile as above, and the tile is held at cycle 5. The
+row taps, differences, weights, row filters and PDPC combine are built for
+``ROWS`` rows and step through the four rows of the tile. Each row is
+written into its place in the output word as it leaves the combine, and the
+tile leaves in one beat when its last row is written. Note that a row is the
+lane's own row, which for the horizontal modes is a column of the tile.
+
+=====  ==============================  ==================  ================
+ROWS   instance                        tiles a cycle, max  ``PRED_LATENCY``
+=====  ==============================  ==================  ================
+4      ``u_search.g_lane[0].u_lane``   1                   11
+2      ``u_finalist.u_lane``           0.5                 12
+1      none (lane unit bench only)     0.25                14
+=====  ==============================  ==================  ================
+
+A narrow lane must be given a tile no more often than every ``4 / ROWS``
+cycles, and it asserts this in simulation. It holds the main array in the
+taps register, the tile fields, row offsets and phases at cycle 5, the PDPC
+fields at every stage and the 16 side samples from cycle 7, so that they stay
+in place while the rows go on. Its back end carries only its own rows' samples
+of groups 0, 2 and 3, and the top samples, to the combine.
+
+Finalist unit
+-------------
+
+``imd_finalist_issue`` walks the three finalists of a block tile by tile and
+puts the tiles on the finalist lane, at most one every ``SPACING`` (2)
+cycles because the lane has two rows. A tile is issued only against a
+credit. There are six credits, the depth of the tile buffer
+(``TILE_DEPTH``), and a credit comes back when its tile leaves the buffer
+for the port, so the buffer cannot overflow whatever the lane latency. At
+the earliest a credit comes back 14 cycles after its tile is issued (the
+issue register, the 12 cycles of the lane and the buffer), so six credits
+allow about 0.43 tiles a cycle while ``pred_ready`` is high. If you change
+the lane's rows, set ``SPACING`` to ``4 / ROWS`` and check that
+``TILE_DEPTH`` still covers the credit loop at that rate.
 
 Cost lane
 ---------

@@ -230,9 +230,11 @@ each tile, and for PDPC the opposite-side samples of the tile's rows or
 columns.
 
 The finalists are predicted again by a finalist lane of their own, which
-does luma with the 4-tap filter and chroma with the 2-tap filter, with up to
-six tiles in flight. That gives about 0.4 tiles a cycle while ``pred_ready``
-is high, against the 0.14 that the finalists of a CTU need on average. This
+does luma with the 4-tap filter and chroma with the 2-tap filter. Its back
+end works on two rows of a tile a cycle, so it takes a tile every other
+cycle, and with up to six tiles in flight it gives about 0.43 tiles a cycle
+while ``pred_ready`` is high, against the 0.14 that the finalists of a CTU
+need on average. This
 departs from the plan of re-predicting luma finalists on the search lanes
 and is covered in the design review: the search lanes then carry only the
 93,184 search items of a CTU.
