@@ -45,4 +45,5 @@ ovf-3        2d53282, stacks halved      global route                           
 ovf-4        2d53282, density regions    global route                                                                2,929                           ``overflow.rst``
 ovf-5        2d53282, clock from M2      global route                                                                233                             ``overflow.rst``
 pdpc-1       3b04f1d                     synthesis: 134,221 cells                                                                                    ``pdpc.rst``
+narrow-1     60c79c1                     synthesis: 125,889 cells                                                                                    ``narrow.rst``
 ===========  ==========================  =====================================  ==============  ========  =========  ========  ========  ==========  ====================

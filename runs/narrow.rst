@@ -1,0 +1,62 @@
+Narrow finalist lane, run narrow-1
+==================================
+
+After PDPC the design synthesized to 134,221 cells, far above the 123,600
+that one sign-off run holds. The finalist lane is the same module as the
+search lane, with a back end of four rows that predicts a tile a cycle,
+while the finalists of a CTU need about 0.14 tiles a cycle on average. Most
+of that back end does no work.
+
+Commit 440077f gives ``imd_pred_lane`` the parameter ``ROWS`` (4, 2 or 1).
+The front end is unchanged and runs once a tile. The lane holds the tile at
+cycle 5, and the row taps, differences, weights, row filters and PDPC
+combine are built for ``ROWS`` rows and step through the four rows of the
+tile, as the Prediction lane section of the microarchitecture describes. The
+search lane keeps the default of four rows. Commit 60c79c1 builds the
+finalist lane with two rows (a tile every other cycle, latency 12) and makes
+``imd_finalist_issue`` wait two cycles between tiles. The six credits stay
+equal to the depth of the tile buffer, so the buffer cannot overflow.
+
+A lane of one row was tried first (f5515e5). It saves more, but at 0.25
+tiles a cycle the finalists hold back the reconstruction of the blocks that
+the scheduler waits on, and the workload run gave 109,333 cycles a CTU, over
+the goal of 106,016. Two rows keep the finalist rate at about 0.43 tiles a
+cycle, close to the 0.46 of the full lane with six credits.
+
+=============================  ==================  ==================  ==================
+figure                         main (15fd0d5)      one row (f5515e5)   narrow-1 (60c79c1)
+=============================  ==================  ==================  ==================
+synthesized cells              134,221             119,832             125,889
+registers                      29,440              27,410              28,110
+search lane registers          5,903               5,903               5,903
+finalist lane registers        5,804               3,772               4,473
+timing estimate, slack         -119 ps             -60 ps              -79 ps
+lane unit bench tiles          12,012 of 12,012    12,012 of 12,012    12,012 of 12,012
+top-level ``ctu_cycles``       99,531              109,333             100,334
+top-level ``neighbour_loop``   26                  26                  26
+=============================  ==================  ==================  ==================
+
+The synthesis figures come from ``make synth THREADS=4``, from the cell
+count and timing estimate that it prints at the end of
+``build/synth/synth.log``. Main was synthesized again and gave the figures
+of run pdpc-1, whose lane bench and top-level figures it shares. The lane
+registers are the registers of ``build/synth/registers.tsv`` kept under
+``u_search.g_lane[0].u_lane`` and ``u_finalist.u_lane``. Narrow-1 removes
+8,332 cells and 1,330 registers. The finalist lane loses 1,331 registers,
+and the issue unit gains its one-bit spacing counter. The timing estimate
+improves, and its latest path lies in the search's cost lane
+(``u_search.g_cost[0].u_cost``), which the change does not touch. The
+finalist lane's worst endpoint in ``endpoints.txt`` went from -99.9 ps to
+-82.2 ps.
+
+The lane unit bench, ``scripts/unit_lane.sh``, runs 12,012 tiles (three
+passes over every block size, mode and tile position) back to back and with
+30% idle cycles, at four rows and again at two and one row with a tile every
+two or four cycles. It checks every tile against the model and the latency
+of each. All six runs pass. The top-level figures come from ``bash
+scripts/bench.sh``, whose 12 runs pass at f5515e5 and 60c79c1.
+``scripts/unit_search.sh`` (30 runs, the finalist bench among them) and the
+unit benches of the scheduler, neighbour path and fabric pass on 60c79c1.
+
+Not checked: the layout, the equivalence of the netlist with the RTL, and
+the sign-off checks other than the bench.
