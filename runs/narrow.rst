@@ -54,7 +54,11 @@ passes over every block size, mode and tile position) back to back and with
 30% idle cycles, at four rows and again at two and one row with a tile every
 two or four cycles. It checks every tile against the model and the latency
 of each. All six runs pass. The top-level figures come from ``bash
-scripts/bench.sh``, whose 12 runs pass at f5515e5 and 60c79c1.
+scripts/bench.sh``, whose 12 runs pass at f5515e5 and 60c79c1. On 60c79c1
+``signoff run signoff/lampanga_imd.toml --only bench --out build/so_bench -j 2``
+passes 16 of 16 items with the same figures (``bench_ctu_cycles=1.0033e+05``,
+``bench_neighbour_loop=26``). It notes that its runs took 65 s in all, and
+that over 40 s makes its gate-level and mutant checks slow.
 ``scripts/unit_search.sh`` (30 runs, the finalist bench among them) and the
 unit benches of the scheduler, neighbour path and fabric pass on 60c79c1.
 
