@@ -62,5 +62,17 @@ that over 40 s makes its gate-level and mutant checks slow.
 ``scripts/unit_search.sh`` (30 runs, the finalist bench among them) and the
 unit benches of the scheduler, neighbour path and fabric pass on 60c79c1.
 
-Not checked: the layout, the equivalence of the netlist with the RTL, and
-the sign-off checks other than the bench.
+To show that the search lane keeps its function cycle for cycle, the lane of
+main and the new lane at four rows were simulated side by side for 2,000,000
+cycles from the same random inputs (tiles on 70% of the cycles, every
+candidate mode, random block sizes, tile positions, arrays and tags), with
+their outputs compared in every cycle. None of the 1,399,587 tiles, and no
+output in an idle cycle, differed. That bench compares against a copy of the
+old sources, so it is not kept in the repository. A formal proof of the same
+with the open synthesis tool's equivalence passes had not finished after 16
+minutes and was stopped. The RTL reset check (``scripts/reset_xcheck.sh
+--rtl``) passes.
+
+Not checked: the layout, the equivalence of the netlist with the RTL, a
+formal proof that the search lane is unchanged, and the sign-off checks
+other than the bench.
