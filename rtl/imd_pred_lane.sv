@@ -80,6 +80,7 @@ module imd_pred_lane
   end
 
   assign out_valid = valid_pipe[PRED_LATENCY-1];
+  assign out_tag = PRED_LATENCY % 2 == 1 ? ~tag_pipe[PRED_LATENCY-1] : tag_pipe[PRED_LATENCY-1];
 
   // a narrow lane takes a tile every 4 / ROWS cycles at most
   if (ROWS < 4) begin : g_spacing_check
@@ -90,7 +91,6 @@ module imd_pred_lane
       end
     end
   end
-  assign out_tag = PRED_LATENCY % 2 == 1 ? ~tag_pipe[PRED_LATENCY-1] : tag_pipe[PRED_LATENCY-1];
 
   // decoded tile, carried along the stages
   typedef struct packed {

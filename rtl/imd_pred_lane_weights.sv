@@ -3,24 +3,24 @@
 module imd_pred_lane_weights #(
   parameter int ROWS = 4
 ) (
-  input  logic       clk,
+  input  logic            clk,
 
-  input  logic       gauss,
-  input  logic       smooth,
-  input  logic       linear,
+  input  logic            gauss,
+  input  logic            smooth,
+  input  logic            linear,
   input  logic [ROWS-1:0] planar,
-  input  logic       dc,
-  input  logic       corner_copy,
-  input  logic [4:0] fraction [ROWS],
-  input  logic [1:0] row,
-  input  logic [2:0] log2w,
-  input  logic [2:0] log2h,
-  input  logic [2:0] tx,
-  input  logic [2:0] ty,
+  input  logic            dc,
+  input  logic            corner_copy,
+  input  logic [4:0]      fraction [ROWS],
+  input  logic [1:0]      row,
+  input  logic [2:0]      log2w,
+  input  logic [2:0]      log2h,
+  input  logic [2:0]      tx,
+  input  logic [2:0]      ty,
 
-  output logic [8:0] weight_a [ROWS][4],
-  output logic [8:0] weight_b [ROWS][4],
-  output logic [5:0] weight_c [ROWS][4]
+  output logic [8:0]      weight_a [ROWS][4],
+  output logic [8:0]      weight_b [ROWS][4],
+  output logic [5:0]      weight_c [ROWS][4]
 );
 
   // 4-tap interpolation filter fC of H.266 Table 24
