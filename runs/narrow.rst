@@ -32,6 +32,7 @@ search lane registers          5,903               5,903               5,903
 finalist lane registers        5,804               3,772               4,473
 timing estimate, slack         -119 ps             -60 ps              -79 ps
 lane unit bench tiles          12,012 of 12,012    12,012 of 12,012    12,012 of 12,012
+finalist tiles a cycle         0.462               0.250               0.429
 top-level ``ctu_cycles``       99,531              109,333             100,334
 top-level ``neighbour_loop``   26                  26                  26
 =============================  ==================  ==================  ==================
@@ -62,6 +63,15 @@ that over 40 s makes its gate-level and mutant checks slow.
 ``scripts/unit_search.sh`` (30 runs, the finalist bench among them) and the
 unit benches of the scheduler, neighbour path and fabric pass on 60c79c1.
 
+The finalist rate is that of the finalist unit bench built as
+``scripts/unit_search.sh`` builds it and run with ``+blocks=300
++pred_ready=100 +res_gap=0 +long=100 +seed=9``, so that the port and the
+results never hold the lane back. It is the bench's beat count over its
+cycles from the first beat to the last (19,920 in 43,153 on main, 18,888 in
+75,549 at one row and 19,656 in 45,861 on narrow-1). The figures match the
+credit loop: six credits over 13 cycles on main and over 14 on narrow-1, and
+a tile every four cycles at one row.
+
 To show that the search lane keeps its function cycle for cycle, the lane of
 main and the new lane at four rows were simulated side by side for 2,000,000
 cycles from the same random inputs (tiles on 70% of the cycles, every
@@ -72,6 +82,9 @@ old sources, so it is not kept in the repository. A formal proof of the same
 with the open synthesis tool's equivalence passes had not finished after 16
 minutes and was stopped. The RTL reset check (``scripts/reset_xcheck.sh
 --rtl``) passes.
+
+Commit c1f2350 only moves the spacing assertion and aligns the weight ports.
+It synthesizes to the same 125,889 cells and passes the lane unit bench.
 
 Not checked: the layout, the equivalence of the netlist with the RTL, a
 formal proof that the search lane is unchanged, and the sign-off checks
