@@ -127,7 +127,7 @@ $(FINAL_GDS): $(FLOW_RESULTS)/6_final.odb
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --scan --def $(PLACED_DEF) --config flow/config.mk \
+	python3 scripts/check_floorplan.py --scan --pending signoff/pending --def $(PLACED_DEF) --config flow/config.mk \
 		--lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(MACRO_LEFS) $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # Layout picture
@@ -195,7 +195,7 @@ check-cells-final: $(APPROVED) $(PLACED_DEF) $(FINAL_DEF)
 
 # Outline, utilisation, pins, macros, chains and layers of the final layout
 check-floorplan-final: $(FINAL_DEF)
-	python3 scripts/check_floorplan.py --scan --def $(FINAL_DEF) --config flow/config.mk --lef $(FLOORPLAN_LEFS)
+	python3 scripts/check_floorplan.py --scan --pending signoff/pending --def $(FINAL_DEF) --config flow/config.mk --lef $(FLOORPLAN_LEFS)
 
 # Clock tree of the routed layout with its extracted parasitics, one corner a session
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb

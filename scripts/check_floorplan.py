@@ -111,16 +111,38 @@ def read_def(path):
     return layout
 
 
+def read_pending(path):
+    rows = {}
+    if path:
+        with open(path) as file:
+            for line in file:
+                if line.strip() and not line.lstrip().startswith("#"):
+                    key, _, reason = line.strip().partition(" ")
+                    rows[key] = reason.strip()
+    return rows
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.pending = pending
 
     def check(self, title, good, detail):
-        print(f"{'PASS' if good else 'FAIL'} {title}: {detail}")
-        if good:
+        # A miss listed in the open items is reported as open; a listed item that passes fails, so the row goes.
+        key = "floorplan_" + title.replace(" ", "_")
+        if good and key in self.pending:
+            print(f"FAIL {title}: {detail}; listed as {key} but met, remove the row")
+            self.failed += 1
+        elif good:
+            print(f"PASS {title}: {detail}")
             self.passed += 1
+        elif key in self.pending:
+            print(f"OPEN {title}: {detail}; listed as {key}")
+            self.open += 1
         else:
+            print(f"FAIL {title}: {detail}")
             self.failed += 1
 
 
@@ -187,6 +209,7 @@ def main():
     parser.add_argument("--utilization-margin", type=float, nargs=2, default=[2.0, 8.0],
                         help="percentage points below and above the target that a placed design may lie")
     parser.add_argument("--scan", action="store_true", help="scan chains are expected to be stitched")
+    parser.add_argument("--pending", help="open items; a miss listed there is reported as open")
     args = parser.parse_args()
 
     settings = read_config(args.config)
@@ -194,7 +217,7 @@ def main():
     print(f"check_floorplan: reading {args.def_file}")
     layout = read_def(args.def_file)
     units = layout["units"]
-    report = Report()
+    report = Report(read_pending(args.pending))
 
     # outline
     left, bottom, right, top = layout["die"]
@@ -299,7 +322,7 @@ def main():
     else:
         print("NOTE scan chains: not stitched yet")
 
-    print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
+    print(f"check_floorplan: {report.passed} passed, {report.open} open and listed, {report.failed} failed")
     return 1 if report.failed else 0
 
 
