@@ -243,12 +243,46 @@ Size
 ----
 
 ``LANES`` is 1, below the accepted range of 2 to 6. The requirements allow
-this where trial synthesis exceeds what one sign-off run can hold (about
-110,000 synthesized cells on ASAP7): two lanes gave 185,808 synthesized cells
-in the trial netlist, and one lane with inferred clock gates, three reference
-slots and the other area work gives 109,396 cells. A lane with its cost lane
-adds about 28,000 cells. The throughput goal below scales with ``LANES``, and
-one lane meets it.
+this where trial synthesis exceeds what one sign-off run can hold: two lanes
+gave 185,808 synthesized cells in the trial netlist, and one lane with
+inferred clock gates, three reference slots and the other area work gave
+109,396 cells before PDPC. The throughput goal below scales with ``LANES``,
+and one lane meets it.
+
+The requirements estimate about 80,000 placed instances and 30 SRAMs. One
+lane is the floor, and at one lane the two prediction lanes with PDPC, the
+reference builder and the slots already hold more than that, so the estimate
+can't be met without dropping function. The planned size is corrected to
+about 142,000 placed logic cells (125,000 synthesized), 4,400 taps and 30
+SRAMs. The table gives the routed layout of run ``final-7`` by unit. Each
+logic cell counts with the unit of the nearest register or SRAM that it feeds
+(``scripts/unit_cells.py``), so hold buffers count with the unit that they
+serve, and the clock tree is counted apart.
+
+==========================================  ==========  ===========
+unit                                        registers   placed
+                                            and ICGs    cells
+==========================================  ==========  ===========
+search: prediction lane                     5,903       41,358
+search: cost lane, issue, ranking, output   2,550       9,308
+neighbour: reference builder (gather)       7,052       24,247
+neighbour: reference slots                  4,638       13,169
+neighbour: ports, intake, SRAM wrappers     2,190       9,577
+finalist: prediction lane (two rows)        4,594       31,804
+finalist: tile buffer, issue, blocks        1,906       4,264
+scheduler                                   423         2,877
+original buffer                             423         2,499
+ingest                                      483         1,459
+resets, top level and ports                 26          722
+clock tree                                              1,048
+total                                       30,188      142,332
+==========================================  ==========  ===========
+
+The limits allow 160,000 cells.
+The search lane predicts one tile a cycle with the full 16-sample datapath,
+since the search items fill it in almost every cycle. The finalist lane
+predicts two rows a cycle, a tile every other cycle (about 0.43 tiles a
+cycle against the 0.14 that the finalists of a CTU need on average).
 
 Throughput
 ----------
