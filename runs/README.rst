@@ -45,5 +45,10 @@ ovf-3        2d53282, stacks halved      global route                           
 ovf-4        2d53282, density regions    global route                                                                2,929                           ``overflow.rst``
 ovf-5        2d53282, clock from M2      global route                                                                233                             ``overflow.rst``
 pdpc-1       3b04f1d                     synthesis: 134,221 cells                                                                                    ``pdpc.rst``
+area-1       4165ae2                     synthesis: 109,094 cells                                                                                    ``area.rst``
 narrow-1     60c79c1                     synthesis: 125,889 cells                                                                                    ``narrow.rst``
+pad-1        15fd0d5, one site padding   GDS                                    +4.0 (+305.9)   0         7.0        1,877     0         36,217 um2  ``signoff.rst``
+trial-1      15fd0d5, layout pad-1       whole sign-off, stopped after LVS                                                                           ``signoff.rst``
+final-6      7b1b8a1                     GDS                                    +7.1 (+301.1)   0         7.2        2,889     0         35,956 um2  ``signoff.rst``
+final-7      4a2c35c, clean checkout     GDS                                    -0.6 (+229.2)   -0.001    3.6        1,887     0         34,676 um2  ``signoff.rst``
 ===========  ==========================  =====================================  ==============  ========  =========  ========  ========  ==========  ====================
