@@ -186,3 +186,31 @@ not kept, because the sign-off command's rules for the bench say that it
 does not reach inside the design, which a bound checker does. Both mutants
 stay survivors until a check at the ports can see them, and the count of
 caught mutants stays at 26 of 30.
+
+Run mutants-6
+-------------
+
+The mutation check of CI's sign-off run on commit ``3bfb344`` (the RTL of
+commit ``4a2c35c``, with PDPC, the gather masks and the two-row finalist
+lane; ``signoff run --only lock,design,bench,coverage,mutants -j 8``) drew
+from the changed RTL, so the draw moved:
+
+======================  ===========  ===========
+draw                    mutants-5    mutants-6
+======================  ===========  ===========
+all, caught             26 of 30     28 of 30
+all, proved equivalent  3 replaced   4 replaced
+control, caught         18 of 20     18 of 20
+control, proved equiv.  1 replaced   0 replaced
+time                    1014 s       639 s
+======================  ===========  ===========
+
+The survivors over all modules are ``imd_neighbour_ref.sv:97`` and
+``imd_pred_lane_window.sv:111``, which no legal input reaches (above). The
+two that a bound checker had caught, ``lampanga_imd.sv:50`` and
+``imd_finalist_buffer.sv:41``, are no longer drawn. The control draw keeps
+``imd_scheduler.sv:259`` and ``imd_scheduler_shape.sv:177``, for the reasons
+given under mutants-2. Two of the four replaced mutants lie in code that the
+PDPC change touched (``imd_pred_lane_taps.sv:124`` and
+``imd_pred_lane_weights.sv:153``); the command's prover showed that neither
+changes an output.
