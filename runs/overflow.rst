@@ -196,6 +196,17 @@ the time left did not allow. The detailed router still finished every
 earlier layout with no violation. The grid of ovf-3 was not kept, since it
 gained nothing and would have raised the IR drop.
 
+Layout final-7
+--------------
+
+The layout of PDPC and the two-row finalist lane (run ``final-7``, clean
+checkout of commit ``4a2c35c``) carries 125,252 synthesized cells against
+109,626 and sits at 67.0% of the core against 63.6% in ovf-2. Its global
+route ends with 3,742 tracks after the first route and 1,887 before detailed
+routing, M6 1,165, M4 403 and M2 285 of them, in the same region around the
+reference builder and the window cuts (``runs/congestion_final7.png``). The
+detailed router again finished with no violation.
+
 core_clk skew
 -------------
 
@@ -240,11 +251,24 @@ A round of the router's clock-tree repair on the routed final-5 was undone
 by its own check (skew 62.3 to 60.5 ps by its measure, hold down to
 -8.8 ps), so the tree is not touched after routing.
 
+On final-7 the tree builder reported 21.2 ps of core_clk skew and the clock
+check measured 29.5 ps at SS (27.6 at TT, 28.2 at FF), with 271.2 ps of
+insertion and 10.0 ps of port spread, so the estimate by the extraction
+rules held on the larger netlist too.
+
+======================================  =========  =========  =========
+core_clk at SS, clock check             final-5    ovf-2      final-7
+======================================  =========  =========  =========
+skew, ps                                52.4       32.2       29.5
+insertion, ps                           275.1      270.3      271.2
+port register spread, ps                10.6       10.1       10.0
+======================================  =========  =========  =========
+
 Not checked
 -----------
 
 No sign-off run, scan shift simulation, equivalence check or four-state
 reset check was made on ovf-1 to ovf-5, and ovf-3 to ovf-5 stopped after
-global routing. The RTL is unchanged, so the unit
-and top benches were not run. The skew at TT and FF has no limit and was
+global routing. The RTL of ovf-1 to ovf-5 was that of main, so the unit
+and top benches were not run for them. The skew at TT and FF has no limit and was
 30.4 and 31.9 ps in ovf-2.
