@@ -12,9 +12,12 @@ floorplan in the specification.
 
 This page tells you what the top level of the encoder core must provide
 around the block, and how the hand-off views were made. Figures come from
-two runs: ``final-5`` is the routed layout that the views were written from,
-and ``full-4`` is the whole sign-off run on that layout. Each table names its
-run, so you can update it from the next run without touching the text.
+two runs: ``final-7`` is the routed layout that the views were written from,
+and ``full-5`` is the whole sign-off run on that layout. Each table names its
+run, so you can update it from the next run without touching the text. Until
+the results of ``full-5`` are read, the figures that only sign-off gives (the
+mean clock arrival, the clock crossings, the static IR drop and the power) are
+those of run ``full-4`` on the earlier layout ``final-5``.
 
 Hand-off views
 --------------
@@ -62,14 +65,14 @@ from the DEF.
 =====  =====  =====  ================  ===================================================================
 edge   layer  pins   span (um)         ports
 =====  =====  =====  ================  ===================================================================
-west   M4     167    0.8 to 184.6      ``fabric_clk``, ``fabric_rst_n``, ``s_axis_*``
+west   M4     167    0.8 to 186.5      ``fabric_clk``, ``fabric_rst_n``, ``s_axis_*``
 east   M4     394    0.8 to 188.2      ``pred_*``, ``recon_*``
-south  M5     117    121.8 to 153.0    ``rank_*``
-north  M5     68     3.0 to 274.6      ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``,
+south  M5     117    121.8 to 159.1    ``rank_*``
+north  M5     68     2.7 to 274.6      ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``,
                                        ``scan_in[31:0]``, ``scan_out[31:0]``
 =====  =====  =====  ================  ===================================================================
 
-Layout of run ``final-5``. The LEF gives the exact shapes.
+Layout of run ``final-7``. The LEF gives the exact shapes.
 
 Clocks
 ------
@@ -88,21 +91,21 @@ clock tree builder at the top can take as the pin's insertion delay.
 ==========  ======  ============  =========  ======  ===========  ==========
 clock       corner  mean arrival  insertion  skew    port spread  model
 ==========  ======  ============  =========  ======  ===========  ==========
-core_clk    SS      252.8 ps      275.1 ps   52.4    10.6         242.6 ps
-core_clk    TT      191.8 ps      208.6 ps   37.6    9.7          192.0 ps
-core_clk    FF      159.9 ps      174.5 ps   30.8    9.7          165.3 ps
-fabric_clk  SS      153.0 ps      161.8 ps   26.8    1.7          151.8 ps
-fabric_clk  TT      116.6 ps      122.6 ps   19.5    2.5          115.9 ps
-fabric_clk  FF      97.3 ps       103.9 ps   17.8    3.8          98.5 ps
+core_clk    SS      252.8 ps      271.2 ps   29.5    10.0         241.3 ps
+core_clk    TT      191.8 ps      207.8 ps   27.6    7.7          193.1 ps
+core_clk    FF      159.9 ps      174.9 ps   28.2    6.9          169.6 ps
+fabric_clk  SS      153.0 ps      157.4 ps   16.8    1.9          145.5 ps
+fabric_clk  TT      116.6 ps      122.7 ps   15.1    3.0          114.4 ps
+fabric_clk  FF      97.3 ps       104.3 ps   14.6    3.9          98.2 ps
 ==========  ======  ============  =========  ======  ===========  ==========
 
-The mean arrival is sign-off's, from run ``full-4``. Insertion (the latest
-register), skew (the spread of the registers' late arrivals) and port spread
-(the largest distance of a port register from the mean) are the project's
-clock check (``make clock-check``) on run ``final-5``, and the model column
-is the clock pin latency of the views of run ``final-5``. The planned limits
-are 380 ps of insertion and 60 ps of skew for ``core_clk`` at SS, and 25 ps of
-port spread at every corner.
+The mean arrival is sign-off's, from run ``full-4`` on the layout of run
+``final-5``. Insertion (the latest register), skew (the spread of the
+registers' late arrivals) and port spread (the largest distance of a port
+register from the mean) are the project's clock check (``make clock-check``)
+on run ``final-7``, and the model column is the clock pin latency of the views
+of run ``final-7``. The planned limits are 380 ps of insertion and 60 ps of
+skew for ``core_clk`` at SS, and 25 ps of port spread at every corner.
 
 Resets
 ------
@@ -161,22 +164,22 @@ late arrival negated.
 ==========  ======  =============  ============
 clock       corner  early arrival  late arrival
 ==========  ======  =============  ============
-core_clk    SS      233.414 ps     272.472 ps
-core_clk    TT      176.401 ps     206.690 ps
-core_clk    FF      147.048 ps     171.848 ps
-fabric_clk  SS      140.597 ps     165.387 ps
-fabric_clk  TT      105.802 ps     126.949 ps
-fabric_clk  FF      88.474 ps      105.120 ps
+core_clk    SS      226.239 ps     266.279 ps
+core_clk    TT      173.040 ps     200.749 ps
+core_clk    FF      143.159 ps     168.044 ps
+fabric_clk  SS      126.684 ps     151.123 ps
+fabric_clk  TT      98.840 ps      116.115 ps
+fabric_clk  FF      84.248 ps      98.003 ps
 ==========  ======  =============  ============
 
-Reference arrivals of run ``final-5``, the same in both modes. With them the
-east inputs of ``func_ss.sdc`` get 557.472 ps as maximum delay and 233.414 ps
-as minimum delay, and the east outputs 51.586 ps and -272.472 ps.
+Reference arrivals of run ``final-7``, the same in both modes. With them the
+east inputs of ``func_ss.sdc`` get 551.279 ps as maximum delay and 226.239 ps
+as minimum delay, and the east outputs 58.761 ps and -266.279 ps.
 
 Note that the numbers can't carry the pessimism removal between the reference
 register's clock path and the registers' own, which the project's
 constraints get. Timed with the stand-alone files, a port's required time is
-therefore up to 32.7 ps tighter (``scan_out[1]`` at SS in run ``final-5``;
+therefore up to 23.1 ps tighter (``scan_out[15]`` at SS in run ``final-7``;
 ``make views`` prints the figure for each file).
 
 Clock crossings and special ports
@@ -184,10 +187,11 @@ Clock crossings and special ports
 
 The block has 124 crossings between ``core_clk`` and ``fabric_clk``, each
 through a synchroniser and bounded inside the block by a maximum delay of one
-period of the receiving clock. Sign-off checked them in run ``full-4``. They
-lie wholly inside the block, so the timing models carry none of them, and
-the models leave out the constraints' exceptions between the clocks. You
-only have to keep the two clocks asynchronous at the top.
+period of the receiving clock. Sign-off checked them in run ``full-4``, on
+the layout of run ``final-5``. They lie wholly inside the block, so the timing
+models carry none of them, and the models leave out the constraints'
+exceptions between the clocks. You only have to keep the two clocks
+asynchronous at the top.
 
 Every input has setup and hold arcs and every output a clock-to-output arc
 in the timing models, except these ports:
@@ -206,8 +210,8 @@ ports                                           arcs, and what the top does
 ==============================================  ============================================
 
 The hold arcs count from the block's clock pin, so they include the tree's
-latency. In the SS model of run ``final-5`` an input of ``core_clk`` must be
-held up to 170.4 ps after the clock edge at the pin, against 242.6 ps of
+latency. In the SS model of run ``final-7`` an input of ``core_clk`` must be
+held up to 177.2 ps after the clock edge at the pin, against 241.3 ps of
 latency.
 
 Scan
@@ -219,10 +223,10 @@ Scan is full, with 32 chains, and each chain is clocked by one clock:
 chain    clock       flops              ports
 =======  ==========  =================  ===========================
 0        fabric_clk  589                ``scan_in[0]``, ``scan_out[0]``
-1 to 31  core_clk    820 (6), 821 (25)  ``scan_in[31:1]``, ``scan_out[31:1]``
+1 to 31  core_clk    873 (1), 874 (30)  ``scan_in[31:1]``, ``scan_out[31:1]``
 =======  ==========  =================  ===========================
 
-Chains of run ``final-5``. Hold ``scan_mode`` high in test and pulse
+Chains of run ``final-7``. Hold ``scan_mode`` high in test and pulse
 ``scan_en`` high to shift, at 10 ns on both clocks. ``scan_en`` and
 ``scan_mode`` at 0 give functional operation. Every clock gate is open while
 either is high. A chain inverts at every flop, so a bit leaves a chain of odd
@@ -273,14 +277,15 @@ Throughput
 ----------
 
 The block is released with one prediction lane (``LANES`` = 1). A CTU then
-takes 99,531 cycles in steady state in the workload run of ``full-4``,
-against the goal of 106,016. At 1.4 GHz that is 14,066 CTUs a second:
+takes 100,334 cycles in steady state in the bench's workload run on commit
+``4a2c35c``, the source of run ``final-7``, against the goal of 106,016. At
+1.4 GHz that is 13,953 CTUs a second:
 
 =============================  ======  ==================  ====================
 picture                        CTUs    one engine          eight engines
 =============================  ======  ==================  ====================
-3840 x 2160 (4K)               2,040   6.90 pictures/s     55.2 pictures/s
-7680 x 4320 (8K)               8,160   1.72 pictures/s     13.8 pictures/s
+3840 x 2160 (4K)               2,040   6.84 pictures/s     54.7 pictures/s
+7680 x 4320 (8K)               8,160   1.71 pictures/s     13.7 pictures/s
 =============================  ======  ==================  ====================
 
 Every CTU counts at the full figure, including the partial CTUs of the
@@ -305,7 +310,7 @@ These figures rest on views that are not sign-off quality:
   are therefore the same extraction, and sign-off (run ``full-4``) timed every
   corner with it too. Wires are then optimistic for setup at SS and for hold
   at FF, so keep margin for wire variation at the top. The
-  extraction of run ``final-5`` leaves out the 2,557 nets that have no wire,
+  extraction of run ``final-7`` leaves out the 245 nets that have no wire,
   such as unused SRAM outputs, and the timing models report their drivers as
   unannotated.
 
@@ -354,5 +359,5 @@ a line that it can't parse or a missing item. It checks that
 ``make check-views-bad`` runs the same check on a copy of the LEF without the
 ``rank_valid`` pin, and passes only if the check fails on that pin.
 
-``make cells-report VIEWS_RUN=final-5`` copies the approved-cell report of the
+``make cells-report VIEWS_RUN=final-7`` copies the approved-cell report of the
 hand-off into ``runs/approved_cells.rst``.
