@@ -29,7 +29,7 @@ PICTURE = $(FLOW_DIR)/$(TOP)_place.png
 FINAL_DEF = $(FLOW_DIR)/final/$(TOP).def
 FINAL_GDS = $(FLOW_DIR)/final/$(TOP).gds
 FLOW_HOOKS = $(addprefix flow/,floorplan.tcl pins.tcl macros.tcl taps.tcl power.tcl power_after.tcl layer_rc.tcl scan_swap.tcl scan_stitch.tcl \
-	place_repair.tcl slvt_share.tcl)
+	place_repair.tcl slvt_share.tcl route_eco.tcl)
 PICTURE_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
 .PHONY: all cells synth floorplan place cts route final picture-final check-routed-slack check-routed-slack-bad check-floorplan check-cells check-cells-bad check-placed-slack early picture bench ci

@@ -90,6 +90,11 @@ export SETUP_SLACK_MARGIN = 0
 # Write the capacity and usage of every gcell, for the congestion picture (scripts/congestion_picture.py)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/congestion_map.tcl
 
+# Detailed routing
+# An ECO after detailed routing swaps to SLVT the logic cells of every path within 5 ps of missing setup by the
+# extracted wires. Run final-7 missed by 0.6 ps in the flow's report and by 0.3 ps at sign-off (run full-5).
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
+
 # GDS
 # The SRAMs are abstracts without layout, the kit's as well as the two-clock view, so their cells stay empty in
 # the merged GDS.
