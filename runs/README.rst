@@ -51,4 +51,7 @@ pad-1        15fd0d5, one site padding   GDS                                    
 trial-1      15fd0d5, layout pad-1       whole sign-off, stopped after LVS                                                                           ``signoff.rst``
 final-6      7b1b8a1                     GDS                                    +7.1 (+301.1)   0         7.2        2,889     0         35,956 um2  ``signoff.rst``
 final-7      4a2c35c, clean checkout     GDS                                    -0.6 (+229.2)   -0.001    3.6        1,887     0         34,676 um2  ``signoff.rst``
+full-5       4a2c35c, layout final-7     whole sign-off, stopped after IR                                                                            ``signoff.rst``
+eco-1        8a34f6b on final-7          GDS (route ECO on a copy)              +5.6 (+229.2)   0         3.6        1,887     0         34,676 um2  ``signoff.rst``
+final-8      7c2c402, clean checkout     GDS                                    +5.6 (+229.2)   0         3.6        1,887     0         34,676 um2  ``signoff.rst``
 ===========  ==========================  =====================================  ==============  ========  =========  ========  ========  ==========  ====================

@@ -6,6 +6,51 @@ final layout of ``make final`` (DEF and GDS), the synthesized netlist, both
 modes (``func`` and ``shift``) and the SS, TT and FF corners. Times are the
 command's, from its start.
 
+Run full-5
+----------
+
+Run full-5 started at 04:27 on the layout of run ``final-7``, rebuilt by
+``make signoff`` from a clean checkout of commit ``4a2c35c`` (PDPC in both
+lanes, the gather masks, the two-row finalist lane), on four jobs while CI
+ran beside it. It failed setup by 0.3 ps on one endpoint::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 102 s
+    PASS  structure    7 of 7 items passed, 140 s
+    PASS  placement    4 of 4 items passed, 149 s
+    PASS  grid         7 of 7 items passed, 202 s
+    PASS  crossings    7 of 7 items passed, 466 s
+    PASS  equiv        6 of 6 items passed, 607 s
+    PASS  lvs          7 of 7 items passed, 1113 s
+    PASS  coverage     3 of 3 items passed, 2527 s
+    PASS  bench        16 of 16 items passed, 3045 s
+    PASS  electrical   13 of 13 items passed, 3830 s
+    PASS  parasitics   3 of 3 items passed, 3840 s
+    FAIL  slack        35 of 36 items passed, 3852 s
+            fail setup/func/SS: -0.000284 ns (at least 0), u_search.g_lane[0].u_lane.g_row[2].u_filter.sum_late[2][0]$_DFF_P_/QN
+            to u_search.g_lane[0].u_lane.u_pdpc.top_late[2][2][9]$_DFF_P_/D; 1 of 59423 endpoints miss, by 0.000284 ns in all
+    PASS  corners      11 of 11 items passed, 3853 s
+    PASS  power        4 of 4 items passed, 4084 s
+    PASS  macros       15 of 15 items passed, 4854 s
+    PASS  ir           2 of 2 items passed, 4978 s
+
+The failing path runs from the round and clip stage of the search lane's
+row filter into the PDPC combine, the path that the flow's own report also
+gave as its worst (-0.6 ps). The run was stopped at 05:51, after the IR
+check (VDD 1.07%, VSS 1.43%), to free the memory for the run on the mended
+layout. Gate-level simulation, routing, exceptions, constraints, clocks,
+SDC, RTL, DRC and mutation checks were not reached on this layout.
+
+The fix is the route ECO (``flow/route_eco.tcl``, run by the flow after
+detailed routing): it times the routed wires by the extraction rules and
+swaps to SLVT the logic cells of every path within 5 ps of missing setup.
+Each flavour of an ASAP7 cell has the same outline and pins, so the routes
+stand. On a copy of final-7's database it swapped 40 cells on 9 paths and
+took the flow's setup from -0.6 to +5.6 ps, hold staying at +3.6 ps, with no
+router violation (run ``eco-1``). The layout of run ``final-8`` is the same
+flow from a clean checkout of commit ``7c2c402``, with the ECO in it.
+
 Run full-4
 ----------
 
