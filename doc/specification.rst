@@ -254,7 +254,8 @@ lane is the floor, and at one lane the two prediction lanes with PDPC, the
 reference builder and the slots already hold more than that, so the estimate
 can't be met without dropping function. The planned size is corrected to
 about 142,000 placed logic cells (125,000 synthesized), 4,400 taps and 30
-SRAMs. The table gives the routed layout of run ``final-7`` by unit. Each
+SRAMs. The table gives the routed layout of run ``final-8`` by unit (run ``final-7``
+has the same counts, since the route ECO only changes threshold flavours). Each
 logic cell counts with the unit of the nearest register or SRAM that it feeds
 (``scripts/unit_cells.py``), so hold buffers count with the unit that they
 serve, and the clock tree is counted apart.
