@@ -61,3 +61,30 @@ benches of the search, scheduler, neighbour path and fabric also pass.
 
 Not checked: the layout, the equivalence of the netlist with the RTL, and the
 other sign-off checks.
+
+Layout
+------
+
+The design with PDPC reached the layout through the two-row finalist lane
+(run ``narrow-1``), the gather masks (run ``area-1``) and one site of
+placement padding. Run ``final-8`` is its layout from a clean checkout of
+commit ``7c2c402``, with the route ECO, and run ``full-6`` the whole sign-off
+on it. Before PDPC, the layout was that of run ``final-5`` and its sign-off
+run ``full-4``.
+
+===================================  ==============  ==============
+figure                               final-5         final-8
+===================================  ==============  ==============
+synthesized cells                    109,626         125,252
+placed logic cells                   126,774         142,332
+core utilisation, routed             63%             67.0%
+flow's setup, core_clk               +5.9 ps         +5.6 ps
+flow's hold, core_clk                +8.3 ps         +3.6 ps
+sign-off setup, func SS              +10.3 ps        +9.5 ps
+sign-off hold, worst (FF)            +7.6 ps         +1.3 ps
+overflow before detailed routing     1,319           1,887
+===================================  ==============  ==============
+
+Without the ECO the same layout (run ``final-7``) missed setup by 0.6 ps in
+the flow's report and by 0.3 ps at sign-off, on a path from the search
+lane's row filter into the PDPC combine (``runs/signoff.rst``).
