@@ -6,6 +6,76 @@ final layout of ``make final`` (DEF and GDS), the synthesized netlist, both
 modes (``func`` and ``shift``) and the SS, TT and FF corners. Times are the
 command's, from its start.
 
+Run full-6
+----------
+
+Run full-6 started at 05:53 on the layout of run ``final-8``, rebuilt by
+``make signoff THREADS=8 SIGNOFF_JOBS=4`` from a clean checkout of commit
+``7c2c402`` (the RTL of full-5 with the route ECO), on four jobs, with CI
+running beside it for its first 50 minutes. When this record was written
+it had passed 25 groups and was still running the DRC and the
+mutation check::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 103 s
+    PASS  structure    7 of 7 items passed, 132 s
+    PASS  placement    4 of 4 items passed, 207 s
+    PASS  grid         7 of 7 items passed, 354 s
+    PASS  equiv        6 of 6 items passed, 529 s
+    PASS  crossings    7 of 7 items passed, 635 s
+    PASS  lvs          7 of 7 items passed, 1146 s
+    PASS  bench        16 of 16 items passed, 1673 s
+    PASS  coverage     3 of 3 items passed, 1842 s
+    PASS  electrical   13 of 13 items passed, 2200 s
+    PASS  parasitics   3 of 3 items passed, 2212 s
+    PASS  slack        36 of 36 items passed, 2223 s
+    PASS  corners      11 of 11 items passed, 2224 s
+    PASS  macros       15 of 15 items passed, 2825 s
+    PASS  rtl          7 of 7 items passed, 5377 s
+    PASS  exceptions   3 of 3 items passed, 5546 s
+    PASS  constrained  19 of 19 items passed, 5548 s
+    PASS  clocks       16 of 16 items passed, 5549 s
+    PASS  sdc          21 of 21 items passed, 5550 s
+    PASS  power        4 of 4 items passed, 5639 s
+    PASS  ir           2 of 2 items passed, 6075 s
+    PASS  routing      6 of 6 items passed, 6253 s
+    PASS  gatesim      24 of 24 items passed, 7161 s
+
+Worst slack in the command's timing reports (ns), with its extracted
+parasitics and 5% derates; paths through the SRAMs rest on their typical
+views and are estimates:
+
+======  ======  ==========  ==========
+mode    corner  setup       hold
+======  ======  ==========  ==========
+func    SS      +0.0095     +0.0200
+func    TT      +0.1554     +0.0104
+func    FF      +0.2023     +0.0013
+shift   SS      +7.1539     +0.0200
+shift   TT      +7.2640     +0.0104
+shift   FF      +7.3242     +0.0013
+======  ======  ==========  ==========
+
+The worst hold (+1.3 ps at FF) runs from a register of the reference
+builder into an SRAM (``u_neighbour.chroma_above2``), so it rests on the
+SRAM's typical view. The static IR drop is 1.07% (7.5 mV) on VDD and 1.43%
+(10.0 mV) on VSS, against 3%.
+
+The project's own checks (``make check-own``) ran on final-7 from its clean
+checkout: scan shift through all 32 chains (27,682 flops), the four-state
+reset check on the RTL and the routed netlist, the clock check at SS, TT and
+FF (core_clk insertion 271.2 ps, skew 29.5 ps and port spread 10.0 ps at SS)
+and the approved cells all passed. Final-8 differs from final-7 only in the
+flavour of 40 logic cells. On final-8 the approved cells and SLVT share
+(15.1% routed) and the hand-off views (all pass, and the LEF without a pin
+fails) passed, and ``make signoff`` runs the own checks again once the
+sign-off run ends. The floorplan check reports utilisation as open (67.0%
+routed), as ``signoff/pending`` lists it.
+
 Run full-5
 ----------
 
