@@ -13,11 +13,10 @@ floorplan in the specification.
 This page tells you what the top level of the encoder core must provide
 around the block, and how the hand-off views were made. Figures come from
 two runs: ``final-8`` is the routed layout that the views were written from,
-and ``full-5`` is the whole sign-off run on that layout. Each table names its
-run, so you can update it from the next run without touching the text. Until
-the results of ``full-5`` are read, the figures that only sign-off gives (the
-mean clock arrival, the clock crossings, the static IR drop and the power) are
-those of run ``full-4`` on the earlier layout ``final-5``.
+and ``full-6`` is the whole sign-off run on that layout. Each table names its
+run, so you can update it from the next run without touching the text. The
+mean clock arrival and the power by part are still those of run ``full-4`` on
+the earlier layout ``final-5``, as their tables say.
 
 Hand-off views
 --------------
