@@ -14,9 +14,7 @@ This page tells you what the top level of the encoder core must provide
 around the block, and how the hand-off views were made. Figures come from
 two runs: ``final-8`` is the routed layout that the views were written from,
 and ``full-6`` is the whole sign-off run on that layout. Each table names its
-run, so you can update it from the next run without touching the text. The
-mean clock arrival and the power by part are still those of run ``full-4`` on
-the earlier layout ``final-5``, as their tables say.
+run, so you can update it from the next run without touching the text.
 
 Hand-off views
 --------------
@@ -90,16 +88,16 @@ clock tree builder at the top can take as the pin's insertion delay.
 ==========  ======  ============  =========  ======  ===========  ==========
 clock       corner  mean arrival  insertion  skew    port spread  model
 ==========  ======  ============  =========  ======  ===========  ==========
-core_clk    SS      252.8 ps      271.2 ps   29.5    10.0         241.3 ps
-core_clk    TT      191.8 ps      207.8 ps   27.6    7.7          193.1 ps
-core_clk    FF      159.9 ps      174.9 ps   28.2    6.9          169.6 ps
-fabric_clk  SS      153.0 ps      157.4 ps   16.8    1.9          145.5 ps
-fabric_clk  TT      116.6 ps      122.7 ps   15.1    3.0          114.4 ps
-fabric_clk  FF      97.3 ps       104.3 ps   14.6    3.9          98.2 ps
+core_clk    SS      244.1 ps      271.2 ps   29.5    10.0         241.3 ps
+core_clk    TT      186.1 ps      207.8 ps   27.6    7.7          193.1 ps
+core_clk    FF      155.6 ps      174.9 ps   28.2    6.9          169.6 ps
+fabric_clk  SS      138.6 ps      157.4 ps   16.8    1.9          145.5 ps
+fabric_clk  TT      107.4 ps      122.7 ps   15.1    3.0          114.4 ps
+fabric_clk  FF      91.2 ps       104.3 ps   14.6    3.9          98.2 ps
 ==========  ======  ============  =========  ======  ===========  ==========
 
-The mean arrival is sign-off's, from run ``full-4`` on the layout of run
-``final-5``. Insertion (the latest register), skew (the spread of the
+The mean arrival is sign-off's, from run ``full-6`` on the layout of run
+``final-8``. Insertion (the latest register), skew (the spread of the
 registers' late arrivals) and port spread (the largest distance of a port
 register from the mean) are the project's clock check (``make clock-check``)
 on run ``final-8``, and the model column is the clock pin latency of the views
@@ -265,11 +263,11 @@ corner and 714 ps, with each SRAM taken at its Liberty power plus 1.5 mW:
 =========================  ========  ======
 part                       power     run
 =========================  ========  ======
-clock tree                 20.6 mW   full-4
-registers                  26.2 mW   full-4
-combinational cells        9.1 mW    full-4
-SRAMs, estimate            48.7 mW   full-4
-total                      104.5 mW  full-4
+clock tree                 20.3 mW   full-6
+registers                  29.4 mW   full-6
+combinational cells        12.5 mW   full-6
+SRAMs, estimate            48.6 mW   full-6
+total                      110.9 mW  full-6
 =========================  ========  ======
 
 Throughput

@@ -54,5 +54,5 @@ final-7      4a2c35c, clean checkout     GDS                                    
 full-5       4a2c35c, layout final-7     whole sign-off, stopped after IR                                                                            ``signoff.rst``
 eco-1        8a34f6b on final-7          GDS (route ECO on a copy)              +5.6 (+229.2)   0         3.6        1,887     0         34,676 um2  ``signoff.rst``
 final-8      7c2c402, clean checkout     GDS                                    +5.6 (+229.2)   0         3.6        1,887     0         34,676 um2  ``signoff.rst``
-full-6       7c2c402, layout final-8     whole sign-off, DRC and mutants left                                                                        ``signoff.rst``
+full-6       7c2c402, layout final-8     whole sign-off: OPEN (loop goal)                                                                            ``signoff.rst``
 ===========  ==========================  =====================================  ==============  ========  =========  ========  ========  ==========  ====================

@@ -12,9 +12,10 @@ Run full-6
 Run full-6 started at 05:53 on the layout of run ``final-8``, rebuilt by
 ``make signoff THREADS=8 SIGNOFF_JOBS=4`` from a clean checkout of commit
 ``7c2c402`` (the RTL of full-5 with the route ECO), on four jobs, with CI
-running beside it for its first 50 minutes. When this record was written
-it had passed 25 groups and was still running the DRC and the
-mutation check::
+running beside it for its first 50 minutes. It ended at 08:24 with
+**SIGNOFF OPEN**: every check passed but the limits' goal on the neighbour
+loop, which ``signoff/pending`` lists (26 cycles against 10). It wrote
+``runs/signoff.csv``::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
@@ -44,6 +45,13 @@ mutation check::
     PASS  ir           2 of 2 items passed, 6075 s
     PASS  routing      6 of 6 items passed, 6253 s
     PASS  gatesim      24 of 24 items passed, 7161 s
+    PASS  drc          3 of 3 items passed, 8758 s
+    PASS  mutants      2 of 2 items passed, 9042 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        5 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN lampanga_imd (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Worst slack in the command's timing reports (ns), with its extracted
 parasitics and 5% derates; paths through the SRAMs rest on their typical
@@ -59,6 +67,15 @@ shift   SS      +7.1539     +0.0200
 shift   TT      +7.2640     +0.0104
 shift   FF      +7.3242     +0.0013
 ======  ======  ==========  ==========
+
+DRC ran the flow's deck on a draw of 111 of the die's 551 windows, with no
+rule beyond the stock list (75,693 markers in 15 rules that stock blocks
+break too are not judged), so windows of the die stay unchecked. The
+mutation check caught 28 of 30 over all modules and 18 of 20 in control
+logic, with the survivors of mutants-6. The workload's power at 714 ps is
+110.9 mW at the typical corner: 20.3 mW in the clock tree, 29.4 mW in the
+registers, 12.5 mW in combinational cells and 48.6 mW in the SRAMs, which
+are estimates.
 
 The worst hold (+1.3 ps at FF) runs from a register of the reference
 builder into an SRAM (``u_neighbour.chroma_above2``), so it rests on the

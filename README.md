@@ -27,7 +27,7 @@ hand-off views with `make views`.
 
 The layout of run `final-8` was rebuilt from a clean checkout of commit
 `7c2c402` with `make signoff`, which ran the whole sign-off on it (run
-`full-6`, `signoff run` in both modes, SS/TT/FF). When this was written the run had passed every group it had finished (25 of them, setup and hold at all corners included) and was still running the gate-level simulation and DRC, so its verdict is not yet recorded here.
+`full-6`, `signoff run` in both modes, SS/TT/FF). It ended SIGNOFF OPEN: 27 groups passed, and the only open item is the limits' goal on the neighbour loop (26 cycles against 10), which `signoff/pending` lists. The design is therefore not signed off.
 The run before it, `full-5` on the layout of commit `4a2c35c`, failed setup
 by 0.3 ps on one path of the search lane's PDPC combine. The route ECO
 (`flow/route_eco.tcl`) now swaps the logic cells of such paths to SLVT after
@@ -40,7 +40,7 @@ constraints or the flow settings.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | not yet recorded: 25 groups passed, gate-level simulation and DRC still running | `full-5`, `runs/signoff.rst` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 groups passed, open: goals (neighbour loop) | `full-5`, `runs/signoff.rst` |
 | Prediction | H.266 8.4.5 with PDPC, luma and chroma | lane unit bench 12,012 of 12,012 tiles at 4, 2 and 1 rows; 12 top-level runs on cases from the model with PDPC | `pdpc-1`, `narrow-1` |
 | Function: bench, 12 runs | BENCH PASS | 12 of 12 pass (16 of 16 items; 60 s in all, over the command's 40 s note) | `full-5` |
 | Throughput, `ctu_cycles` | at most 103,936 / lanes + 2,080 = 106,016 | 100,334 at 1 lane | bench `workload` |
@@ -55,7 +55,7 @@ constraints or the flow settings.
 | Router violations | none | 0 | `final-8` |
 | Static IR drop, per rail | at most 3% | VDD 1.07% (7.5 mV), VSS 1.43% (10.0 mV), fed only at the bump sites | `full-5` |
 | LVS | clean | passes (7 of 7 items; no deck for devices, metal traced to every pin) | `full-5` |
-| DRC | no class beyond a stock block's | full-6 still running; passed on 111 of 551 windows in `full-4` on final-5 | `full-5` |
+| DRC | no class beyond a stock block's | passes on 111 of 551 windows (75,693 markers in 15 rules that stock blocks break too, not judged) | `full-5` |
 | SLVT share | at most 25%, none sequential | 15.1% routed, 17.3% synthesized, none sequential | `make check-cells-final` |
 | Off-list instances | none | none in the synthesized, placed and routed netlists and DEFs | `make check-cells-final` |
 | Outline | 1.5:1, 56% start utilisation | 283.500 x 189.000 um (the limits' die-area goal); 59.6% at the start, 67.0% routed (open) | `make check-floorplan-final` |
@@ -65,7 +65,7 @@ constraints or the flow settings.
 | Coverage | 90% of lines and branches | lines 99.4% (2,938 of 2,955), branches 98.8% (1,167 of 1,181) | `full-5` |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 (93.3%) / 18 of 20 (90%) | `full-5`, `runs/mutants.rst` |
 | Neighbour loop | 10 cycles | 26, the worst of eight cases at 22 to 26 (open) | bench run `neighbour_loop` |
-| Power, workload at 714 ps | reported | power group passed in full-6; its figures are not yet recorded (104.5 mW in `full-4` on final-5) | `full-5` |
+| Power, workload at 714 ps | reported | 110.9 mW at the typical corner: 62.2 mW of cells (clock tree 20.3, registers 29.4, combinational 12.5) and 48.6 mW of SRAMs, which count 1.5 mW a macro that the specification adds (estimate) | `full-5` |
 | Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS | built and checked on `final-8` (`make views check-views`: all views pass, and the LEF without a pin fails) | clean checkout of `7c2c402` |
 
 The requirements estimate the size; the specification's Size section
