@@ -40,32 +40,32 @@ constraints or the flow settings.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 groups passed, open: goals (neighbour loop) | `full-5`, `runs/signoff.rst` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 groups passed, open: goals (neighbour loop) | `full-6`, `runs/signoff.rst` |
 | Prediction | H.266 8.4.5 with PDPC, luma and chroma | lane unit bench 12,012 of 12,012 tiles at 4, 2 and 1 rows; 12 top-level runs on cases from the model with PDPC | `pdpc-1`, `narrow-1` |
-| Function: bench, 12 runs | BENCH PASS | 12 of 12 pass (16 of 16 items; 60 s in all, over the command's 40 s note) | `full-5` |
+| Function: bench, 12 runs | BENCH PASS | 12 of 12 pass (16 of 16 items; 60 s in all, over the command's 40 s note) | `full-6` |
 | Throughput, `ctu_cycles` | at most 103,936 / lanes + 2,080 = 106,016 | 100,334 at 1 lane | bench `workload` |
 | Lanes | 2 to 6, or fewer where sign-off can't hold the size | 1 (below the range, see the specification's Size) | `runs/lanes.rst` |
 | Setup, flow's report | met | core_clk +5.6 ps after the route ECO (-0.6 ps before it), fabric_clk +229.2 ps | `final-8` |
 | Hold, flow's report | met | core_clk +3.6 ps, fabric_clk +10.2 ps | `final-8` |
-| Sign-off timing, both modes, SS/TT/FF | met | met: worst setup +9.5 ps (func, SS), worst hold +1.3 ps (func and shift, FF, into an SRAM); SRAM paths are estimates on typical views | `full-5` |
+| Sign-off timing, both modes, SS/TT/FF | met | met: worst setup +9.5 ps (func, SS), worst hold +1.3 ps (func and shift, FF, into an SRAM); SRAM paths are estimates on typical views | `full-6` |
 | core_clk insertion delay, SS | at most 380 ps | 271.2 ps | `make clock-check` on `final-8` |
 | core_clk skew, SS | at most 60 ps | 29.5 ps (27.6 TT, 28.2 FF) | `make clock-check` |
 | Port registers' spread, SS/TT/FF | within 25 ps of the mean | 10.0 / 7.7 / 6.9 ps | `make clock-check` |
 | Global routing overflow | none before detailed routing | 1,887 tracks (open) | `final-8`, `runs/overflow.rst` |
 | Router violations | none | 0 | `final-8` |
-| Static IR drop, per rail | at most 3% | VDD 1.07% (7.5 mV), VSS 1.43% (10.0 mV), fed only at the bump sites | `full-5` |
-| LVS | clean | passes (7 of 7 items; no deck for devices, metal traced to every pin) | `full-5` |
-| DRC | no class beyond a stock block's | passes on 111 of 551 windows (75,693 markers in 15 rules that stock blocks break too, not judged) | `full-5` |
+| Static IR drop, per rail | at most 3% | VDD 1.07% (7.5 mV), VSS 1.43% (10.0 mV), fed only at the bump sites | `full-6` |
+| LVS | clean | passes (7 of 7 items; no deck for devices, metal traced to every pin) | `full-6` |
+| DRC | no class beyond a stock block's | passes on 111 of 551 windows (75,693 markers in 15 rules that stock blocks break too, not judged) | `full-6` |
 | SLVT share | at most 25%, none sequential | 15.1% routed, 17.3% synthesized, none sequential | `make check-cells-final` |
 | Off-list instances | none | none in the synthesized, placed and routed netlists and DEFs | `make check-cells-final` |
 | Outline | 1.5:1, 56% start utilisation | 283.500 x 189.000 um (the limits' die-area goal); 59.6% at the start, 67.0% routed (open) | `make check-floorplan-final` |
 | Scan | 32 chains, full scan | shift simulation 32 of 32 chains (27,682 flops) on the routed netlist | `make scan-shift` |
 | Reset, four-state | no unknown control output | passes on RTL and routed netlist | `make xcheck-final` |
-| Equivalence, routed netlist | proved | equal to the RTL in functional mode (sign-off, 6 of 6 items; `make equivalence` in CI, 95 s); glitches and crossings unchecked | `full-5` |
-| Coverage | 90% of lines and branches | lines 99.4% (2,938 of 2,955), branches 98.8% (1,167 of 1,181) | `full-5` |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 (93.3%) / 18 of 20 (90%) | `full-5`, `runs/mutants.rst` |
-| Neighbour loop | 10 cycles | 26, the worst of eight cases at 22 to 26 (open) | bench run `neighbour_loop` |
-| Power, workload at 714 ps | reported | 110.9 mW at the typical corner: 62.2 mW of cells (clock tree 20.3, registers 29.4, combinational 12.5) and 48.6 mW of SRAMs, which count 1.5 mW a macro that the specification adds (estimate) | `full-5` |
+| Equivalence, routed netlist | proved | equal to the RTL in functional mode (sign-off, 6 of 6 items; `make equivalence` in CI, 95 s); glitches and crossings unchecked | `full-6` |
+| Coverage | 90% of lines and branches | lines 99.4% (2,938 of 2,955), branches 98.8% (1,167 of 1,181) | `full-6` |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 (93.3%) / 18 of 20 (90%) | `full-6`, `runs/mutants.rst` |
+| Neighbour loop | 10 cycles | 26, the worst of eight cases at 23 to 26 (open) | bench run `neighbour_loop`, `runs/neighbour_loop.rst` |
+| Power, workload at 714 ps | reported | 110.9 mW at the typical corner: 62.2 mW of cells (clock tree 20.3, registers 29.4, combinational 12.5) and 48.6 mW of SRAMs, which count 1.5 mW a macro that the specification adds (estimate) | `full-6` |
 | Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS | built and checked on `final-8` (`make views check-views`: all views pass, and the LEF without a pin fails) | clean checkout of `7c2c402` |
 
 The requirements estimate the size; the specification's Size section
