@@ -65,7 +65,7 @@ verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-LATCH --top-module imd_neighbo
   "${rtl[@]}" "${models[@]}" 2>&1 | grep -E '^%(Warning|Error)' | grep -v "Exiting due" | sed 's/^/  /' || true
 
 # Write the cases from the reference model
-for case in single edges pictures reset builder; do
+for case in single edges pictures reset chase builder; do
   echo "unit_neighbour: writing case $case"
   python3 "$root/tb/unit/imd_neighbour_cases.py" "$case" "$work/cases/$case" --seed 1 | sed 's/^/  /'
 done
@@ -95,7 +95,7 @@ run() {
   shift
   echo "unit_neighbour: $name $*"
   if (cd "$root" && "$work/obj/Vimd_neighbour_tb" "$@") > "$work/$name.log" 2>&1 && grep -q '^PASS' "$work/$name.log"; then
-    grep -E '^(PASS|recon_done|blk_valid|reset at|[0-9]+ reads)' "$work/$name.log" | sed 's/^/  /'
+    grep -E '^(PASS|recon_done|blk_valid|reset at|frontier|[0-9]+ reads)' "$work/$name.log" | sed 's/^/  /'
   else
     grep -E '^(ERROR|FAIL|%)' "$work/$name.log" | head -n 20 | sed 's/^/  /'
     echo "  see $work/$name.log"
@@ -120,6 +120,8 @@ for seed in 1 2 3; do
 done
 run pictures_stall "+case=$work/cases/pictures" +stall=1 +seed=4
 run reset "+case=$work/cases/reset"
+run chase "+case=$work/cases/chase"
+run chase_stall "+case=$work/cases/chase" +stall=1 +seed=6
 run reset_stall "+case=$work/cases/reset" +stall=1 +seed=5
 
 if [ "$failed" -ne 0 ]; then

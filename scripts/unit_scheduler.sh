@@ -32,7 +32,7 @@ run() {
   shift
   echo "unit_scheduler: $name $*"
   if "$work/obj/Vimd_scheduler_tb" "$@" > "$work/$name.log" 2>&1 && grep -q '^PASS' "$work/$name.log"; then
-    grep -E '^(PASS|steady|reset)' "$work/$name.log" | sed 's/^/  /'
+    grep -E '^(PASS|steady|reset|gathers)' "$work/$name.log" | sed 's/^/  /'
   else
     grep -E '^(ERROR|FAIL|%)' "$work/$name.log" | head -n 20 | sed 's/^/  /'
     echo "  see $work/$name.log"

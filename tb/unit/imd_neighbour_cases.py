@@ -30,7 +30,11 @@ CASES = {
     "pictures": [(64, 72, 17), (200, 64, 4000)],
     "single": [(64, 64, 100)],
     "reset": [(128, 64, 50), (72, 64, 60)],
+    "chase": [(136, 120, 300)],
 }
+
+# cases that gather a shape's next block right after the return it waits on
+CHASE = {"chase"}
 
 # a core reset after this many gathers of the named picture's second CTU
 RESET_CUT = {"reset": (0, 300)}
@@ -172,7 +176,7 @@ def reconstruct(writer, rng, state, tag, shape, ctu_left, ctu_top, bx, by, drop)
     state.modes[shape, y0 >> 2:(y0 + height) >> 2, x0 >> 2:(x0 + width) >> 2] = mode
 
 
-def run_ctu(writer, rng, state, tag, ctu_x, ctu_y, cut=None):
+def run_ctu(writer, rng, state, tag, ctu_x, ctu_y, cut=None, chase=False):
     ctu_left = ctu_x * model.CTU_SIZE
     ctu_top = ctu_y * model.CTU_SIZE
     pending = {}
@@ -185,6 +189,7 @@ def run_ctu(writer, rng, state, tag, ctu_x, ctu_y, cut=None):
     gathered = 0
     outstanding = {}
     unconfirmed = {}
+    returned = None
     while gathered < total or outstanding:
         if cut is not None and gathered == cut:
             writer.reset()
@@ -198,9 +203,11 @@ def run_ctu(writer, rng, state, tag, ctu_x, ctu_y, cut=None):
             reconstruct(writer, rng, state, (tag + 1) & 63, shape, ctu_left, ctu_top, 0, 0, 1)
             continue
 
+        follow = chase and returned in gather_shapes
         gather = gather_shapes and (not return_shapes or len(outstanding) < 4 and rng.random() < 0.6)
-        if gather:
-            shape = int(rng.choice(gather_shapes))
+        if follow or gather:
+            shape = returned if follow else int(rng.choice(gather_shapes))
+            returned = None
             if shape in unconfirmed:
                 writer.wait(shape, *unconfirmed.pop(shape))
             x, y = pending[shape].pop(0)
@@ -213,6 +220,7 @@ def run_ctu(writer, rng, state, tag, ctu_x, ctu_y, cut=None):
             bx, by = outstanding.pop(shape)
             reconstruct(writer, rng, state, tag, shape, ctu_left, ctu_top, bx, by, 0)
             unconfirmed[shape] = (bx, by)
+            returned = shape
     for shape, (bx, by) in unconfirmed.items():
         writer.wait(shape, bx, by)
     writer.end()
@@ -287,7 +295,7 @@ def main():
                 writer.ctu(width, height, lam, ctu_x, ctu_y,
                            1 if ctu_x == 0 and ctu_y == 0 else 0, tag)
                 cut = cut_blocks if number == cut_picture and ctu_x == 1 else None
-                blocks = run_ctu(writer, rng, state, tag, ctu_x, ctu_y, cut)
+                blocks = run_ctu(writer, rng, state, tag, ctu_x, ctu_y, cut, arguments.case in CHASE)
                 print("  picture {} CTU ({}, {}): {} blocks".format(number, ctu_x, ctu_y, blocks),
                       flush=True)
                 count = (count + 1) & 15

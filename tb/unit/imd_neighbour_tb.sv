@@ -83,6 +83,18 @@ module imd_neighbour_tb;
   bit       delivered [int];
   int       forwarded = 0;
   int       recon_stalls = 0;
+  int       done_at [int];
+  int       request_cycle = -1;
+  bit       request_gather = 1'b0;
+  block_id_t request_block = '0;
+  int       luma_owed [int];
+  int       chroma_owed [int];
+  int       luma_pushed [int];
+  int       chroma_pushed [int];
+  int       luma_holder [int];
+  int       chroma_holder [int];
+  int       order_slack_min = 1000;
+  int       slack_min [NUM_SHAPES][4];
 
   imd_neighbour dut (
     .clk              (clk),
@@ -144,6 +156,137 @@ module imd_neighbour_tb;
                                    input logic [3:0] bx, input logic [3:0] by);
     return int'({tag, shape, bx, by});
   endfunction
+
+  // Check one frontier lookup against the words still on their way to the
+  // queue. Only a request taken after the owner's recon_done may depend on it.
+  function automatic void check_lookup(input string store, input int address, input bit owed, input int owner,
+                                       input bit pushed, input int holder, input int pushed_cycle);
+    int slack;
+    int side;
+    if (owed && done_at.exists(owner) && done_at[owner] < request_cycle) begin
+      $display("ERROR %0d: %0s frontier word %0d looked up before its push, block %h done in cycle %0d",
+               cycle, store, address, owner, done_at[owner]);
+      errors++;
+    end
+
+    // note the margin of words that the request may depend on, by side
+    if (!owed && pushed && request_gather && done_at.exists(holder) && done_at[holder] < request_cycle) begin
+      slack = cycle - pushed_cycle;
+      side = neighbour_side(holder);
+      order_slack_min = slack < order_slack_min ? slack : order_slack_min;
+      if (side >= 0 && (slack_min[request_block.shape][side] < 0 || slack < slack_min[request_block.shape][side])) begin
+        slack_min[request_block.shape][side] = slack;
+      end
+    end
+  endfunction
+
+  // Side of the requested block that a word's block lies on: left, above,
+  // above-right or below-left
+  function automatic int neighbour_side(input int holder);
+    int bx;
+    int by;
+    int width;
+    int height;
+    bx = (holder >> 4) & 15;
+    by = holder & 15;
+    width = 1 << (shape_log2w(request_block.shape) - 2);
+    height = 1 << (shape_log2h(request_block.shape) - 2);
+    if (by == int'(request_block.by) + height) begin
+      return 3;
+    end
+    if (bx == int'(request_block.bx) + width) begin
+      return 2;
+    end
+    if (by == int'(request_block.by)) begin
+      return 0;
+    end
+    if (bx == int'(request_block.bx)) begin
+      return 1;
+    end
+    return -1;
+  endfunction
+
+  // Note each gather and above-line copy at the edge that takes it
+  always @(posedge clk) begin
+    if (!rst && ((gather_valid && gather_ready) || ctu_end)) begin
+      request_cycle = cycle;
+      request_gather = !ctu_end;
+      request_block = gather_block;
+    end
+  end
+
+  // Follow every frontier word from the beat that completes it to its push
+  always @(negedge clk) begin
+    if (rst) begin
+      luma_owed.delete();
+      chroma_owed.delete();
+      luma_pushed.delete();
+      chroma_pushed.delete();
+      luma_holder.delete();
+      chroma_holder.delete();
+      request_cycle = -1;
+    end else begin
+      int owner;
+      int address;
+
+      // look up, against words pushed in this cycle as well
+      if (dut.u_luma_port.reading) begin
+        address = int'(dut.u_luma_port.lookup_address);
+        check_lookup("luma", address, luma_owed.exists(address), luma_owed.exists(address) ? luma_owed[address] : 0,
+                     luma_pushed.exists(address), luma_pushed.exists(address) ? luma_holder[address] : 0,
+                     luma_pushed.exists(address) ? luma_pushed[address] : 0);
+      end
+      if (dut.u_chroma_port.reading) begin
+        address = int'(dut.u_chroma_port.lookup_address);
+        check_lookup("chroma", address, chroma_owed.exists(address),
+                     chroma_owed.exists(address) ? chroma_owed[address] : 0, chroma_pushed.exists(address),
+                     chroma_pushed.exists(address) ? chroma_holder[address] : 0,
+                     chroma_pushed.exists(address) ? chroma_pushed[address] : 0);
+      end
+
+      // push
+      for (int word = 0; word < 4; word++) begin
+        bit chroma;
+        bit push;
+        chroma = word >= 2;
+        address = int'(word % 2 == 0 ? dut.u_intake.push_col_address : dut.u_intake.push_row_address);
+        case (word)
+          0: push = dut.u_intake.push_luma_col;
+          1: push = dut.u_intake.push_luma_row;
+          2: push = dut.u_intake.push_chroma_col;
+          default: push = dut.u_intake.push_chroma_row;
+        endcase
+        if (push && !chroma) begin
+          luma_holder[address] = luma_owed.exists(address) ? luma_owed[address] : -1;
+          luma_owed.delete(address);
+          luma_pushed[address] = cycle;
+        end
+        if (push && chroma) begin
+          address = address % 128;
+          chroma_holder[address] = chroma_owed.exists(address) ? chroma_owed[address] : -1;
+          chroma_owed.delete(address);
+          chroma_pushed[address] = cycle;
+        end
+      end
+
+      // complete words in the beat taken now
+      owner = block_key(dut.u_intake.tag, dut.u_intake.shape, dut.u_intake.bx, dut.u_intake.by);
+      if (dut.u_intake.take && dut.u_intake.col_done) begin
+        if (dut.u_intake.is_luma) begin
+          luma_owed[int'(dut.u_intake.col_address)] = owner;
+        end else begin
+          chroma_owed[int'(dut.u_intake.col_address[6:0])] = owner;
+        end
+      end
+      if (dut.u_intake.take && dut.u_intake.row_done) begin
+        if (dut.u_intake.is_luma) begin
+          luma_owed[int'(dut.u_intake.row_address)] = owner;
+        end else begin
+          chroma_owed[int'(dut.u_intake.row_address[6:0])] = owner;
+        end
+      end
+    end
+  end
 
   function automatic bit chance(input int percent);
     return $urandom_range(99) < percent;
@@ -264,6 +407,7 @@ module imd_neighbour_tb;
         done_expected.delete(key);
       end
       done_seen[key] = 1'b1;
+      done_at[key] = cycle;
     end
   end
 
@@ -334,6 +478,11 @@ module imd_neighbour_tb;
       end
       step();
     end
+
+    // Gather no earlier than the scheduler could, in the cycle after recon_done
+    while (cycle <= done_at[key]) begin
+      step();
+    end
   endtask
 
   task automatic do_end();
@@ -380,6 +529,7 @@ module imd_neighbour_tb;
     accept_cycle.delete();
     done_expected.delete();
     done_seen.delete();
+    done_at.delete();
     last_beat_cycle.delete();
     delivered.delete();
     expected_index = int'(line[31:0]);
@@ -405,6 +555,9 @@ module imd_neighbour_tb;
     void'($value$plusargs("stall=%d", stall));
     void'($value$plusargs("verbose=%d", verbose));
     void'($urandom(seed));
+    foreach (slack_min[shape, kind]) begin
+      slack_min[shape][kind] = -1;
+    end
     counts = '{0, 0};
     $readmemh({folder, "/counts.hex"}, counts);
     if (counts[0] == 0 || counts[1] == 0) begin
@@ -454,6 +607,13 @@ module imd_neighbour_tb;
              recon_latency_max);
     $display("%0d reads forwarded from the write queues, %0d cycles of recon_ready low", forwarded,
              recon_stalls);
+    $display("frontier lookups at least %0d cycles after the push of a word from a block done before the gather",
+             order_slack_min);
+    $display("  shape  left  above  above-right  below-left");
+    for (int shape = 0; shape < NUM_SHAPES; shape++) begin
+      $display("  %5d  %4d  %5d  %11d  %10d", shape, slack_min[shape][0], slack_min[shape][1], slack_min[shape][2],
+               slack_min[shape][3]);
+    end
     if (stall == 0 && checked > 0) begin
       $display("blk_valid latency %0d to %0d cycles after gather, mean %0.2f", gather_latency_min,
                gather_latency_max, real'(gather_latency_sum) / checked);

@@ -92,6 +92,9 @@ module imd_scheduler_tb;
   logic       seen_last;
   bit         issued [NUM_SHAPES][16][16];
   bit         rebuilt [NUM_SHAPES][16][16];
+  longint     rebuilt_at [NUM_SHAPES][16][16];
+  longint     gathers_total;
+  longint     gathers_prompt;
   int         last_morton [NUM_SHAPES];
   logic [3:0] slot_busy;
 
@@ -182,10 +185,12 @@ module imd_scheduler_tb;
     int ny;
     int offset_x [5];
     int offset_y [5];
+    longint latest;
     step_x = shape_width(s) / 4;
     step_y = shape_height(s) / 4;
     offset_x = '{-1, -1, 0, -1, 1};
     offset_y = '{0, 1, -1, -1, -1};
+    latest = -1;
     for (int n = 0; n < 5; n++) begin
       nx = bx + offset_x[n] * step_x;
       ny = by + offset_y[n] * step_y;
@@ -193,7 +198,22 @@ module imd_scheduler_tb;
         if (morton(nx, ny) < morton(bx, by) && in_picture(current, s, nx, ny)) begin
           assert (rebuilt[s][nx][ny])
           else fail($sformatf("shape %0d block (%0d,%0d) issued before neighbour (%0d,%0d)", s, bx, by, nx, ny));
+          if (rebuilt[s][nx][ny] && rebuilt_at[s][nx][ny] > latest) begin
+            latest = rebuilt_at[s][nx][ny];
+          end
         end
+      end
+    end
+
+    // The gather was taken in the cycle before this one. It must follow the
+    // cycle of its last neighbour's recon_done, which the intake reports a
+    // cycle ahead of that block's last frontier words.
+    gathers_total++;
+    if (latest >= 0) begin
+      assert (cycle - latest >= 2)
+      else fail($sformatf("shape %0d block (%0d,%0d) gathered in the cycle of its neighbour's recon_done", s, bx, by));
+      if (cycle - latest == 2) begin
+        gathers_prompt++;
       end
     end
   endtask
@@ -309,6 +329,7 @@ module imd_scheduler_tb;
       recon_done_bx <= recon_queue[pick].bx;
       recon_done_by <= recon_queue[pick].by;
       rebuilt[recon_queue[pick].shape][recon_queue[pick].bx][recon_queue[pick].by] = 1'b1;
+      rebuilt_at[recon_queue[pick].shape][recon_queue[pick].bx][recon_queue[pick].by] = cycle;
       recon_total++;
       recon_queue.delete(pick);
     end
@@ -498,6 +519,8 @@ module imd_scheduler_tb;
     void'($urandom(seed));
     errors = 0;
     cycle = 0;
+    gathers_total = 0;
+    gathers_prompt = 0;
     ctu_done = 0;
     ctu_next = 0;
     core_epoch = 2'd1;
@@ -558,6 +581,8 @@ module imd_scheduler_tb;
       end
       $display("steady ctu_cycles %0d at %0d lanes over %0d CTUs", steady / (ctu_cycles.size() - 1), lanes, ctu_cycles.size() - 1);
     end
+    $display("gathers %0d, %0d of them in the cycle after their last neighbour's recon_done", gathers_total,
+             gathers_prompt);
     if (errors == 0) begin
       $display("PASS %0d CTUs", ctu_done);
     end else begin
