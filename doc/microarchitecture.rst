@@ -76,8 +76,9 @@ signal                  dir   width  meaning
 ``gather_block``        s->n  18     ``block_id_t``
 ``gather_slot``         s->n  2      reference slot to fill
 ``gather_last``         s->n  1      the last block of the CTU that is searched
-``recon_done_valid``    n->s  1      pulse: a block of the current CTU is reconstructed and its
-                                     frontier words are written
+``recon_done_valid``    n->s  1      pulse: a block of the current CTU is reconstructed, in the
+                                     cycle after its last tile is accepted; its frontier words
+                                     can be read by any gather taken after the pulse
 ``recon_done_shape``    n->s  4
 ``recon_done_bx``       n->s  4
 ``recon_done_by``       n->s  4
@@ -308,7 +309,40 @@ only when the block eight places back in its shape's z-scan order is
 reconstructed, so a shape can have at most eight blocks between gather and
 reconstruction. A ``recon_done`` in cycle t can give the dependent block's
 ``gather_valid`` in cycle t+1 when a slot that can hold its arrays and the
-gather port are free. The first gather of a CTU follows ``ctu_start`` by three
-cycles, and ``ctu_end`` follows the last ``recon_done`` by two. ``ctu_valid``
-must be low, or show the next CTU's configuration, by the second cycle after
-``ctu_release``.
+gather port are free, and never earlier. The first gather of a CTU follows
+``ctu_start`` by three cycles, and ``ctu_end`` follows the last ``recon_done``
+by two. ``ctu_valid`` must be low, or show the next CTU's configuration, by
+the second cycle after ``ctu_release``.
+
+The intake registers each ``recon_*`` beat at the pin and raises
+``recon_done_valid`` in the next cycle, with the block's last beat, straight
+from these registers and the tag compare. Its position comes from a copy of
+the pin registers that only the scheduler loads. The words that the last
+beat completes are pushed into the frontier write queues a cycle later, so
+the report comes one cycle ahead of the block's last words. This is safe
+because of the order of the gather's reads:
+
+=====  =================================================================
+cycle  event, for a block whose last tile is accepted in cycle L
+=====  =================================================================
+L      last tile accepted on ``recon_*``
+L+1    beat in the intake registers, ``recon_done_valid``, mode written
+L+2    last words pushed into the write queues, ``gather_valid`` of the
+       dependent block at the earliest, first frontier read requested
+L+3    first read looked up in the queue (words pushed in L+2 are there)
+       and sent to the SRAM
+=====  =================================================================
+
+The gather requests its frontier reads one a cycle from the cycle in which
+it takes the request, the first left word first, then the rest of the left
+segment, the above, above-right and below-left words. The write queue
+compares a read with its entries a cycle after the request, and an entry
+counts from the cycle after its push until its word is written, so a read
+finds every word pushed in or before its request cycle, in the queue or in
+the SRAM. The earliest read of a dependent block is therefore one cycle
+clear of the block's last push, whatever its shape or the neighbour's
+position. Queue back-pressure holds beats at the pin, before the intake
+registers, so it never delays a push after its beat. The above-line copy
+reads the frontier after ``ctu_end`` and the returned modes are read in the
+gather's third cycle, both later still. The neighbour unit testbench checks
+every lookup against the words still on their way to the queues.

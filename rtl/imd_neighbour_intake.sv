@@ -112,6 +112,13 @@ module imd_neighbour_intake
     beat_info <= recon_info;
   end
 
+  // Copy the block's place for the scheduler, away from the intake's own loads
+  always_ff @(posedge clk) begin
+    recon_done_shape <= recon_info[9:6];
+    recon_done_bx <= recon_info[13:10];
+    recon_done_by <= recon_info[17:14];
+  end
+
   // Beat fields
   assign tag = beat_info[5:0];
   assign shape = beat_info[9:6];
@@ -284,19 +291,15 @@ module imd_neighbour_intake
   always_ff @(posedge clk) begin
     if (rst) begin
       recon_ready <= 1'b0;
-      recon_done_valid <= 1'b0;
     end else begin
       recon_ready <= luma_space_next && chroma_space_next;
-      recon_done_valid <= take && beat_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && beat_last) begin
-      recon_done_shape <= shape;
-      recon_done_bx <= bx;
-      recon_done_by <= by;
-    end
-  end
+  // Report the block done with its last beat, a cycle before its last words
+  // are pushed. A gather that the report starts is taken a cycle later at the
+  // earliest and looks its first word up a cycle after that, so every word
+  // of the block is queued by then.
+  assign recon_done_valid = take && beat_last;
 
 endmodule

@@ -96,7 +96,8 @@ module imd_scheduler_shape
   logic                  skip;
   logic                  advance;
   logic [7:0]            window;
-  logic [7:0]            recon_window;
+  logic [7:0]            awaited;
+  logic [7:0]            recon_slot;
   logic [7:0]            wait_next;
   logic [7:0]            wait_mask;
   logic                  stage_valid;
@@ -195,9 +196,11 @@ module imd_scheduler_shape
   end
 
   // Let a reconstruction released in this cycle count at once, which takes
-  // one cycle off the neighbour loop.
-  assign recon_window = window | (recon_valid ? 8'd1 << recon_index[2:0] : 8'd0);
-  assign ready = stage_valid && ((wait_mask & ~recon_window) == 8'd0);
+  // one cycle off the neighbour loop. recon_valid comes from the intake's beat
+  // registers through its tag compare, so it enters at the last gate.
+  assign awaited = wait_mask & ~window;
+  assign recon_slot = 8'd1 << recon_index[2:0];
+  assign ready = stage_valid && (awaited == 8'd0 || (recon_valid && (awaited & ~recon_slot) == 8'd0));
   assign last_block = stage_last;
 
   // Check that a reconstructed block is one of the last eight, because a

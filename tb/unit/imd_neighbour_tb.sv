@@ -404,6 +404,11 @@ module imd_neighbour_tb;
         latency = cycle - last_beat_cycle[key];
         recon_latency_min = latency < recon_latency_min ? latency : recon_latency_min;
         recon_latency_max = latency > recon_latency_max ? latency : recon_latency_max;
+        if (latency != 1) begin
+          $display("ERROR recon_done for shape %0d at (%0d, %0d) %0d cycles after the last beat, expected 1",
+                   recon_done_shape, recon_done_bx, recon_done_by, latency);
+          errors++;
+        end
         done_expected.delete(key);
       end
       done_seen[key] = 1'b1;
