@@ -97,7 +97,7 @@ run() {
   if (cd "$root" && "$work/obj/Vimd_neighbour_tb" "$@") > "$work/$name.log" 2>&1 && grep -q '^PASS' "$work/$name.log"; then
     grep -E '^(PASS|recon_done|blk_valid|reset at|frontier|[0-9]+ reads)' "$work/$name.log" | sed 's/^/  /'
   else
-    grep -E '^(ERROR|FAIL|%)' "$work/$name.log" | head -n 20 | sed 's/^/  /'
+    grep -m 20 -E '^(ERROR|FAIL|%)' "$work/$name.log" | sed 's/^/  /' || true
     echo "  see $work/$name.log"
     failed=1
   fi
@@ -108,7 +108,7 @@ if (cd "$root" && "$work/ref_obj/Vimd_neighbour_ref_tb" "+case=$work/cases/build
    && grep -q '^PASS' "$work/builder.log"; then
   grep '^PASS' "$work/builder.log" | sed 's/^/  /'
 else
-  grep -E '^(ERROR|FAIL|%)' "$work/builder.log" | head -n 20 | sed 's/^/  /'
+  grep -m 20 -E '^(ERROR|FAIL|%)' "$work/builder.log" | sed 's/^/  /' || true
   failed=1
 fi
 

@@ -34,7 +34,7 @@ run() {
   if "$work/obj/Vimd_scheduler_tb" "$@" > "$work/$name.log" 2>&1 && grep -q '^PASS' "$work/$name.log"; then
     grep -E '^(PASS|steady|reset|gathers)' "$work/$name.log" | sed 's/^/  /'
   else
-    grep -E '^(ERROR|FAIL|%)' "$work/$name.log" | head -n 20 | sed 's/^/  /'
+    grep -m 20 -E '^(ERROR|FAIL|%)' "$work/$name.log" | sed 's/^/  /' || true
     echo "  see $work/$name.log"
     failed=1
   fi
