@@ -334,15 +334,17 @@ L+3    first read looked up in the queue (words pushed in L+2 are there)
 =====  =================================================================
 
 The gather requests its frontier reads one a cycle from the cycle in which
-it takes the request, the first left word first, then the rest of the left
-segment, the above, above-right and below-left words. The write queue
-compares a read with its entries a cycle after the request, and an entry
-counts from the cycle after its push until its word is written, so a read
-finds every word pushed in or before its request cycle, in the queue or in
-the SRAM. The earliest read of a dependent block is therefore one cycle
-clear of the block's last push, whatever its shape or the neighbour's
-position. Queue back-pressure holds beats at the pin, before the intake
-registers, so it never delays a push after its beat. The above-line copy
-reads the frontier after ``ctu_end`` and the returned modes are read in the
-gather's third cycle, both later still. The neighbour unit testbench checks
-every lookup against the words still on their way to the queues.
+it takes the request, starting with the first left word and going on with
+the rest of the left segment and the above, above-right and below-left
+words. The write queue compares a read with its entries a cycle after the
+request, and an entry counts from the cycle after its push until its word is
+written, so a read finds every word pushed in or before its request cycle,
+in the queue or in the SRAM. The earliest lookup of a dependent block
+therefore comes a cycle after the block's last push, whatever its shape or
+the neighbour's position. Queue back-pressure holds beats at the pin, before
+the intake registers, so it never delays a push after its beat. The
+above-line copy reads the frontier after ``ctu_end`` and the returned modes
+are read in the gather's third cycle, both later still. The neighbour unit
+testbench checks every lookup against the words still on their way to the
+queues. If you make the gather read earlier, or the intake push later, this
+margin of one cycle is gone.
