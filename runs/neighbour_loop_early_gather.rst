@@ -7,8 +7,8 @@ accepted on ``recon_*`` and the waiting block's ``gather_valid`` came a cycle
 later. The intake now raises ``recon_done_valid`` from the beat registers and
 the tag compare, in the cycle after the last tile, and the scheduler takes the
 waiting block's gather in the cycle after that. The figures below come from
-the RTL of commit ``c954c41`` (the later commit ``54b7281`` changes only the
-unit bench scripts), with ``bash scripts/bench.sh``.
+the RTL of commit ``c954c41`` (the later commits change only the unit bench
+scripts and the documents), with ``bash scripts/bench.sh`` on ``54b7281``.
 
 Why the early pulse is safe
 ---------------------------
