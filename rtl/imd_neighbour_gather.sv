@@ -117,14 +117,17 @@ module imd_neighbour_gather
   logic [2:0]   request_above_words;
   logic [2:0]   request_right_words;
   logic [2:0]   request_below_words;
-  logic [7:0]   request_luma_address [3];
-  logic [6:0]   request_chroma_address [3];
+  logic         request_wide_first;
+  logic [7:0]   request_luma_address [4];
+  logic [6:0]   request_chroma_address [4];
+  frontier_op_t request_first_op;
 
   // read plan of the block in flight
   logic [2:0]   plan_left_words;
   logic [2:0]   plan_above_words;
   logic [2:0]   plan_right_words;
   logic [2:0]   plan_below_words;
+  logic         plan_wide_first;
   logic [7:0]   segment_luma_address [4];
   logic [6:0]   segment_chroma_address [4];
 
@@ -155,13 +158,19 @@ module imd_neighbour_gather
   logic         wide;
   logic         tall;
   logic         chroma;
-  logic [2:0]   context_left_words;
-  logic [2:0]   context_above_words;
-  logic [3:0]   top_end;
-  logic [2:0]   reads;
-  logic [2:0]   last_dc_phase;
-  logic [3:0]   span;
-  logic [3:0]   span_sum;
+  logic [3:0]   reads;
+  logic [3:0]   last_top_read;
+  logic [3:0]   last_dc_read;
+  logic [3:0]   last_dc_read_no_left;
+  logic [3:0]   samples_end;
+  logic [3:0]   samples_end_sum;
+  logic [3:0]   dc_end;
+  logic [3:0]   dc_end_no_left;
+  logic [3:0]   fill_start;
+  logic [3:0]   fill_end;
+  logic [3:0]   build_floor;
+  logic         fill_needed;
+  logic [3:0]   build_next;
   int           width_samples;
   int           height_samples;
 
@@ -439,6 +448,7 @@ module imd_neighbour_gather
   assign request_width_units = 4'd1 << (request_log2w - 3'd2);
   assign request_height_units = 4'd1 << (request_log2h - 3'd2);
   assign request_top = gather_block.by == 4'd0;
+  assign request_wide_first = request_log2w > request_log2h && !request_top;
 
   // Count words of each segment
   always_comb begin
@@ -456,8 +466,8 @@ module imd_neighbour_gather
     end
   end
 
-  // Address the request's first reads
-  for (genvar k = 0; k < 3; k++) begin : g_request
+  // Address the request's first reads: left, above, below-left at the top, above-right
+  for (genvar k = 0; k < 4; k++) begin : g_request
     logic [3:0] position;
     logic [7:0] chroma_address;
 
@@ -465,14 +475,15 @@ module imd_neighbour_gather
       case (k)
         0: position = gather_block.by;
         1: position = gather_block.bx;
-        default: position = request_height_units;
+        2: position = request_height_units;
+        default: position = gather_block.bx + request_width_units;
       endcase
     end
 
     imd_neighbour_address u_luma (
       .shape    (gather_block.shape),
       .position (position),
-      .row      (k != 1),
+      .row      (k == 0 || k == 2),
       .second   (1'b0),
       .chroma   (1'b0),
       .address  (request_luma_address[k])
@@ -481,7 +492,7 @@ module imd_neighbour_gather
     imd_neighbour_address u_chroma (
       .shape    (gather_block.shape),
       .position (position),
-      .row      (k != 1),
+      .row      (k == 0 || k == 2),
       .second   (1'b0),
       .chroma   (1'b1),
       .address  (chroma_address)
@@ -497,6 +508,7 @@ module imd_neighbour_gather
       plan_above_words <= request_above_words;
       plan_right_words <= request_right_words;
       plan_below_words <= request_below_words;
+      plan_wide_first <= request_wide_first;
     end
   end
 
@@ -535,42 +547,76 @@ module imd_neighbour_gather
     assign segment_chroma_address[k] = chroma_address[6:0];
   end
 
-  // Find the segment and word of a block's read
+  // Find the segment and word of a block's read. Reads go left, above,
+  // above-right, below-left, but a wide block reads above and above-right
+  // first, so that its DC words and the words that the fill needs come early.
   function automatic frontier_op_t plan_step(input logic [3:0] at, input logic [2:0] left_words,
                                              input logic [2:0] above_words, input logic [2:0] right_words,
-                                             input logic [2:0] below_words);
+                                             input logic [2:0] below_words, input logic wide_first);
     frontier_op_t op;
+    logic [3:0]   left_start;
     logic [3:0]   above_start;
     logic [3:0]   right_start;
     logic [3:0]   below_start;
-    above_start = 4'(left_words);
-    right_start = above_start + 4'(above_words);
-    below_start = right_start + 4'(right_words);
+    if (wide_first) begin
+      above_start = 4'd0;
+      right_start = 4'(above_words);
+      left_start = right_start + 4'(right_words);
+    end else begin
+      left_start = 4'd0;
+      above_start = 4'(left_words);
+      right_start = above_start + 4'(above_words);
+    end
+    below_start = 4'(left_words) + 4'(above_words) + 4'(right_words);
     op.valid = at < below_start + 4'(below_words);
-    if (at < above_start) begin
+    if (at >= below_start) begin
+      op.kind = BELOW_LEFT;
+      op.index = {2'd0, at != below_start};
+    end else if (at >= left_start && at < left_start + 4'(left_words)) begin
       op.kind = LEFT;
-      op.index = {2'd0, at != 4'd0};
-    end else if (at < right_start) begin
-      op.kind = ABOVE;
-      op.index = {2'd0, at != above_start};
-    end else if (at < below_start) begin
+      op.index = {2'd0, at != left_start};
+    end else if (at >= right_start) begin
       op.kind = ABOVE_RIGHT;
       op.index = {2'd0, at != right_start};
     end else begin
-      op.kind = BELOW_LEFT;
-      op.index = {2'd0, at != below_start};
+      op.kind = ABOVE;
+      op.index = {2'd0, at != above_start};
     end
     return op;
   endfunction
 
+  always_comb begin
+    request_first_op.valid = 1'b1;
+    request_first_op.kind = request_wide_first ? ABOVE : LEFT;
+    request_first_op.index = '0;
+  end
+
   // Settle each later read a cycle ahead. The second read of a request is
-  // the left word's second half, the above word or, at the top, the below-left word.
+  // picked directly from the request, to keep its path short: the second
+  // half of a 32-sample first segment, above-right or left after the above
+  // word of a wide block, above after the left word, or below-left at the top.
   always_comb begin
     if (accept) begin
       next_op.valid = 1'b1;
-      next_op.index = {2'd0, request_log2h == 3'd5};
-      if (request_log2h == 3'd5) begin
+      next_op.index = '0;
+      if (request_wide_first) begin
+        if (request_log2w == 3'd5) begin
+          next_op.kind = ABOVE;
+          next_op.index = 3'd1;
+          next_luma_address = request_luma_address[1] | 8'd1;
+          next_chroma_address = request_chroma_address[1] | 7'd1;
+        end else if (request_right_words != 3'd0) begin
+          next_op.kind = ABOVE_RIGHT;
+          next_luma_address = request_luma_address[3];
+          next_chroma_address = request_chroma_address[3];
+        end else begin
+          next_op.kind = LEFT;
+          next_luma_address = request_luma_address[0];
+          next_chroma_address = request_chroma_address[0];
+        end
+      end else if (request_log2h == 3'd5) begin
         next_op.kind = LEFT;
+        next_op.index = 3'd1;
         next_luma_address = request_luma_address[0] | 8'd1;
         next_chroma_address = request_chroma_address[0] | 7'd1;
       end else if (!request_top) begin
@@ -584,7 +630,8 @@ module imd_neighbour_gather
       end
       next_chroma = shape_has_chroma(gather_block.shape);
     end else begin
-      next_op = plan_step(phase + 4'd1, plan_left_words, plan_above_words, plan_right_words, plan_below_words);
+      next_op = plan_step(phase + 4'd1, plan_left_words, plan_above_words, plan_right_words, plan_below_words,
+                          plan_wide_first);
       next_luma_address = segment_luma_address[next_op.kind[1:0]] | {7'd0, next_op.index[0]};
       next_chroma_address = segment_chroma_address[next_op.kind[1:0]] | {6'd0, next_op.index[0]};
       next_chroma = chroma;
@@ -636,12 +683,11 @@ module imd_neighbour_gather
       chroma_read_address = copy_chroma_address[6:0];
       chroma_read = frontier_op.valid;
     end else if (accept) begin
-      frontier_op.valid = 1'b1;
-      frontier_op.kind = LEFT;
+      frontier_op = request_first_op;
       luma_line_op.valid = request_top;
       chroma_line_op.valid = request_top && shape_has_chroma(gather_block.shape);
-      luma_read_address = request_luma_address[0];
-      chroma_read_address = request_chroma_address[0];
+      luma_read_address = request_wide_first ? request_luma_address[1] : request_luma_address[0];
+      chroma_read_address = request_wide_first ? request_chroma_address[1] : request_chroma_address[0];
       chroma_read = shape_has_chroma(gather_block.shape);
     end else if (state == GATHER) begin
       frontier_op = issue_op;
@@ -759,7 +805,7 @@ module imd_neighbour_gather
   assign chroma = shape_has_chroma(block.shape);
   assign width_samples = 1 << log2w;
   assign height_samples = 1 << log2h;
-  assign reads = plan_left_words + plan_above_words + plan_right_words + plan_below_words;
+  assign reads = 4'(plan_left_words) + 4'(plan_above_words) + 4'(plan_right_words) + 4'(plan_below_words);
 
   // Register the decode for the data path
   always_ff @(posedge clk) begin
@@ -791,42 +837,74 @@ module imd_neighbour_gather
     chroma_fill_ok <= {left_ok, above_ok};
   end
 
-  // Space the build after the reads, the fill and the DC sums. The DC of the
-  // last left or above word is ready six cycles after its read.
+  // Space the build after the reads, the fill and the DC sums. A word is in
+  // the buffers four cycles after its read, and the DC of a word six cycles
+  // after its read. The fill needs the words above the block a cycle before
+  // the build, or before the Cb turn.
   always_comb begin
-    context_left_words = block_tall32 ? 3'd2 : 3'd1;
-    context_above_words = block.by == 4'd0 ? 3'd0 : (block_wide32 ? 3'd2 : 3'd1);
     if (block.by == 4'd0) begin
-      last_dc_phase = (block_wide32 || block_chroma) ? 3'd1 : context_left_words - 3'd1;
+      samples_end = ((block_wide32 || block_chroma) && reads < 4'd4) ? 4'd4
+                    : (reads < 4'd2 ? 4'd2 : reads);
+      last_top_read = (block_wide32 || block_chroma) ? 4'd3 : 4'd1;
+      last_dc_read = (block_wide32 || block_chroma) ? 4'd1 : 4'(plan_left_words) - 4'd1;
+      last_dc_read_no_left = last_dc_read;
     end else begin
-      last_dc_phase = context_left_words + context_above_words - 3'd1;
-    end
-    if (block.by == 4'd0) begin
-      top_end = (block_wide32 || block_chroma) ? 4'd4 : 4'd2;
-    end else begin
-      top_end = 4'(plan_left_words) + 4'(plan_above_words) + 4'(plan_right_words);
-    end
-    span = {1'b0, reads};
-    if (span < top_end + 4'd1) begin
-      span = top_end + 4'd1;
-    end
-    if (span < 4'(last_dc_phase) + 4'd3) begin
-      span = 4'(last_dc_phase) + 4'd3;
+      samples_end = reads;
+      if (plan_wide_first) begin
+        last_top_read = 4'(plan_above_words) + 4'(plan_right_words) - 4'd1;
+      end else begin
+        last_top_read = 4'(plan_left_words) + 4'(plan_above_words) + 4'(plan_right_words) - 4'd1;
+      end
+      last_dc_read_no_left = 4'(plan_left_words) + 4'(plan_above_words) - 4'd1;
+      if (block_wide) begin
+        last_dc_read = 4'(plan_above_words) - 4'd1;
+      end else if (block_tall) begin
+        last_dc_read = 4'(plan_left_words) - 4'd1;
+      end else begin
+        last_dc_read = last_dc_read_no_left;
+      end
     end
   end
 
-  // Settle the build cycle once the registered context is in. The above-right
-  // samples are filled in the cycle after the last word above the block is
-  // captured, which keeps the fill off the builders' path at the cost of a
-  // cycle for blocks whose last read lies above them.
+  // Settle the fill cycle, then the build cycle once availability is in. A
+  // tall block without a left neighbour takes its DC from the above word.
+  // The fill is empty unless above-right samples are missing. Both cycles
+  // are cleared at the request, so the last block's values never match.
   always_ff @(posedge clk) begin
-    span_sum <= span;
-    if (rst) begin
+    samples_end_sum <= samples_end + (block_chroma ? 4'd4 : 4'd3);
+    dc_end <= last_dc_read + 4'd6;
+    dc_end_no_left <= last_dc_read_no_left + 4'd6;
+    fill_start <= last_top_read < 4'd1 ? 4'd5 : last_top_read + 4'd4;
+    build_floor <= block_chroma ? 4'd7 : 4'd6;
+  end
+
+  assign fill_needed = 7'(above_right_count) < (7'd1 << block_log2w);
+  assign fill_end = fill_phase + (block_chroma ? 4'd2 : 4'd1);
+
+  always_comb begin
+    build_next = samples_end_sum;
+    if (build_next < build_floor) begin
+      build_next = build_floor;
+    end
+    if (left_ok && build_next < dc_end) begin
+      build_next = dc_end;
+    end
+    if (!left_ok && build_next < dc_end_no_left) begin
+      build_next = dc_end_no_left;
+    end
+    if (fill_needed && build_next < fill_end) begin
+      build_next = fill_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || accept) begin
       build_phase <= 4'd15;
       fill_phase <= 4'd15;
     end else if (state == GATHER && phase == 4'd3) begin
-      build_phase <= span_sum + (block_chroma ? 4'd4 : 4'd3);
-      fill_phase <= span_sum + 4'd2;
+      fill_phase <= fill_start;
+    end else if (state == GATHER && phase == 4'd4) begin
+      build_phase <= build_next;
     end
   end
 
