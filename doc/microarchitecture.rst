@@ -312,3 +312,42 @@ gather port are free. The first gather of a CTU follows ``ctu_start`` by three
 cycles, and ``ctu_end`` follows the last ``recon_done`` by two. ``ctu_valid``
 must be low, or show the next CTU's configuration, by the second cycle after
 ``ctu_release``.
+
+Gather timing
+-------------
+
+The gather reads the frontier words of a block one a cycle, from the luma
+and chroma frontier stores in step, and the above line for a block in the
+top block row of the CTU. The first read is issued in the cycle in which
+``gather_valid`` and ``gather_ready`` are both high (cycle 0). A segment of
+32 samples takes two words. The segments are read left, above, above-right,
+below-left, except that a wide block below the top row reads above and
+above-right first, so that its DC words and the words that the fill needs
+come early. A top-row block reads 2 above-line words, or 4 if it is 32 wide
+or has chroma, from cycle 0 on, alongside its frontier reads.
+
+A word read in cycle k is in the sample buffers from cycle k + 4. Its
+contribution to the DC sums is ready in cycle k + 6. The builders write the
+slot in the build cycle, and ``blk_valid`` follows a cycle later. A block
+with chroma builds Cb in the cycle before the build and Cr in the build
+cycle, on one builder. Missing above-right samples are filled in cycle f,
+with f the later of 5 and the cycle after the last above or above-right word
+reaches the buffers. The build cycle is the latest of these bounds:
+
+=========================================================  =====================
+bound                                                      build cycle
+=========================================================  =====================
+R reads in all (frontier or above line, the more of them)  R + 3, R + 4 chroma
+last word of the DC sums read in cycle d                   d + 6
+fill, only where above-right samples are missing           f + 1, f + 2 chroma
+floor                                                      6, 7 chroma
+=========================================================  =====================
+
+The DC of a tall block takes its left words, that of a wide block its above
+words and that of a square block both. A tall block without a left
+neighbour takes its DC from the above word, so its above word counts as a
+DC word. ``gather_ready`` is high in the build cycle, so the next request
+can be taken then. ``blk_valid`` follows the request by 7 to 11 cycles,
+and the 11 are those of a block with chroma and six frontier reads, such as
+a 32x8 block below the top row.
+

@@ -8,6 +8,7 @@ module imd_neighbour_tb;
   localparam int EXPECT_BITS = 2048;
   localparam int MAX_SCRIPT = 200000;
   localparam int MAX_EXPECT = 20000;
+  localparam int GATHER_LATENCY_MAX = 11;
 
   localparam logic [3:0] COMMAND_CTU = 4'd1;
   localparam logic [3:0] COMMAND_GATHER = 4'd2;
@@ -457,6 +458,11 @@ module imd_neighbour_tb;
     if (stall == 0 && checked > 0) begin
       $display("blk_valid latency %0d to %0d cycles after gather, mean %0.2f", gather_latency_min,
                gather_latency_max, real'(gather_latency_sum) / checked);
+      if (gather_latency_max > GATHER_LATENCY_MAX) begin
+        $display("ERROR blk_valid %0d cycles after a gather, over the %0d of the gather timing",
+                 gather_latency_max, GATHER_LATENCY_MAX);
+        errors++;
+      end
     end
     if (errors == 0) begin
       $display("PASS %0d blocks, %0d cycles", checked, cycle);
