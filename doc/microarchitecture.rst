@@ -322,29 +322,42 @@ beat completes are pushed into the frontier write queues a cycle later, so
 the report comes one cycle ahead of the block's last words. This is safe
 because of the order of the gather's reads:
 
-=====  =================================================================
-cycle  event, for a block whose last tile is accepted in cycle L
-=====  =================================================================
-L      last tile accepted on ``recon_*``
-L+1    beat in the intake registers, ``recon_done_valid``, mode written
-L+2    last words pushed into the write queues, ``gather_valid`` of the
-       dependent block at the earliest, first frontier read requested
-L+3    first read looked up in the queue (words pushed in L+2 are there)
-       and sent to the SRAM
-=====  =================================================================
+=====  ==========================================================
+Gather timing
+-------------
 
-The gather requests its frontier reads one a cycle from the cycle in which
-it takes the request, starting with the first left word and going on with
-the rest of the left segment and the above, above-right and below-left
-words. The write queue compares a read with its entries a cycle after the
-request, and an entry counts from the cycle after its push until its word is
-written, so a read finds every word pushed in or before its request cycle,
-in the queue or in the SRAM. The earliest lookup of a dependent block
-therefore comes a cycle after the block's last push, whatever its shape or
-the neighbour's position. Queue back-pressure holds beats at the pin, before
-the intake registers, so it never delays a push after its beat. The
-above-line copy reads the frontier after ``ctu_end`` and the returned modes
-are read in the gather's third cycle, both later still. The neighbour unit
-testbench checks every lookup against the words still on their way to the
-queues. If you make the gather read earlier, or the intake push later, this
-margin of one cycle is gone.
+The gather reads the frontier words of a block one a cycle, from the luma
+and chroma frontier stores in step, and the above line for a block in the
+top block row of the CTU. The first read is issued in the cycle in which
+``gather_valid`` and ``gather_ready`` are both high (cycle 0). A segment of
+32 samples takes two words. The segments are read left, above, above-right,
+below-left, except that a wide block below the top row reads above and
+above-right first, so that its DC words and the words that the fill needs
+come early. A top-row block reads 2 above-line words, or 4 if it is 32 wide
+or has chroma, from cycle 0 on, alongside its frontier reads.
+
+A word read in cycle k is in the sample buffers from cycle k + 4. Its
+contribution to the DC sums is ready in cycle k + 6. The builders write the
+slot in the build cycle, and ``blk_valid`` follows a cycle later. A block
+with chroma builds Cb in the cycle before the build and Cr in the build
+cycle, on one builder. Missing above-right samples are filled in cycle f,
+with f the later of 5 and the cycle after the last above or above-right word
+reaches the buffers. The build cycle is the latest of these bounds:
+
+=========================================================  =====================
+bound                                                      build cycle
+=========================================================  =====================
+R reads in all (frontier or above line, the more of them)  R + 3, R + 4 chroma
+last word of the DC sums read in cycle d                   d + 6
+fill, only where above-right samples are missing           f + 1, f + 2 chroma
+floor                                                      6, 7 chroma
+=========================================================  =====================
+
+The DC of a tall block takes its left words, that of a wide block its above
+words and that of a square block both. A tall block without a left
+neighbour takes its DC from the above word, so its above word counts as a
+DC word. ``gather_ready`` is high in the build cycle, so the next request
+can be taken then. ``blk_valid`` follows the request by 7 to 11 cycles,
+and the 11 are those of a block with chroma and six frontier reads, such as
+a 32x8 block below the top row.
+
