@@ -2,7 +2,10 @@
 
 module imd_neighbour_gather
   import imd_pkg::*;
-(
+#(
+  // cycles from build_ahead to build, at most
+  parameter int BUILD_AHEAD = 4
+) (
   input  logic                 clk,
   input  logic                 rst,
 
@@ -43,6 +46,7 @@ module imd_neighbour_gather
   input  logic [1:0]           mode_quarter_y,
   input  logic [6:0]           mode_value,
 
+  output logic                 build_ahead,
   output logic                 build,
   output logic                 build_chroma,
   output logic [1:0]           build_slot,
@@ -827,6 +831,18 @@ module imd_neighbour_gather
     end else if (state == GATHER && phase == 4'd3) begin
       build_phase <= span_sum + (block_chroma ? 4'd4 : 4'd3);
       fill_phase <= span_sum + 4'd2;
+    end
+  end
+
+  // Announce the build BUILD_AHEAD cycles ahead. The build cycle is known from
+  // phase 3, so a nearer build is announced at phase 3.
+  always_comb begin
+    if (state != GATHER || phase < 4'd3) begin
+      build_ahead = 1'b0;
+    end else if (phase == 4'd3) begin
+      build_ahead = span_sum + (block_chroma ? 4'd4 : 4'd3) <= 4'd3 + 4'(BUILD_AHEAD);
+    end else begin
+      build_ahead = phase + 4'(BUILD_AHEAD) == build_phase;
     end
   end
 
