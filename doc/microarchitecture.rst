@@ -98,19 +98,38 @@ signal                  dir   width          meaning
 ``slot_cr_ref[4]``      n->*  49 x 10        Cr L-shaped array
 ``slot_cb_dc[4]``       n->*  10
 ``slot_cr_dc[4]``       n->*  10
-``blk_valid``           n->s  1              a slot is filled: search this block
+``slot_mode_left[4]``   n->s  7              left neighbour's returned mode, 0 if none
+``slot_mode_above[4]``  n->s  7              above neighbour's returned mode, 0 if none
+                                             or above the CTU
+``blk_valid``           n->s  1              a slot is being filled: search this block
 ``blk_ready``           s->n  1
 ``blk_slot``            n->s  2
 ``blk_id``              n->s  18             ``block_id_t``
 ``blk_lambda``          n->s  16
-``blk_mode_left``       n->s  7              left neighbour's returned mode, 0 if none
-``blk_mode_above``      n->s  7              above neighbour's returned mode, 0 if none
-                                             or above the CTU
 ``blk_last``            n->s  1              last searched block of the CTU
 ``slot_release``        f->*  4              one-hot pulse: the finalist unit is done with a slot
 ======================  ====  =============  ================================================
 
-A slot's arrays are stable from ``blk_valid`` until its ``slot_release``.
+The descriptor is offered before the slot is written, so that the block's
+first tile can enter the search lane while the reference builder finishes.
+A slot's arrays, DC values and modes are stable from ``SLOT_LEAD`` (4)
+cycles after the first cycle in which its block shows on ``blk_valid``,
+until its ``slot_release``. Before that they can still hold the previous
+block's values. The gather announces each build 4 cycles ahead, or three
+cycles after it takes the request where the build comes sooner, since the
+build cycle is known only from then.
+
+The search meets this with no margin to spare. It takes a descriptor in the
+cycle ``blk_valid`` rises when its lanes are idle, registers the first tile
+for the lane in the next cycle, and the lane reads the array ``REF_DELAY``
+(3) cycles after that, so the first read falls on the first stable cycle.
+The search reads the modes for the mode bits in that cycle as well. A
+reader that takes the descriptor later, or reads later, such as the
+finalist unit, sees stable arrays too. ``SLOT_LEAD`` (a parameter of
+``imd_neighbour``) must not exceed the search's 1 + ``REF_DELAY`` cycles from
+``blk_valid`` to its first read. If you shorten that path, lower
+``SLOT_LEAD`` with it, or the lane reads the previous block's array.
+
 Three slots exist, and they differ in size:
 
 ====  ============  =================  ===========================
@@ -156,9 +175,13 @@ chroma flag, mode number (nominal, before wide-angle replacement), tile
 position and an opaque tag, and ``REF_DELAY`` (3) cycles later the block's
 L-shaped array (unfiltered) and DC value. The delay lets the lane compute the
 window start of negative angles before the array is needed, so no lane holds
-a copy of the array. The lane does wide-angle replacement, filtering of its own
-window where H.266 calls for it, planar, DC and angular prediction, and for
-chroma the 2-tap filter.
+a copy of the array. It also lets a block's first tile enter the lane before
+its slot is written (see the slot interface above). The array cannot enter
+later without a longer ``PRED_LATENCY``, because both cycles of the cut
+shift the array itself (the steps of 16 to 64 in cycle 3 and those of 1 to 8
+in cycle 4), and the side run is cut from it in cycle 3 as well. The lane
+does wide-angle replacement, filtering of its own window where H.266 calls
+for it, planar, DC and angular prediction, and for chroma the 2-tap filter.
 
 Every shape works from a 24-entry window of the L-shaped array a tile. The
 few side samples that no window reaches (modes 19, 46 and 49 with a 32-sample

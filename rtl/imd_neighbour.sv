@@ -2,7 +2,9 @@
 
 module imd_neighbour
   import imd_pkg::*;
-(
+#(
+  parameter int SLOT_LEAD = 4
+) (
   input  logic                             clk,
   input  logic                             rst,
   input  logic                             test_en,
@@ -36,14 +38,14 @@ module imd_neighbour
   output logic [CREF_LEN*SAMPLE_BITS-1:0]  slot_cr_ref [4],
   output logic [SAMPLE_BITS-1:0]           slot_cb_dc [4],
   output logic [SAMPLE_BITS-1:0]           slot_cr_dc [4],
+  output logic [6:0]                       slot_mode_left [4],
+  output logic [6:0]                       slot_mode_above [4],
 
   output logic                             blk_valid,
   input  logic                             blk_ready,
   output logic [1:0]                       blk_slot,
   output block_id_t                        blk_id,
   output logic [15:0]                      blk_lambda,
-  output logic [6:0]                       blk_mode_left,
-  output logic [6:0]                       blk_mode_above,
   output logic                             blk_last,
 
   input  logic [3:0]                       slot_release
@@ -109,6 +111,7 @@ module imd_neighbour
   logic [TILE_BITS-1:0] chroma_above_wdata;
   logic [TILE_BITS-1:0] chroma_above_rdata;
 
+  logic                 build_ahead;
   logic                 build;
   logic                 build_chroma;
   logic [1:0]           build_slot;
@@ -426,7 +429,9 @@ module imd_neighbour
   );
 
   // Gather and build references
-  imd_neighbour_gather u_gather (
+  imd_neighbour_gather #(
+    .BUILD_AHEAD (SLOT_LEAD)
+  ) u_gather (
     .clk                  (clk),
     .rst                  (rst),
     .ctu_x                (ctu_x),
@@ -461,6 +466,7 @@ module imd_neighbour
     .mode_quarter_x       (mode_quarter_x),
     .mode_quarter_y       (mode_quarter_y),
     .mode_value           (mode_value),
+    .build_ahead          (build_ahead),
     .build                (build),
     .build_chroma         (build_chroma),
     .build_slot           (build_slot),
@@ -477,9 +483,12 @@ module imd_neighbour
   );
 
   // Fill slots, send descriptors
-  imd_neighbour_slots u_slots (
+  imd_neighbour_slots #(
+    .SLOT_LEAD (SLOT_LEAD)
+  ) u_slots (
     .clk              (clk),
     .rst              (rst),
+    .build_ahead      (build_ahead),
     .build            (build),
     .build_chroma     (build_chroma),
     .build_slot       (build_slot),
@@ -500,13 +509,13 @@ module imd_neighbour
     .slot_cr_ref      (slot_cr_ref),
     .slot_cb_dc       (slot_cb_dc),
     .slot_cr_dc       (slot_cr_dc),
+    .slot_mode_left   (slot_mode_left),
+    .slot_mode_above  (slot_mode_above),
     .blk_valid        (blk_valid),
     .blk_ready        (blk_ready),
     .blk_slot         (blk_slot),
     .blk_id           (blk_id),
     .blk_lambda       (blk_lambda),
-    .blk_mode_left    (blk_mode_left),
-    .blk_mode_above   (blk_mode_above),
     .blk_last         (blk_last),
     .slot_release     (slot_release)
   );

@@ -2,10 +2,14 @@
 
 module imd_neighbour_slots
   import imd_pkg::*;
-(
+#(
+  // cycles from a block's first cycle on blk_valid to its stable arrays, at most
+  parameter int SLOT_LEAD = 4
+) (
   input  logic                             clk,
   input  logic                             rst,
 
+  input  logic                             build_ahead,
   input  logic                             build,
   input  logic                             build_chroma,
   input  logic [1:0]                       build_slot,
@@ -27,14 +31,14 @@ module imd_neighbour_slots
   output logic [CREF_LEN*SAMPLE_BITS-1:0]  slot_cr_ref [4],
   output logic [SAMPLE_BITS-1:0]           slot_cb_dc [4],
   output logic [SAMPLE_BITS-1:0]           slot_cr_dc [4],
+  output logic [6:0]                       slot_mode_left [4],
+  output logic [6:0]                       slot_mode_above [4],
 
   output logic                             blk_valid,
   input  logic                             blk_ready,
   output logic [1:0]                       blk_slot,
   output block_id_t                        blk_id,
   output logic [15:0]                      blk_lambda,
-  output logic [6:0]                       blk_mode_left,
-  output logic [6:0]                       blk_mode_above,
   output logic                             blk_last,
 
   input  logic [3:0]                       slot_release
@@ -44,8 +48,6 @@ module imd_neighbour_slots
     logic [1:0]  slot;
     block_id_t   id;
     logic [15:0] lambda;
-    logic [6:0]  mode_left;
-    logic [6:0]  mode_above;
     logic        last;
   } descriptor_t;
 
@@ -74,6 +76,8 @@ module imd_neighbour_slots
   logic [2:0]  count_next;
   logic        pop;
   logic [3:0]  busy;
+  logic [3:0]  announced;
+  logic [2:0]  announce_age;
 
   // Flatten the arrays being built
   logic [REF_LEN*SAMPLE_BITS-1:0]  build_luma_bits;
@@ -96,11 +100,15 @@ module imd_neighbour_slots
 
     logic [LENGTH*SAMPLE_BITS-1:0] ref_bits;
     sample_t                       dc;
+    logic [6:0]                    mode_left;
+    logic [6:0]                    mode_above;
 
     always_ff @(posedge clk) begin
       if (build && build_slot == 2'(n)) begin
         ref_bits <= build_luma_bits[LENGTH*SAMPLE_BITS-1:0];
         dc <= build_dc;
+        mode_left <= build_mode_left;
+        mode_above <= build_mode_above;
       end
     end
 
@@ -110,6 +118,8 @@ module imd_neighbour_slots
       assign slot_ref[n] = ref_bits;
     end
     assign slot_dc[n] = dc;
+    assign slot_mode_left[n] = mode_left;
+    assign slot_mode_above[n] = mode_above;
   end
 
   // Chroma slots
@@ -147,6 +157,8 @@ module imd_neighbour_slots
   for (genvar n = LUMA_SLOTS; n < 4; n++) begin : g_no_luma
     assign slot_ref[n] = '0;
     assign slot_dc[n] = '0;
+    assign slot_mode_left[n] = '0;
+    assign slot_mode_above[n] = '0;
   end
 
   for (genvar n = CHROMA_SLOTS; n < 4; n++) begin : g_no_chroma
@@ -156,18 +168,17 @@ module imd_neighbour_slots
     assign slot_cr_dc[n] = '0;
   end
 
-  // Queue descriptors, head in entry 0
+  // Queue descriptors, head in entry 0. A block is queued when the gather
+  // announces its build, SLOT_LEAD cycles before its arrays are written.
   assign incoming = '{
     slot: build_slot,
     id: build_block,
     lambda: build_lambda,
-    mode_left: build_mode_left,
-    mode_above: build_mode_above,
     last: build_last
   };
 
   assign pop = blk_valid && blk_ready;
-  assign count_next = count + 3'(build) - 3'(pop);
+  assign count_next = count + 3'(build_ahead) - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -188,7 +199,7 @@ module imd_neighbour_slots
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (build && 3'(e) == count - 3'(pop)) begin
+      if (build_ahead && 3'(e) == count - 3'(pop)) begin
         queue[e] <= incoming;
       end else if (pop) begin
         queue[e] <= behind[e];
@@ -199,22 +210,29 @@ module imd_neighbour_slots
   assign blk_slot = queue[0].slot;
   assign blk_id = queue[0].id;
   assign blk_lambda = queue[0].lambda;
-  assign blk_mode_left = queue[0].mode_left;
-  assign blk_mode_above = queue[0].mode_above;
   assign blk_last = queue[0].last;
 
-  // Check slot use
+  // Check slot use and the build's distance from its announcement
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 4'd0;
+      announced <= 4'd0;
+      announce_age <= 3'd0;
     end else begin
       busy <= (busy & ~slot_release) | (build ? 4'd1 << build_slot : 4'd0);
+      announced <= (announced & ~(build ? 4'd1 << build_slot : 4'd0)) | (build_ahead ? 4'd1 << build_slot : 4'd0);
+      announce_age <= build_ahead ? 3'd1 : announce_age + 3'(announced != 4'd0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!build || !busy[build_slot]) else $error("reference slot %0d filled while in use", build_slot);
+      assert (!build_ahead || (!busy[build_slot] && announced == 4'd0))
+        else $error("reference slot %0d announced while in use or behind another", build_slot);
+      assert (!build || (announced[build_slot] && announce_age <= 3'(SLOT_LEAD)))
+        else $error("reference slot %0d built %0d cycles after its announcement, not within %0d", build_slot,
+                    announce_age, SLOT_LEAD);
       assert (!build || build_slot < 2'(LUMA_SLOTS)) else $error("reference slot %0d does not exist", build_slot);
       assert (!build || !first_slot_only(build_block.shape) || build_slot == 2'd0)
         else $error("reference slot %0d is too short for shape %0d", build_slot, build_block.shape);

@@ -16,12 +16,12 @@ module imd_search
   input  logic [1:0]                       blk_slot,
   input  block_id_t                        blk_id,
   input  logic [15:0]                      blk_lambda,
-  input  logic [6:0]                       blk_mode_left,
-  input  logic [6:0]                       blk_mode_above,
   input  logic                             blk_last,
 
   input  logic [REF_LEN*SAMPLE_BITS-1:0]   slot_ref [4],
   input  logic [SAMPLE_BITS-1:0]           slot_dc [4],
+  input  logic [6:0]                       slot_mode_left [4],
+  input  logic [6:0]                       slot_mode_above [4],
 
   output logic                             orig_rd_en,
   output logic [7:0]                       orig_rd_addr,
@@ -68,13 +68,38 @@ module imd_search
   logic [1:0]   list_slot;
   logic [24:0]  list;
 
+  // Read the neighbour modes with the block's first array, REF_DELAY + 1 cycles
+  // after the descriptor, because the slot is written only then.
+  logic         modes_due [REF_DELAY+1];
+  logic [1:0]   modes_slot [REF_DELAY+1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s <= REF_DELAY; s++) begin
+        modes_due[s] <= 1'b0;
+      end
+    end else begin
+      modes_due[0] <= accept;
+      for (int s = 1; s <= REF_DELAY; s++) begin
+        modes_due[s] <= modes_due[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    modes_slot[0] <= blk_slot;
+    for (int s = 1; s <= REF_DELAY; s++) begin
+      modes_slot[s] <= modes_slot[s-1];
+    end
+  end
+
   imd_search_mode_bits u_mode_bits (
     .clk       (clk),
     .rst       (rst),
-    .in_valid  (accept),
-    .in_slot   (blk_slot),
-    .in_left   (blk_mode_left),
-    .in_above  (blk_mode_above),
+    .in_valid  (modes_due[REF_DELAY]),
+    .in_slot   (modes_slot[REF_DELAY]),
+    .in_left   (slot_mode_left[modes_slot[REF_DELAY]]),
+    .in_above  (slot_mode_above[modes_slot[REF_DELAY]]),
     .out_valid (list_valid),
     .out_slot  (list_slot),
     .out_list  (list)

@@ -166,13 +166,13 @@ module lampanga_imd
   logic [CREF_LEN*SAMPLE_BITS-1:0] slot_cr_ref [4];
   logic [SAMPLE_BITS-1:0]          slot_cb_dc [4];
   logic [SAMPLE_BITS-1:0]          slot_cr_dc [4];
+  logic [6:0]                      slot_mode_left [4];
+  logic [6:0]                      slot_mode_above [4];
   logic                            blk_valid;
   logic                            blk_ready;
   logic [1:0]                      blk_slot;
   block_id_t                       blk_id;
   logic [15:0]                     blk_lambda;
-  logic [6:0]                      blk_mode_left;
-  logic [6:0]                      blk_mode_above;
   logic                            blk_last;
 
   imd_neighbour u_neighbour (
@@ -204,13 +204,13 @@ module lampanga_imd
     .slot_cr_ref      (slot_cr_ref),
     .slot_cb_dc       (slot_cb_dc),
     .slot_cr_dc       (slot_cr_dc),
+    .slot_mode_left   (slot_mode_left),
+    .slot_mode_above  (slot_mode_above),
     .blk_valid        (blk_valid),
     .blk_ready        (blk_ready),
     .blk_slot         (blk_slot),
     .blk_id           (blk_id),
     .blk_lambda       (blk_lambda),
-    .blk_mode_left    (blk_mode_left),
-    .blk_mode_above   (blk_mode_above),
     .blk_last         (blk_last),
     .slot_release     (slot_release)
   );
@@ -225,31 +225,31 @@ module lampanga_imd
   imd_search #(
     .LANES (LANES)
   ) u_search (
-    .clk            (core_clk),
-    .rst            (core_rst),
-    .blk_valid      (blk_valid),
-    .blk_ready      (blk_ready),
-    .blk_slot       (blk_slot),
-    .blk_id         (blk_id),
-    .blk_lambda     (blk_lambda),
-    .blk_mode_left  (blk_mode_left),
-    .blk_mode_above (blk_mode_above),
-    .blk_last       (blk_last),
-    .slot_ref       (slot_ref),
-    .slot_dc        (slot_dc),
-    .orig_rd_en     (orig_rd_en),
-    .orig_rd_addr   (orig_rd_addr),
-    .orig_rd_data   (orig_rd_data),
-    .rank_valid     (rank_valid),
-    .rank_ready     (rank_ready),
-    .rank_data      (rank_data),
-    .rank_last      (rank_last),
-    .rank_info      (rank_info),
-    .res_valid      (res_valid),
-    .res_ready      (res_ready),
-    .res_slot       (res_slot),
-    .res_id         (res_id),
-    .res_cand       (res_cand)
+    .clk             (core_clk),
+    .rst             (core_rst),
+    .blk_valid       (blk_valid),
+    .blk_ready       (blk_ready),
+    .blk_slot        (blk_slot),
+    .blk_id          (blk_id),
+    .blk_lambda      (blk_lambda),
+    .blk_last        (blk_last),
+    .slot_ref        (slot_ref),
+    .slot_dc         (slot_dc),
+    .slot_mode_left  (slot_mode_left),
+    .slot_mode_above (slot_mode_above),
+    .orig_rd_en      (orig_rd_en),
+    .orig_rd_addr    (orig_rd_addr),
+    .orig_rd_data    (orig_rd_data),
+    .rank_valid      (rank_valid),
+    .rank_ready      (rank_ready),
+    .rank_data       (rank_data),
+    .rank_last       (rank_last),
+    .rank_info       (rank_info),
+    .res_valid       (res_valid),
+    .res_ready       (res_ready),
+    .res_slot        (res_slot),
+    .res_id          (res_id),
+    .res_cand        (res_cand)
   );
 
   // finalists on their own lane

@@ -9,6 +9,9 @@ module imd_neighbour_tb;
   localparam int MAX_SCRIPT = 200000;
   localparam int MAX_EXPECT = 20000;
 
+  // a slot's arrays and modes are stable from this many cycles after its block first shows on blk_*
+  localparam int SLOT_LEAD = 4;
+
   localparam logic [3:0] COMMAND_CTU = 4'd1;
   localparam logic [3:0] COMMAND_GATHER = 4'd2;
   localparam logic [3:0] COMMAND_BEAT = 4'd3;
@@ -45,13 +48,13 @@ module imd_neighbour_tb;
   logic [CREF_LEN*SAMPLE_BITS-1:0] slot_cr_ref [4];
   logic [SAMPLE_BITS-1:0]          slot_cb_dc [4];
   logic [SAMPLE_BITS-1:0]          slot_cr_dc [4];
+  logic [6:0]                      slot_mode_left [4];
+  logic [6:0]                      slot_mode_above [4];
   logic                 blk_valid;
   logic                 blk_ready = 1'b0;
   logic [1:0]           blk_slot;
   block_id_t            blk_id;
   logic [15:0]          blk_lambda;
-  logic [6:0]           blk_mode_left;
-  logic [6:0]           blk_mode_above;
   logic                 blk_last;
   logic [3:0]           slot_release = '0;
 
@@ -70,6 +73,12 @@ module imd_neighbour_tb;
   logic [15:0] lambda = '0;
   logic [3:0]  slot_free = 4'hf;
   int       release_at [4] = '{-1, -1, -1, -1};
+  bit       holding [4] = '{0, 0, 0, 0};
+  int       hold_from [4];
+  int       hold_line [4];
+  int       hold_key [4];
+  bit       hold_checked [4];
+  bit       hold_failed [4];
   int       accept_cycle [$];
   int       head_cycle = -1;
   int       gather_latency_min = 1000;
@@ -113,13 +122,13 @@ module imd_neighbour_tb;
     .slot_cr_ref      (slot_cr_ref),
     .slot_cb_dc       (slot_cb_dc),
     .slot_cr_dc       (slot_cr_dc),
+    .slot_mode_left   (slot_mode_left),
+    .slot_mode_above  (slot_mode_above),
     .blk_valid        (blk_valid),
     .blk_ready        (blk_ready),
     .blk_slot         (blk_slot),
     .blk_id           (blk_id),
     .blk_lambda       (blk_lambda),
-    .blk_mode_left    (blk_mode_left),
-    .blk_mode_above   (blk_mode_above),
     .blk_last         (blk_last),
     .slot_release     (slot_release)
   );
@@ -149,14 +158,9 @@ module imd_neighbour_tb;
     return $urandom_range(99) < percent;
   endfunction
 
-  // Compare one descriptor and its slot with the model
-  task automatic check_block();
-    logic [EXPECT_BITS-1:0] line;
-    int slot;
+  // Compare one descriptor with the model
+  task automatic check_descriptor(input logic [EXPECT_BITS-1:0] line);
     string where;
-    line = expect_lines[expected_index];
-    expected_index++;
-    slot = int'(blk_slot);
     where = $sformatf("block shape %0d at (%0d, %0d)", blk_id.shape, blk_id.bx, blk_id.by);
     if (blk_id != line[17:0] || blk_slot != line[21:20] || blk_last != line[24]) begin
       $display("ERROR %s: descriptor id %h slot %0d last %0d, expected id %h slot %0d last %0d",
@@ -167,55 +171,96 @@ module imd_neighbour_tb;
       $display("ERROR %s: lambda %0d, expected %0d", where, blk_lambda, lambda);
       errors++;
     end
-    if (blk_mode_left != line[38:32] || blk_mode_above != line[46:40]) begin
-      $display("ERROR %s: modes left %0d above %0d, expected %0d and %0d", where,
-               blk_mode_left, blk_mode_above, line[38:32], line[46:40]);
-      errors++;
+  endtask
+
+  // Compare a slot's arrays and modes with the model, returning the number of mismatches
+  function automatic int check_slot(input int slot, input logic [EXPECT_BITS-1:0] line, input bit report);
+    int        wrong;
+    string     where;
+    block_id_t id;
+    wrong = 0;
+    id = line[17:0];
+    where = $sformatf("slot %0d of block shape %0d at (%0d, %0d), cycle %0d", slot, id.shape, id.bx, id.by, cycle);
+    if (slot_mode_left[slot] != line[38:32] || slot_mode_above[slot] != line[46:40]) begin
+      if (report) begin
+        $display("ERROR %s: modes left %0d above %0d, expected %0d and %0d", where,
+                 slot_mode_left[slot], slot_mode_above[slot], line[38:32], line[46:40]);
+      end
+      wrong++;
     end
     for (int i = 0; i < REF_LEN; i++) begin
       if (slot_ref[slot][10 * i +: 10] != line[60 + 10 * i +: 10]) begin
-        $display("ERROR %s: luma entry %0d is %0d, expected %0d", where, i,
-                 slot_ref[slot][10 * i +: 10], line[60 + 10 * i +: 10]);
-        errors++;
+        if (report) begin
+          $display("ERROR %s: luma entry %0d is %0d, expected %0d", where, i,
+                   slot_ref[slot][10 * i +: 10], line[60 + 10 * i +: 10]);
+        end
+        wrong++;
       end
     end
     if (slot_dc[slot] != line[1030 +: 10]) begin
-      $display("ERROR %s: luma DC %0d, expected %0d", where, slot_dc[slot], line[1030 +: 10]);
-      errors++;
+      if (report) begin
+        $display("ERROR %s: luma DC %0d, expected %0d", where, slot_dc[slot], line[1030 +: 10]);
+      end
+      wrong++;
     end
     if (line[28]) begin
       for (int i = 0; i < CREF_LEN; i++) begin
         if (slot_cb_ref[slot][10 * i +: 10] != line[1040 + 10 * i +: 10]) begin
-          $display("ERROR %s: Cb entry %0d is %0d, expected %0d", where, i,
-                   slot_cb_ref[slot][10 * i +: 10], line[1040 + 10 * i +: 10]);
-          errors++;
+          if (report) begin
+            $display("ERROR %s: Cb entry %0d is %0d, expected %0d", where, i,
+                     slot_cb_ref[slot][10 * i +: 10], line[1040 + 10 * i +: 10]);
+          end
+          wrong++;
         end
         if (slot_cr_ref[slot][10 * i +: 10] != line[1540 + 10 * i +: 10]) begin
-          $display("ERROR %s: Cr entry %0d is %0d, expected %0d", where, i,
-                   slot_cr_ref[slot][10 * i +: 10], line[1540 + 10 * i +: 10]);
-          errors++;
+          if (report) begin
+            $display("ERROR %s: Cr entry %0d is %0d, expected %0d", where, i,
+                     slot_cr_ref[slot][10 * i +: 10], line[1540 + 10 * i +: 10]);
+          end
+          wrong++;
         end
       end
       if (slot_cb_dc[slot] != line[1530 +: 10] || slot_cr_dc[slot] != line[2030 +: 10]) begin
-        $display("ERROR %s: chroma DC %0d %0d, expected %0d %0d", where, slot_cb_dc[slot],
-                 slot_cr_dc[slot], line[1530 +: 10], line[2030 +: 10]);
-        errors++;
+        if (report) begin
+          $display("ERROR %s: chroma DC %0d %0d, expected %0d %0d", where, slot_cb_dc[slot],
+                   slot_cr_dc[slot], line[1530 +: 10], line[2030 +: 10]);
+        end
+        wrong++;
       end
     end
-    checked++;
-  endtask
+    return wrong;
+  endfunction
 
-  // Search side: take descriptors, check them, release slots later
+  // Search side: take descriptors, check them, check each slot from SLOT_LEAD
+  // cycles after its block first shows until its release, release slots later
   always @(negedge clk) begin
     logic ready_now;
     ready_now = stall == 0 || chance(70);
     blk_ready <= ready_now;
     slot_release <= '0;
     for (int n = 0; n < 4; n++) begin
+      if (!rst && holding[n] && cycle >= hold_from[n]) begin
+        if (!hold_checked[n]) begin
+          delivered[hold_key[n]] = 1'b1;
+          hold_checked[n] = 1'b1;
+          checked++;
+        end
+        if (check_slot(n, expect_lines[hold_line[n]], !hold_failed[n]) != 0) begin
+          if (!hold_failed[n]) begin
+            $display("ERROR slot %0d does not hold the model's arrays %0d cycles after its block showed",
+                     n, cycle - hold_from[n] + SLOT_LEAD);
+          end
+          hold_failed[n] = 1'b1;
+          errors++;
+        end
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
       if (release_at[n] == cycle) begin
         slot_release[n] <= 1'b1;
         slot_free[n] <= 1'b1;
         release_at[n] = -1;
+        holding[n] = 1'b0;
       end
     end
     if (!rst && blk_valid && head_cycle < 0) begin
@@ -239,9 +284,16 @@ module imd_neighbour_tb;
         if (verbose != 0) begin
           $display("%0d: block %h slot %0d", cycle, blk_id, blk_slot);
         end
-        delivered[block_key(blk_id.tag, blk_id.shape, blk_id.bx, blk_id.by)] = 1'b1;
-        release_at[blk_slot] = cycle + 1 + (stall != 0 ? $urandom_range(20) : 0);
-        check_block();
+        check_descriptor(expect_lines[expected_index]);
+        holding[blk_slot] = 1'b1;
+        hold_from[blk_slot] = head_cycle + SLOT_LEAD;
+        hold_line[blk_slot] = expected_index;
+        hold_key[blk_slot] = block_key(blk_id.tag, blk_id.shape, blk_id.bx, blk_id.by);
+        hold_checked[blk_slot] = 1'b0;
+        hold_failed[blk_slot] = 1'b0;
+        release_at[blk_slot] = (cycle > hold_from[blk_slot] ? cycle : hold_from[blk_slot]) + 1
+                               + (stall != 0 ? $urandom_range(20) : 0);
+        expected_index++;
       end
       head_cycle = -1;
     end
@@ -386,6 +438,7 @@ module imd_neighbour_tb;
     checked = expected_index;
     slot_free = 4'hf;
     release_at = '{-1, -1, -1, -1};
+    holding = '{0, 0, 0, 0};
     head_cycle = -1;
     rst = 1'b0;
     start = cycle;

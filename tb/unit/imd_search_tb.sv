@@ -2,7 +2,10 @@
 
 module imd_search_tb #(
   parameter int LANES = imd_pkg::LANES,
-  parameter int REF_DELAY = 3
+  parameter int REF_DELAY = 3,
+
+  // a slot's arrays and modes are stable from this many cycles after its block first shows on blk_*
+  parameter int SLOT_LEAD = 4
 );
 
   import imd_pkg::*;
@@ -30,11 +33,11 @@ module imd_search_tb #(
   logic [1:0]                       blk_slot;
   block_id_t                        blk_id;
   logic [15:0]                      blk_lambda;
-  logic [6:0]                       blk_mode_left;
-  logic [6:0]                       blk_mode_above;
   logic                             blk_last;
   logic [REF_LEN*SAMPLE_BITS-1:0]   slot_ref [4];
   logic [SAMPLE_BITS-1:0]           slot_dc [4];
+  logic [6:0]                       slot_mode_left [4];
+  logic [6:0]                       slot_mode_above [4];
   logic                             orig_rd_en;
   logic [7:0]                       orig_rd_addr;
   logic [TILE_BITS-1:0]             orig_rd_data;
@@ -52,31 +55,31 @@ module imd_search_tb #(
   imd_search #(
     .LANES (LANES)
   ) dut (
-    .clk            (clk),
-    .rst            (rst),
-    .blk_valid      (blk_valid),
-    .blk_ready      (blk_ready),
-    .blk_slot       (blk_slot),
-    .blk_id         (blk_id),
-    .blk_lambda     (blk_lambda),
-    .blk_mode_left  (blk_mode_left),
-    .blk_mode_above (blk_mode_above),
-    .blk_last       (blk_last),
-    .slot_ref       (slot_ref),
-    .slot_dc        (slot_dc),
-    .orig_rd_en     (orig_rd_en),
-    .orig_rd_addr   (orig_rd_addr),
-    .orig_rd_data   (orig_rd_data),
-    .rank_valid     (rank_valid),
-    .rank_ready     (rank_ready),
-    .rank_data      (rank_data),
-    .rank_last      (rank_last),
-    .rank_info      (rank_info),
-    .res_valid      (res_valid),
-    .res_ready      (res_ready),
-    .res_slot       (res_slot),
-    .res_id         (res_id),
-    .res_cand       (res_cand)
+    .clk             (clk),
+    .rst             (rst),
+    .blk_valid       (blk_valid),
+    .blk_ready       (blk_ready),
+    .blk_slot        (blk_slot),
+    .blk_id          (blk_id),
+    .blk_lambda      (blk_lambda),
+    .blk_last        (blk_last),
+    .slot_ref        (slot_ref),
+    .slot_dc         (slot_dc),
+    .slot_mode_left  (slot_mode_left),
+    .slot_mode_above (slot_mode_above),
+    .orig_rd_en      (orig_rd_en),
+    .orig_rd_addr    (orig_rd_addr),
+    .orig_rd_data    (orig_rd_data),
+    .rank_valid      (rank_valid),
+    .rank_ready      (rank_ready),
+    .rank_data       (rank_data),
+    .rank_last       (rank_last),
+    .rank_info       (rank_info),
+    .res_valid       (res_valid),
+    .res_ready       (res_ready),
+    .res_slot        (res_slot),
+    .res_id          (res_id),
+    .res_cand        (res_cand)
   );
 
   // blocks of the reference model, with its ranking
@@ -147,11 +150,28 @@ module imd_search_tb #(
     endcase
   endfunction
 
-  // neighbour and finalist sides: fill a free slot, offer the block, take its result, release the slot
+  // neighbour and finalist sides: offer a block, fill its slot SLOT_LEAD cycles after it shows,
+  // take its result, release the slot. The slot holds noise before the fill and after the release.
   logic [3:0] slot_busy;
   int         offered;
   int         release_time [4];
   int         taken = 0;
+
+  logic [REF_LEN*SAMPLE_BITS-1:0] fill_ref [4];
+  logic [SAMPLE_BITS-1:0]         fill_dc [4];
+  logic [6:0]                     fill_left [4];
+  logic [6:0]                     fill_above [4];
+  int                             fill_time [4] = '{-1, -1, -1, -1};
+  int                             stable_from [4] = '{-1, -1, -1, -1};
+
+  task automatic fill_noise(input int slot);
+    for (int i = 0; i < REF_LEN; i++) begin
+      slot_ref[slot][SAMPLE_BITS*i +: SAMPLE_BITS] <= SAMPLE_BITS'($urandom);
+    end
+    slot_dc[slot] <= SAMPLE_BITS'($urandom);
+    slot_mode_left[slot] <= 7'($urandom);
+    slot_mode_above[slot] <= 7'($urandom);
+  endtask
 
   always @(posedge clk) begin
     if (rst) begin
@@ -167,9 +187,22 @@ module imd_search_tb #(
       busy = slot_busy;
 
       for (int s = 0; s < 4; s++) begin
+        if (fill_time[s] == cycle) begin
+          slot_ref[s] <= fill_ref[s];
+          slot_dc[s] <= fill_dc[s];
+          slot_mode_left[s] <= fill_left[s];
+          slot_mode_above[s] <= fill_above[s];
+          stable_from[s] <= cycle + 1;
+          fill_time[s] = -1;
+        end
+      end
+
+      for (int s = 0; s < 4; s++) begin
         if (release_time[s] >= 0 && cycle >= release_time[s]) begin
           busy[s] = 1'b0;
           release_time[s] <= -1;
+          stable_from[s] <= -1;
+          fill_noise(s);
         end
       end
 
@@ -178,11 +211,11 @@ module imd_search_tb #(
         entry.slot = blk_slot;
         entry.id = blk_id;
         entry.lambda = int'(blk_lambda);
-        entry.left = int'(blk_mode_left);
-        entry.above = int'(blk_mode_above);
+        entry.left = int'(fill_left[blk_slot]);
+        entry.above = int'(fill_above[blk_slot]);
         entry.last = blk_last;
-        entry.ref_array = slot_ref[blk_slot];
-        entry.dc = slot_dc[blk_slot];
+        entry.ref_array = fill_ref[blk_slot];
+        entry.dc = fill_dc[blk_slot];
         sent.push_back(entry);
         blk_valid <= 1'b0;
       end else if (!blk_valid && offered < blocks && busy != 4'b1111) begin
@@ -195,25 +228,27 @@ module imd_search_tb #(
         if (from_model) begin
           logic [1127:0] line;
           line = model_blocks[offered];
-          slot_ref[slot] <= line[969:0];
-          slot_dc[slot] <= line[979:970];
+          fill_ref[slot] = line[969:0];
+          fill_dc[slot] = line[979:970];
           blk_id <= '{tag: line[997:992], shape: line[983:980], bx: line[987:984], by: line[991:988]};
           blk_lambda <= line[1013:998];
-          blk_mode_left <= line[1020:1014];
-          blk_mode_above <= line[1027:1021];
+          fill_left[slot] = line[1020:1014];
+          fill_above[slot] = line[1027:1021];
           blk_last <= line[1028];
           model_rank.push_back(line[1124:1029]);
         end else begin
           for (int i = 0; i < REF_LEN; i++) begin
-            slot_ref[slot][SAMPLE_BITS*i +: SAMPLE_BITS] <= SAMPLE_BITS'($urandom);
+            fill_ref[slot][SAMPLE_BITS*i +: SAMPLE_BITS] = SAMPLE_BITS'($urandom);
           end
-          slot_dc[slot] <= SAMPLE_BITS'($urandom);
+          fill_dc[slot] = SAMPLE_BITS'($urandom);
           blk_id <= random_block();
           blk_lambda <= ($urandom % 8 == 0) ? 16'hffff : 16'($urandom % 4096);
-          blk_mode_left <= 7'(random_mode());
-          blk_mode_above <= 7'(random_mode());
+          fill_left[slot] = 7'(random_mode());
+          fill_above[slot] = 7'(random_mode());
           blk_last <= ($urandom % 5) == 0;
         end
+        fill_noise(slot);
+        fill_time[slot] = cycle + SLOT_LEAD;
         blk_valid <= 1'b1;
         blk_slot <= 2'(slot);
         offered <= offered + 1;
@@ -244,6 +279,7 @@ module imd_search_tb #(
   typedef struct {
     int                              due;
     int                              block;
+    int                              slot;
     logic [REF_LEN*SAMPLE_BITS-1:0]  ref_array;
     logic [SAMPLE_BITS-1:0]          dc;
   } array_t;
@@ -254,6 +290,11 @@ module imd_search_tb #(
     if (!rst && arrays.size() != 0 && arrays[0].due == cycle) begin
       array_t entry;
       entry = arrays.pop_front();
+      if (stable_from[entry.slot] < 0 || cycle < stable_from[entry.slot]) begin
+        $error("block %0d: lane reads slot %0d in cycle %0d, outside its stable time from cycle %0d", entry.block,
+               entry.slot, cycle, stable_from[entry.slot]);
+        errors++;
+      end
       if (dut.lane_ref != entry.ref_array || dut.lane_dc != entry.dc) begin
         $error("block %0d: lane reference array is not the slot's", entry.block);
         errors++;
@@ -301,7 +342,8 @@ module imd_search_tb #(
                input_tile, dut.lane_tx, dut.lane_ty, dut.lane_log2w, dut.lane_log2h);
         errors++;
       end
-      arrays.push_back('{due: cycle + REF_DELAY, block: input_block, ref_array: entry.ref_array, dc: entry.dc});
+      arrays.push_back('{due: cycle + REF_DELAY, block: input_block, slot: int'(entry.slot),
+                         ref_array: entry.ref_array, dc: entry.dc});
       input_tile++;
       if (input_tile == tiles_wide(shape) * tiles_high(shape)) begin
         input_tile = 0;
