@@ -54,6 +54,12 @@ period=${BENCH_PERIOD_NS:-0.714}
 read -r -a design <<< "${BENCH_DESIGN:-rtl/lampanga_imd.sv}"
 sources=(rtl/imd_pkg.sv tb/lampanga_imd_tb_pkg.sv "${design[@]}" tb/lampanga_imd_tb.sv)
 
+# look inside the design only when it is the RTL
+defines=()
+if [ -z "${BENCH_DESIGN:-}" ]; then
+  defines=(-DWHITE_BOX)
+fi
+
 # find sub-modules, SRAM models and views by file name
 libraries=()
 for folder in rtl models views; do
@@ -71,7 +77,7 @@ start=$SECONDS
 case "$simulator" in
   verilator)
     if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        --top-module lampanga_imd_tb -Mdir "$build/obj" -o bench "${libraries[@]}" "${sources[@]}" \
+        --top-module lampanga_imd_tb -Mdir "$build/obj" -o bench "${defines[@]}" "${libraries[@]}" "${sources[@]}" \
         > "$build/build.log" 2>&1; then
       tail -n 30 "$build/build.log"
       echo "bench: build failed, see $build/build.log"
@@ -80,7 +86,7 @@ case "$simulator" in
     command=("$build/obj/bench")
     ;;
   iverilog)
-    if ! iverilog -g2012 -Y .sv -Y .v -s lampanga_imd_tb -o "$build/bench.vvp" "${libraries[@]}" "${sources[@]}" \
+    if ! iverilog -g2012 -Y .sv -Y .v -s lampanga_imd_tb -o "$build/bench.vvp" "${defines[@]}" "${libraries[@]}" "${sources[@]}" \
         > "$build/build.log" 2>&1; then
       tail -n 30 "$build/build.log"
       echo "bench: build failed, see $build/build.log"

@@ -1770,4 +1770,64 @@ module lampanga_imd_tb;
     end
   end
 
+`ifdef WHITE_BOX
+  // Check that a slot holds still from a lane's first read of it to its release
+  localparam int SLOT_BITS = (REF_LEN + 2 * CREF_LEN + 3) * SAMPLE_BITS + 14;
+
+  bit                   slot_read_seen [4];
+  logic [SLOT_BITS-1:0] slot_read_value [4];
+  int                   slot_read_cycle [4];
+  string                slot_reader [4];
+
+  function automatic logic [SLOT_BITS-1:0] slot_contents(input int s);
+    return {dut.slot_ref[s], dut.slot_dc[s], dut.slot_cb_ref[s], dut.slot_cb_dc[s], dut.slot_cr_ref[s],
+            dut.slot_cr_dc[s], dut.slot_mode_left[s], dut.slot_mode_above[s]};
+  endfunction
+
+  task automatic check_slot_read(input logic [3:0] select, input string reader);
+    for (int s = 0; s < 4; s++) begin
+      if (select[s]) begin
+        if (!slot_read_seen[s]) begin
+          slot_read_seen[s] = 1'b1;
+          slot_read_value[s] = slot_contents(s);
+          slot_read_cycle[s] = core_cycle;
+          slot_reader[s] = reader;
+        end else if (slot_contents(s) != slot_read_value[s]) begin
+          report_error($sformatf("%0s read slot %0d after it changed, first read by %0s in cycle %0d", reader, s,
+                                 slot_reader[s], slot_read_cycle[s]));
+        end
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (dut.core_rst) begin
+      for (int s = 0; s < 4; s++) begin
+        slot_read_seen[s] = 1'b0;
+      end
+    end else begin
+      // take the reads of the cycle that just ended, then the release
+      if (dut.u_search.g_lane[0].u_lane.valid_pipe[2]) begin
+        check_slot_read(dut.u_search.u_issue.ref_select[3], "search lane");
+      end
+      if (dut.u_search.modes_due[3]) begin
+        check_slot_read(4'd1 << dut.u_search.modes_slot[3], "search mode bits");
+      end
+      if (dut.u_finalist.u_lane.valid_pipe[2]) begin
+        check_slot_read(dut.u_finalist.u_issue.luma_select | dut.u_finalist.u_issue.cb_select
+                        | dut.u_finalist.u_issue.cr_select, "finalist lane");
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (dut.slot_release[s]) begin
+          if (slot_read_seen[s] && slot_contents(s) != slot_read_value[s]) begin
+            report_error($sformatf("slot %0d released after it changed, first read by %0s in cycle %0d", s,
+                                   slot_reader[s], slot_read_cycle[s]));
+          end
+          slot_read_seen[s] = 1'b0;
+        end
+      end
+    end
+  end
+`endif
+
 endmodule
