@@ -116,9 +116,9 @@ first tile can enter the search lane while the reference builder finishes.
 A slot's arrays, DC values and modes are stable from ``SLOT_LEAD`` (4)
 cycles after the first cycle in which its block shows on ``blk_valid``,
 until its ``slot_release``. Before that they can still hold the previous
-block's values. The gather announces each build 4 cycles ahead, or three
+block's values. The gather announces each build 4 cycles ahead, or four
 cycles after it takes the request where the build comes sooner, since the
-build cycle is known only from then.
+build cycle is known only from then (Gather timing, below).
 
 The search meets this with no margin to spare. It takes a descriptor in the
 cycle ``blk_valid`` rises when its lanes are idle, registers the first tile

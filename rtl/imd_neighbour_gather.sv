@@ -913,12 +913,12 @@ module imd_neighbour_gather
   end
 
   // Announce the build BUILD_AHEAD cycles ahead. The build cycle is known from
-  // phase 3, so a nearer build is announced at phase 3.
+  // phase 4, so a nearer build is announced at phase 4.
   always_comb begin
-    if (state != GATHER || phase < 4'd3) begin
+    if (state != GATHER || phase < 4'd4) begin
       build_ahead = 1'b0;
-    end else if (phase == 4'd3) begin
-      build_ahead = span_sum + (block_chroma ? 4'd4 : 4'd3) <= 4'd3 + 4'(BUILD_AHEAD);
+    end else if (phase == 4'd4) begin
+      build_ahead = build_next <= 4'd4 + 4'(BUILD_AHEAD);
     end else begin
       build_ahead = phase + 4'(BUILD_AHEAD) == build_phase;
     end
