@@ -380,7 +380,9 @@ The DC of a tall block takes its left words, that of a wide block its above
 words and that of a square block both. A tall block without a left
 neighbour takes its DC from the above word, so its above word counts as a
 DC word. ``gather_ready`` is high in the build cycle, so the next request
-can be taken then. ``blk_valid`` follows the request by 7 to 11 cycles,
-and the 11 are those of a block with chroma and six frontier reads, such as
-a 32x8 block below the top row.
+can be taken then. The build follows the request by 6 to 10 cycles, and
+the 10 are those of a block with chroma and six frontier reads, such as a
+32x8 block below the top row. ``blk_valid`` comes ``SLOT_LEAD`` cycles
+ahead of the build, or in the cycle after the build is known where it comes
+sooner, so it follows the request by 5 to 7 cycles.
 

@@ -8,7 +8,7 @@ module imd_neighbour_tb;
   localparam int EXPECT_BITS = 2048;
   localparam int MAX_SCRIPT = 200000;
   localparam int MAX_EXPECT = 20000;
-  localparam int GATHER_LATENCY_MAX = 11;
+  localparam int GATHER_LATENCY_MAX = 7;
 
   // a slot's arrays and modes are stable from this many cycles after its block first shows on blk_*
   localparam int SLOT_LEAD = 4;
