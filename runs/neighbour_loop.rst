@@ -45,6 +45,69 @@ to be 10. The return path takes 15 to 18 cycles to that point today. Meeting
 the goal needs the forwarding that the architecture names: the returned
 samples written straight into the waiting block's reference slot, every
 other reference gathered beforehand, and the block issued before the last
-samples arrive, so that they meet the lane at its cut. None of this has been
-tried yet, so the three attempts that the goal asks for before it is left
-listed are still to be made.
+samples arrive, so that they meet the lane at its cut.
+
+Three attempts
+--------------
+
+Three changes were made on the RTL of commit ``62b25d4``, each on one part
+of the path, and then merged. Each has a record of its own with its trace:
+A in "Neighbour loop: gather in the second cycle after the last tile", B in
+"Neighbour loop: the gather" and C in "Neighbour loop: issue ahead of the
+build". The figures are from run ``neighbour_loop`` of
+``bash scripts/bench.sh``.
+
+=======  ==================================================  ====  ==========
+attempt  change                                              loop  ctu_cycles
+=======  ==================================================  ====  ==========
+none     the RTL of ``62b25d4``                              26    100,334
+A        ``recon_done`` from the intake's beat registers,    25    100,330
+         a cycle earlier
+B        the gather reads a wide block's above words first   26    100,306
+         and builds at the latest of its bounds
+C        the slot queue offers the block 4 cycles before     22    100,129
+         its build
+A+B+C    merged, commit ``4f79bd6``                          21    100,126
+=======  ==================================================  ====  ==========
+
+The merged RTL gives 19, 19, 19, 19, 20, 19, 19 and 21 cycles for the eight
+cases. Case 7 (32x8, above-right neighbour) stays the worst. Its cycles
+after the last tile, from the attempts' traces and the measured total:
+
+=====  =======================================================
+cycle  event
+=====  =======================================================
+0      last tile of the held block accepted on ``recon_*``
+1      ``recon_done`` (A)
+2      gather takes the waiting block (A)
+8      ``build_ahead``, four cycles before the build (C)
+9      ``blk_valid``, the search takes the block (C)
+10     first tile on the lane
+12     build: slot written, six reads and the Cb turn after the
+       request (B leaves this case at its bound)
+13     lane reads the array at its cut
+21     first predicted tile leaves the lane
+=====  =======================================================
+
+Attempt A's proof that no gather read comes before its word is written
+counts only on every read coming at or after the request cycle, which
+attempt B's new read order keeps. The neighbour unit bench checks the order
+on the merged RTL.
+
+What the goal needs
+-------------------
+
+From the build to the first predicted tile now takes 9 cycles, the least
+that the lane allows, so a loop of 10 needs the build in the cycle after
+the last tile. Every word of the waiting block is read from the single-port
+frontier stores after the request, one a cycle, and reaches the builders 4
+cycles after its read, so the build can't come sooner than the number of
+reads plus 3 after the request. The request can't come before the last
+neighbour is reconstructed, because the scheduler issues only fully
+available blocks. Meeting the goal therefore needs a neighbour path built
+the other way round: a gather issued while one neighbour is still awaited,
+that reads every other word and holds its slot, and the returned samples
+written from the recon intake straight into that slot and its DC sums, with
+Cb and Cr built together. That is a redesign of the scheduler's issue rule,
+the gather and the slots, beyond the three attempts, so the goal stays
+listed in ``signoff/pending`` with 21 cycles.
