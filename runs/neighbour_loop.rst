@@ -94,6 +94,37 @@ counts only on every read coming at or after the request cycle, which
 attempt B's new read order keeps. The neighbour unit bench checks the order
 on the merged RTL.
 
+Layout of the merged RTL
+------------------------
+
+Run ``loop-1`` took commit ``2700f0d`` (the RTL of ``4f79bd6``) through
+``make final`` and the project's checks, and CI's steps ran from a clean
+checkout of it with an empty HOME on eight threads, with the same figures.
+It is not signed off: no whole sign-off run has been made on it.
+
+=================================  ================  ================
+figure                             ``62b25d4``       ``4f79bd6``
+=================================  ================  ================
+synthesized cells                  125,252           126,133
+placed logic cells, routed         142,332           142,971
+setup core_clk, before route ECO   -0.6 ps           -1.5 ps
+setup core_clk, after route ECO    +5.6 ps           +3.1 ps
+hold, worst of both clocks         +3.6 ps           +8.0 ps
+setup fabric_clk                   +229.2 ps         +258.1 ps
+overflow, first / before routing   3,742 / 1,887     3,620 / 1,840
+router violations                  0                 0
+SLVT share, routed                 15.1%             13.9%
+coverage, lines / branches         99.4% / 98.8%     99.4% / 98.8%
+mutants, all / control             28 of 30, 18/20   28 of 30, 18/20
+=================================  ================  ================
+
+The coverage and mutant figures come from ``signoff run --only
+lock,design,bench,coverage,mutants`` on the merged RTL, which passed, with
+the same four survivors as before. The placed report's worst setup path is
+-343.2 ps, against -40.6 ps on ``62b25d4``, on the search lane's PDPC
+combine (``u_pdpc.across_late`` to ``u_output.pred``), which the RTL change
+does not touch. The repairs of the clock-tree and routing steps closed it.
+
 What the goal needs
 -------------------
 
