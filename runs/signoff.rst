@@ -6,6 +6,64 @@ final layout of ``make final`` (DEF and GDS), the synthesized netlist, both
 modes (``func`` and ``shift``) and the SS, TT and FF corners. Times are the
 command's, from its start.
 
+Run full-7
+----------
+
+Run full-7 is the sign-off of release 1.0. ``make signoff THREADS=8
+SIGNOFF_JOBS=4`` ran from a clean checkout of commit ``62b25d4`` (the code
+of ``7c2c402``, with records and documents only after it) in a folder beside
+the locked limits. It rebuilt the layout as run ``final-9`` in 12 minutes,
+with the figures of ``final-8`` to the last digit (route ECO: 40 cells to
+SLVT, setup -0.6 to +5.6 ps, hold +3.6 ps, 1,887 overflowed tracks before
+detailed routing), and started the whole run at 09:28. For its first 90
+minutes the attempts on the neighbour loop ran their benches, a layout and
+CI beside it, so it ended only at 12:29, with **SIGNOFF OPEN**::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 4 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 143 s
+    PASS  placement    4 of 4 items passed, 149 s
+    PASS  structure    7 of 7 items passed, 167 s
+    PASS  grid         7 of 7 items passed, 207 s
+    PASS  coverage     3 of 3 items passed, 298 s
+    PASS  crossings    7 of 7 items passed, 1169 s
+    PASS  lvs          7 of 7 items passed, 1199 s
+    PASS  equiv        6 of 6 items passed, 1656 s
+    PASS  macros       15 of 15 items passed, 1768 s
+    PASS  electrical   13 of 13 items passed, 3273 s
+    PASS  parasitics   3 of 3 items passed, 3297 s
+    PASS  slack        36 of 36 items passed, 3310 s
+    PASS  corners      11 of 11 items passed, 3313 s
+    PASS  bench        16 of 16 items passed, 4155 s
+    PASS  rtl          7 of 7 items passed, 4940 s
+    PASS  power        4 of 4 items passed, 5071 s
+    PASS  ir           2 of 2 items passed, 6112 s
+    PASS  exceptions   3 of 3 items passed, 7955 s
+    PASS  constrained  19 of 19 items passed, 7958 s
+    PASS  clocks       16 of 16 items passed, 7958 s
+    PASS  sdc          21 of 21 items passed, 7959 s
+    PASS  routing      6 of 6 items passed, 9297 s
+    PASS  gatesim      24 of 24 items passed, 9802 s
+    PASS  drc          3 of 3 items passed, 10427 s
+    PASS  mutants      2 of 2 items passed, 10845 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        5 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN lampanga_imd (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure that it wrote to ``runs/signoff.csv`` equals that of full-6,
+so the file is unchanged, and the slack table of full-6 holds for it too
+(func SS setup +9.5 ps, hold +1.3 ps at FF). The project's own checks then
+passed (``own checks: all passed``, exit 0): the scan shift simulation of
+32 chains, the four-state reset check on RTL and netlist, the clock check
+(core_clk at SS: insertion 271.2 ps, skew 29.5 ps, port spread 10.0 ps),
+the approved cells and the floorplan, whose utilisation stays open and
+listed. The release run that followed it is in the release record.
+
 Run full-6
 ----------
 
