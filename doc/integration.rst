@@ -12,9 +12,10 @@ floorplan in the specification.
 
 This page tells you what the top level of the encoder core must provide
 around the block, and how the hand-off views were made. Figures come from
-two runs: ``final-8`` is the routed layout that the views were written from,
-and ``full-6`` is the whole sign-off run on that layout. Each table names its
-run, so you can update it from the next run without touching the text.
+two runs of release 1.0 (commit ``62b25d4``): ``final-9`` is the routed
+layout that the views were written from, and ``full-7`` is the whole
+sign-off run on that layout. Each table names its run, so you can update it
+from the next run without touching the text.
 
 Hand-off views
 --------------
@@ -69,7 +70,7 @@ north  M5     68     2.7 to 274.6      ``core_clk``, ``core_rst_n``, ``scan_en``
                                        ``scan_in[31:0]``, ``scan_out[31:0]``
 =====  =====  =====  ================  ===================================================================
 
-Layout of run ``final-8``. The LEF gives the exact shapes.
+Layout of run ``final-9``. The LEF gives the exact shapes.
 
 Clocks
 ------
@@ -96,12 +97,12 @@ fabric_clk  TT      107.4 ps      122.7 ps   15.1    3.0          114.4 ps
 fabric_clk  FF      91.2 ps       104.3 ps   14.6    3.9          98.2 ps
 ==========  ======  ============  =========  ======  ===========  ==========
 
-The mean arrival is sign-off's, from run ``full-6`` on the layout of run
-``final-8``. Insertion (the latest register), skew (the spread of the
+The mean arrival is sign-off's, from run ``full-7`` on the layout of run
+``final-9``. Insertion (the latest register), skew (the spread of the
 registers' late arrivals) and port spread (the largest distance of a port
 register from the mean) are the project's clock check (``make clock-check``)
-on run ``final-8``, and the model column is the clock pin latency of the views
-of run ``final-8``. The planned limits are 380 ps of insertion and 60 ps of
+on run ``final-9``, and the model column is the clock pin latency of the views
+of run ``final-9``. The planned limits are 380 ps of insertion and 60 ps of
 skew for ``core_clk`` at SS, and 25 ps of port spread at every corner.
 
 Resets
@@ -169,14 +170,14 @@ fabric_clk  TT      98.840 ps      116.115 ps
 fabric_clk  FF      84.248 ps      98.003 ps
 ==========  ======  =============  ============
 
-Reference arrivals of run ``final-8``, the same in both modes. With them the
+Reference arrivals of run ``final-9``, the same in both modes. With them the
 east inputs of ``func_ss.sdc`` get 551.279 ps as maximum delay and 226.239 ps
 as minimum delay, and the east outputs 58.761 ps and -266.279 ps.
 
 Note that the numbers can't carry the pessimism removal between the reference
 register's clock path and the registers' own, which the project's
 constraints get. Timed with the stand-alone files, a port's required time is
-therefore up to 23.1 ps tighter (``scan_out[15]`` at SS in run ``final-8``;
+therefore up to 23.1 ps tighter (``scan_out[15]`` at SS in run ``final-9``;
 ``make views`` prints the figure for each file).
 
 Clock crossings and special ports
@@ -184,8 +185,8 @@ Clock crossings and special ports
 
 The block has 124 crossings between ``core_clk`` and ``fabric_clk``, each
 through a synchroniser and bounded inside the block by a maximum delay of one
-period of the receiving clock. Sign-off checked them in run ``full-6``, on
-the layout of run ``final-8``. They lie wholly inside the block, so the timing
+period of the receiving clock. Sign-off checked them in run ``full-7``, on
+the layout of run ``final-9``. They lie wholly inside the block, so the timing
 models carry none of them, and the models leave out the constraints'
 exceptions between the clocks. You only have to keep the two clocks
 asynchronous at the top.
@@ -207,7 +208,7 @@ ports                                           arcs, and what the top does
 ==============================================  ============================================
 
 The hold arcs count from the block's clock pin, so they include the tree's
-latency. In the SS model of run ``final-8`` an input of ``core_clk`` must be
+latency. In the SS model of run ``final-9`` an input of ``core_clk`` must be
 held up to 177.2 ps after the clock edge at the pin, against 241.3 ps of
 latency.
 
@@ -223,7 +224,7 @@ chain    clock       flops              ports
 1 to 31  core_clk    873 (1), 874 (30)  ``scan_in[31:1]``, ``scan_out[31:1]``
 =======  ==========  =================  ===========================
 
-Chains of run ``final-8``. Hold ``scan_mode`` high in test and pulse
+Chains of run ``final-9``. Hold ``scan_mode`` high in test and pulse
 ``scan_en`` high to shift, at 10 ns on both clocks. ``scan_en`` and
 ``scan_mode`` at 0 give functional operation. Every clock gate is open while
 either is high. A chain inverts at every flop, so a bit leaves a chain of odd
@@ -252,8 +253,8 @@ The static IR drop was checked with the block fed only at these pads:
 ======  ====================  =========  ======
 rail    drop                  limit      run
 ======  ====================  =========  ======
-VDD     1.07% (7.5 mV)        3%         full-6
-VSS     1.43% (10.0 mV)       3%         full-6
+VDD     1.07% (7.5 mV)        3%         full-7
+VSS     1.43% (10.0 mV)       3%         full-7
 ======  ====================  =========  ======
 
 The 3% per rail is the share of the drop that the top leaves to the block.
@@ -263,19 +264,19 @@ corner and 714 ps, with each SRAM taken at its Liberty power plus 1.5 mW:
 =========================  ========  ======
 part                       power     run
 =========================  ========  ======
-clock tree                 20.3 mW   full-6
-registers                  29.4 mW   full-6
-combinational cells        12.5 mW   full-6
-SRAMs, estimate            48.6 mW   full-6
-total                      110.9 mW  full-6
+clock tree                 20.3 mW   full-7
+registers                  29.4 mW   full-7
+combinational cells        12.5 mW   full-7
+SRAMs, estimate            48.6 mW   full-7
+total                      110.9 mW  full-7
 =========================  ========  ======
 
 Throughput
 ----------
 
 The block is released with one prediction lane (``LANES`` = 1). A CTU then
-takes 100,334 cycles in steady state in the bench's workload run on commit
-``4a2c35c``, the source of run ``final-7``, against the goal of 106,016. At
+takes 100,334 cycles in steady state in the bench's workload run of run
+``full-7``, against the goal of 106,016. At
 1.4 GHz that is 13,953 CTUs a second:
 
 =============================  ======  ==================  ====================
@@ -304,10 +305,10 @@ These figures rest on views that are not sign-off quality:
   top of its Liberty figure.
 * The kit's extraction rules (``rcx_patterns.rules``) hold a single model
   with no corner of its own, which is taken as typical. The three SPEF files
-  are therefore the same extraction, and sign-off (run ``full-6``) timed every
+  are therefore the same extraction, and sign-off (run ``full-7``) timed every
   corner with it too. Wires are then optimistic for setup at SS and for hold
   at FF, so keep margin for wire variation at the top. The
-  extraction of run ``final-8`` leaves out the 245 nets that have no wire,
+  extraction of run ``final-9`` leaves out the 245 nets that have no wire,
   such as unused SRAM outputs, and the timing models report their drivers as
   unannotated.
 
@@ -356,5 +357,5 @@ a line that it can't parse or a missing item. It checks that
 ``make check-views-bad`` runs the same check on a copy of the LEF without the
 ``rank_valid`` pin, and passes only if the check fails on that pin.
 
-``make cells-report VIEWS_RUN=final-8`` copies the approved-cell report of the
+``make cells-report VIEWS_RUN=final-9`` copies the approved-cell report of the
 hand-off into ``runs/approved_cells.rst``.

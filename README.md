@@ -10,68 +10,95 @@ with the yield-approved cell list, at a 1.4 GHz core clock, with 30 SRAMs.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed layout of run `final-8`: the twelve two-clock
+The picture shows the released layout, run `final-9` of release 1.0 (the
+same picture as run `final-8`, byte for byte): the twelve two-clock
 original SRAMs in two columns at the west, the ten above-line SRAMs in five
 N/FN pairs along the north, and the eight recon stores at the east edge.
 
-## Status
+## Release 1.0
+
+Release 1.0 is commit `62b25d4` (its code is that of `7c2c402`; later
+commits of that line changed only records and documents). Every figure of
+the table below comes from that commit unless a row names another. From a
+clean checkout of it, `make signoff` rebuilt the layout (run `final-9`),
+ran the whole `signoff run` in both modes with `--record` (run `full-7`) and
+the project's own checks, and `make views check-views` built and checked
+the hand-off views. Then `signoff run --release` ran on the same layout
+(run `release-1`). The release record (`runs/release.rst`) has both
+verdicts and the report lines of every open item.
+
+| Run | Verdict |
+|---|---|
+| `full-7`, `make signoff` | SIGNOFF OPEN: 27 groups passed, open: goals (`bench_max_neighbour_loop` 26 against 10, listed in `signoff/pending`); own checks all passed, exit 0 |
+| `release-1`, `signoff run --release` | RELEASE_VERDICT |
+
+Release 1.0 is therefore not signed off. Closed at release: function (12
+bench runs, PDPC of H.266 in both lanes, coverage, mutants), equivalence of
+the routed netlist, timing in both modes at SS, TT and FF, clocks, IR drop,
+LVS, the sampled DRC, scan, the approved cells, throughput (`ctu_cycles`
+100,334 against 106,016) and the hand-off views. Open at release, each with
+its figure and cause in Open items below: the neighbour loop (26 cycles
+against 10), the global router's overflow before detailed routing (1,887
+tracks), utilisation (59.6% at the start and 67.0% routed against 56% and
+64%) and the flow's setup after placement (-40.6 ps, closed by the later
+steps).
+
+## After the release
+
+Since the release, main holds three attempts on the neighbour loop
+(`runs/neighbour_loop.rst`), merged at commit `4f79bd6`: the recon intake
+reports a block done a cycle earlier, the gather builds at the latest of its
+bounds, and the slot queue offers a block to the search four cycles before
+its build. The loop went from 26 to 21 cycles and `ctu_cycles` from 100,334
+to 100,126. Run `loop-1` took it through `make final` (setup +3.1 ps after
+the route ECO, hold +8.0 ps, 1,840 overflowed tracks, no router violation),
+`signoff run --only lock,design,bench,coverage,mutants` passed on it, and
+CI's steps passed 21 of 21 from a clean checkout of `2700f0d`. No whole
+sign-off run has been made on it, so it is not part of release 1.0.
 
 The RTL was frozen at commit `a165c02`. Since then it changed where sign-off
 runs or the specification called for it: `0aea898` after a failing
 four-state check, `7b77ef8` after the mutation check could not read the RTL,
-and for issue 9 the PDPC of H.266 in both prediction lanes (run `pdpc-1`),
-the reference builder's masks (run `area-1`) and a two-row finalist lane
-(run `narrow-1`) that pays for part of PDPC's area. The full-size design goes
-from a clean checkout to a routed, filled GDS with `make final`, and to its
-hand-off views with `make views`.
+the PDPC of H.266 in both prediction lanes (run `pdpc-1`), the reference
+builder's masks (run `area-1`) and a two-row finalist lane (run `narrow-1`)
+before the release, and the loop attempts after it.
 
-The layout of run `final-8` was rebuilt from a clean checkout of commit
-`7c2c402` with `make signoff`, which ran the whole sign-off on it (run
-`full-6`, `signoff run` in both modes, SS/TT/FF). It ended SIGNOFF OPEN: 27 groups passed, and the only open item is the limits' goal on the neighbour loop (26 cycles against 10), which `signoff/pending` lists. The design is therefore not signed off.
-The run before it, `full-5` on the layout of commit `4a2c35c`, failed setup
-by 0.3 ps on one path of the search lane's PDPC combine. The route ECO
-(`flow/route_eco.tcl`) now swaps the logic cells of such paths to SLVT after
-detailed routing (`runs/signoff.rst`). The project's own targets that the
-command does not judge are not all met (below, and in `signoff/pending`).
-Figures are from run `final-8` and run `full-6` unless a row says
-otherwise. The documents and open items were
-brought up to date after that run, with no change to the RTL, the
-constraints or the flow settings.
+The figures of the release:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 groups passed, open: goals (neighbour loop) | `full-6`, `runs/signoff.rst` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 groups passed, open: goals (neighbour loop) | `full-7`, `runs/signoff.rst` |
 | Prediction | H.266 8.4.5 with PDPC, luma and chroma | lane unit bench 12,012 of 12,012 tiles at 4, 2 and 1 rows; 12 top-level runs on cases from the model with PDPC | `pdpc-1`, `narrow-1` |
-| Function: bench, 12 runs | BENCH PASS | 12 of 12 pass (16 of 16 items; 60 s in all, over the command's 40 s note) | `full-6` |
-| Throughput, `ctu_cycles` | at most 103,936 / lanes + 2,080 = 106,016 | 100,334 at 1 lane | bench `workload` |
+| Function: bench, 12 runs | BENCH PASS | 12 of 12 pass (16 of 16 items; 59 s in all, over the command's 40 s note) | `full-7` |
+| Throughput, `ctu_cycles` | at most 103,936 / lanes + 2,080 = 106,016 | 100,334 at 1 lane (100,126 on main since, `4f79bd6`) | bench `workload`, `full-7` |
 | Lanes | 2 to 6, or fewer where sign-off can't hold the size | 1 (below the range, see the specification's Size) | `runs/lanes.rst` |
-| Setup, flow's report | met | core_clk +5.6 ps after the route ECO (-0.6 ps before it), fabric_clk +229.2 ps | `final-8` |
-| Hold, flow's report | met | core_clk +3.6 ps, fabric_clk +10.2 ps | `final-8` |
-| Sign-off timing, both modes, SS/TT/FF | met | met: worst setup +9.5 ps (func, SS), worst hold +1.3 ps (func and shift, FF, into an SRAM); SRAM paths are estimates on typical views | `full-6` |
-| core_clk insertion delay, SS | at most 380 ps | 271.2 ps | `make clock-check` on `final-8` |
+| Setup, flow's report | met | core_clk +5.6 ps after the route ECO (-0.6 ps before it), fabric_clk +229.2 ps | `final-9` |
+| Hold, flow's report | met | core_clk +3.6 ps, fabric_clk +10.2 ps | `final-9` |
+| Sign-off timing, both modes, SS/TT/FF | met | met: worst setup +9.5 ps (func, SS), worst hold +1.3 ps (func and shift, FF, into an SRAM); SRAM paths are estimates on typical views | `full-7` |
+| core_clk insertion delay, SS | at most 380 ps | 271.2 ps | `make clock-check` on `final-9` |
 | core_clk skew, SS | at most 60 ps | 29.5 ps (27.6 TT, 28.2 FF) | `make clock-check` |
 | Port registers' spread, SS/TT/FF | within 25 ps of the mean | 10.0 / 7.7 / 6.9 ps | `make clock-check` |
-| Global routing overflow | none before detailed routing | 1,887 tracks (open) | `final-8`, `runs/overflow.rst` |
-| Router violations | none | 0 | `final-8` |
-| Static IR drop, per rail | at most 3% | VDD 1.07% (7.5 mV), VSS 1.43% (10.0 mV), fed only at the bump sites | `full-6` |
-| LVS | clean | passes (7 of 7 items; no deck for devices, metal traced to every pin) | `full-6` |
-| DRC | no class beyond a stock block's | passes on 111 of 551 windows (75,693 markers in 15 rules that stock blocks break too, not judged) | `full-6` |
+| Global routing overflow | none before detailed routing | 1,887 tracks (open) | `final-9`, `runs/overflow.rst` |
+| Router violations | none | 0 | `final-9` |
+| Static IR drop, per rail | at most 3% | VDD 1.07% (7.5 mV), VSS 1.43% (10.0 mV), fed only at the bump sites | `full-7` |
+| LVS | clean | passes (7 of 7 items; no deck for devices, metal traced to every pin) | `full-7` |
+| DRC | no class beyond a stock block's | passes on 111 of 551 windows (75,693 markers in 15 rules that stock blocks break too, not judged) | `full-7` |
 | SLVT share | at most 25%, none sequential | 15.1% routed, 17.3% synthesized, none sequential | `make check-cells-final` |
 | Off-list instances | none | none in the synthesized, placed and routed netlists and DEFs | `make check-cells-final` |
 | Outline | 1.5:1, 56% start utilisation | 283.500 x 189.000 um (the limits' die-area goal); 59.6% at the start, 67.0% routed (open) | `make check-floorplan-final` |
 | Scan | 32 chains, full scan | shift simulation 32 of 32 chains (27,682 flops) on the routed netlist | `make scan-shift` |
 | Reset, four-state | no unknown control output | passes on RTL and routed netlist | `make xcheck-final` |
-| Equivalence, routed netlist | proved | equal to the RTL in functional mode (sign-off, 6 of 6 items; `make equivalence` in CI, 95 s); glitches and crossings unchecked | `full-6` |
-| Coverage | 90% of lines and branches | lines 99.4% (2,938 of 2,955), branches 98.8% (1,167 of 1,181) | `full-6` |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 (93.3%) / 18 of 20 (90%) | `full-6`, `runs/mutants.rst` |
-| Neighbour loop | 10 cycles | 26, the worst of eight cases at 23 to 26 (open) | bench run `neighbour_loop`, `runs/neighbour_loop.rst` |
-| Power, workload at 714 ps | reported | 110.9 mW at the typical corner: 62.2 mW of cells (clock tree 20.3, registers 29.4, combinational 12.5) and 48.6 mW of SRAMs, which count 1.5 mW a macro that the specification adds (estimate) | `full-6` |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS | built and checked on `final-8` (`make views check-views`: all views pass, and the LEF without a pin fails) | clean checkout of `7c2c402` |
+| Equivalence, routed netlist | proved | equal to the RTL in functional mode (sign-off, 6 of 6 items; `make equivalence` in CI, 95 s); glitches and crossings unchecked | `full-7` |
+| Coverage | 90% of lines and branches | lines 99.4% (2,938 of 2,955), branches 98.8% (1,167 of 1,181) | `full-7` |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 (93.3%) / 18 of 20 (90%) | `full-7`, `runs/mutants.rst` |
+| Neighbour loop | 10 cycles | 26, the worst of eight cases at 23 to 26 (open); 21 on main since (`4f79bd6`), after three attempts | `full-7`, `runs/neighbour_loop.rst` |
+| Power, workload at 714 ps | reported | 110.9 mW at the typical corner: 62.2 mW of cells (clock tree 20.3, registers 29.4, combinational 12.5) and 48.6 mW of SRAMs, which count 1.5 mW a macro that the specification adds (estimate) | `full-7` |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS | built and checked on `final-9` (`make views check-views`: all views pass, and the LEF without a pin fails; sizes in `runs/release.rst`) | clean checkout of `62b25d4` |
 
 The requirements estimate the size; the specification's Size section
 corrects the plan for one lane with PDPC:
 
-| Size | Requirements' estimate | Corrected plan | Measured (`final-8`) |
+| Size | Requirements' estimate | Corrected plan | Measured (`final-9`) |
 |---|---|---|---|
 | Placed logic cells | about 80,000 instances | about 142,000 | 142,332 (clock tree included) |
 | Synthesized cells | | about 125,000 | 125,252 |
@@ -82,26 +109,34 @@ corrects the plan for one lane with PDPC:
 
 In short (the figures are in `signoff/pending`):
 
-- The neighbour loop takes 26 cycles against 10 (bench run
-  `neighbour_loop`, judged by the limits' goal). The lane alone takes 8
-  cycles from the reference array to its output, so the goal needs a return
-  path of 2 cycles where it takes 15 to 18. No redesign has been tried yet.
+- The neighbour loop takes 26 cycles at release 1.0 and 21 on main since,
+  against 10 (bench run `neighbour_loop`, judged by the limits' goal). Three
+  attempts, now merged, moved the recon report, the gather's build and the
+  block's issue earlier (`runs/neighbour_loop.rst`). From the build to the
+  first predicted tile now takes the 9 cycles that the lane needs, and the
+  build comes 12 cycles after the last returned tile, because every word of
+  the waiting block is read after the request, one a cycle. The goal needs a
+  gather issued while one neighbour is still awaited, with the returned
+  samples written straight into its slot, which is a redesign of the
+  scheduler's issue rule, the gather and the slots.
 - The global router ends with 1,887 overflowed tracks before detailed
-  routing. Three structural attempts (halved rail stacks, density caps over
+  routing (1,840 on main since). Three structural attempts (halved rail stacks, density caps over
   the reference builder, clock wires from M2) did not lower it
   (`runs/overflow.rst`). The detailed router finishes with no violation.
-- The flow's placed report misses core_clk setup by 40.6 ps, before the
-  repairs of the clock-tree and routing steps.
+- The flow's placed report misses core_clk setup by 40.6 ps (343.2 ps on
+  main since, on the search lane's PDPC combine, which the loop change does
+  not touch), before the repairs of the clock-tree and routing steps, which
+  close it.
 - Utilisation is 59.6% at the start and 67.0% routed, against 56% and the
   floorplan check's 64%, since PDPC grew the netlist inside the outline that
   the limits freeze.
 - The synthesized count (125,252) is above the 110,000 or so that one
-  sign-off run was thought to hold. The whole run `full-6` held it on four
-  jobs.
+  sign-off run was thought to hold. The whole runs `full-6` and `full-7`
+  held it on four jobs, and `release-1` on six.
 - The sign-off DRC samples windows, so some windows of the die were never
   checked.
-- Release 1.0 is not made. A release run allows nothing open, and the
-  neighbour-loop goal is open, so no release run was started.
+- Release 1.0 is made but not signed off: its release run allows nothing
+  open, and the neighbour-loop goal is open (`runs/release.rst`).
 - The bench's 12 runs take about 60 s, over the 40 s that the command notes
   as slowing the gate-level and mutation checks.
 - Two mutants over all modules and two in control logic survive; no legal
@@ -131,9 +166,10 @@ at SS, TT and FF with its failing case, the layout picture,
 check and its failing case, and the equivalence check of the routed netlist.
 It ends with a count of passed and failed steps. `.ci/run`
 installs what it needs and calls it. From a clean checkout of commit
-`fa03e61` (the code of the signed-off commit `7c2c402`), with an empty HOME,
-it passed 21 of 21 steps in 48 min 40 s on eight threads, with a sign-off
-run beside it. The slack and floorplan checks report a miss that
+`2700f0d` (the loop attempts after the release), with an empty HOME,
+`scripts/ci.sh` (the steps of `make ci`) passed 21 of 21 steps in 49 minutes
+on eight threads, with the sign-off run `full-7` beside it. On the code of
+release 1.0, `.ci/run` passed 21 of 21 in 48 min 40 s (commit `fa03e61`). The slack and floorplan checks report a miss that
 `signoff/pending` lists as open and pass on it, and fail on a listed item
 that is met, so that its row goes.
 
