@@ -30,7 +30,7 @@ verdicts and the report lines of every open item.
 | Run | Verdict |
 |---|---|
 | `full-7`, `make signoff` | SIGNOFF OPEN: 27 groups passed, open: goals (`bench_max_neighbour_loop` 26 against 10, listed in `signoff/pending`); own checks all passed, exit 0 |
-| `release-1`, `signoff run --release` | RELEASE_VERDICT |
+| `release-1`, `signoff run --release` | started at 12:30 on the same checkout and layout, not ended when this README was written |
 
 Release 1.0 is therefore not signed off. Closed at release: function (12
 bench runs, PDPC of H.266 in both lanes, coverage, mutants), equivalence of
