@@ -15,11 +15,56 @@ same picture as run `final-8`, byte for byte): the twelve two-clock
 original SRAMs in two columns at the west, the ten above-line SRAMs in five
 N/FN pairs along the north, and the eight recon stores at the east edge.
 
+## Results
+
+The figures are those of release 1.0, commit `62b25d4`, unless a row names
+another run.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 groups passed, open: goals (neighbour loop) | `full-7`, `runs/signoff.rst` |
+| Prediction | H.266 8.4.5 with PDPC, luma and chroma | lane unit bench 12,012 of 12,012 tiles at 4, 2 and 1 rows; 12 top-level runs on cases from the model with PDPC | `pdpc-1`, `narrow-1` |
+| Function: bench, 12 runs | BENCH PASS | 12 of 12 pass (16 of 16 items; 59 s in all, over the command's 40 s note) | `full-7` |
+| Throughput, `ctu_cycles` | at most 103,936 / lanes + 2,080 = 106,016 | 100,334 at 1 lane (100,126 on main since, `4f79bd6`) | bench `workload`, `full-7` |
+| Lanes | 2 to 6, or fewer where sign-off can't hold the size | 1 (below the range, see the specification's Size) | `runs/lanes.rst` |
+| Setup, flow's report | met | core_clk +5.6 ps after the route ECO (-0.6 ps before it), fabric_clk +229.2 ps | `final-9` |
+| Hold, flow's report | met | core_clk +3.6 ps, fabric_clk +10.2 ps | `final-9` |
+| Sign-off timing, both modes, SS/TT/FF | met | met: worst setup +9.5 ps (func, SS), worst hold +1.3 ps (func and shift, FF, into an SRAM); SRAM paths are estimates on typical views | `full-7` |
+| core_clk insertion delay, SS | at most 380 ps | 271.2 ps | `make clock-check` on `final-9` |
+| core_clk skew, SS | at most 60 ps | 29.5 ps (27.6 TT, 28.2 FF) | `make clock-check` |
+| Port registers' spread, SS/TT/FF | within 25 ps of the mean | 10.0 / 7.7 / 6.9 ps | `make clock-check` |
+| Global routing overflow | none before detailed routing | 1,887 tracks (open) | `final-9`, `runs/overflow.rst` |
+| Router violations | none | 0 | `final-9` |
+| Static IR drop, per rail | at most 3% | VDD 1.07% (7.5 mV), VSS 1.43% (10.0 mV), fed only at the bump sites | `full-7` |
+| LVS | clean | passes (7 of 7 items; no deck for devices, metal traced to every pin) | `full-7` |
+| DRC | no class beyond a stock block's | passes on 111 of 551 windows (75,693 markers in 15 rules that stock blocks break too, not judged) | `full-7` |
+| SLVT share | at most 25%, none sequential | 15.1% routed, 17.3% synthesized, none sequential | `make check-cells-final` |
+| Off-list instances | none | none in the synthesized, placed and routed netlists and DEFs | `make check-cells-final` |
+| Outline | 1.5:1, 56% start utilisation | 283.500 x 189.000 um (the limits' die-area goal); 59.6% at the start, 67.0% routed (open) | `make check-floorplan-final` |
+| Scan | 32 chains, full scan | shift simulation 32 of 32 chains (27,682 flops) on the routed netlist | `make scan-shift` |
+| Reset, four-state | no unknown control output | passes on RTL and routed netlist | `make xcheck-final` |
+| Equivalence, routed netlist | proved | equal to the RTL in functional mode (sign-off, 6 of 6 items; `make equivalence` in CI, 95 s); glitches and crossings unchecked | `full-7` |
+| Coverage | 90% of lines and branches | lines 99.4% (2,938 of 2,955), branches 98.8% (1,167 of 1,181) | `full-7` |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 (93.3%) / 18 of 20 (90%) | `full-7`, `runs/mutants.rst` |
+| Neighbour loop | 10 cycles | 26, the worst of eight cases at 23 to 26 (open); 21 on main since (`4f79bd6`), after three attempts | `full-7`, `runs/neighbour_loop.rst` |
+| Power, workload at 714 ps | reported | 110.9 mW at the typical corner: 62.2 mW of cells (clock tree 20.3, registers 29.4, combinational 12.5) and 48.6 mW of SRAMs, which count 1.5 mW a macro that the specification adds (estimate) | `full-7` |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS | built and checked on `final-9` (`make views check-views`: all views pass, and the LEF without a pin fails; sizes in `runs/release.rst`) | clean checkout of `62b25d4` |
+
+The requirements estimate the size; the specification's Size section
+corrects the plan for one lane with PDPC:
+
+| Size | Requirements' estimate | Corrected plan | Measured (`final-9`) |
+|---|---|---|---|
+| Placed logic cells | about 80,000 instances | about 142,000 | 142,332 (clock tree included) |
+| Synthesized cells | | about 125,000 | 125,252 |
+| Taps | | 4,400 | 4,393 |
+| SRAMs | 30 | 30 | 30 |
+
 ## Release 1.0
 
 Release 1.0 is commit `62b25d4` (its code is that of `7c2c402`; later
-commits of that line changed only records and documents). Every figure of
-the table below comes from that commit unless a row names another. From a
+commits of that line changed only records and documents), and the results
+above come from it. From a
 clean checkout of it, `make signoff` rebuilt the layout (run `final-9`),
 ran the whole `signoff run` in both modes with `--record` (run `full-7`) and
 the project's own checks, and `make views check-views` built and checked
@@ -62,48 +107,6 @@ four-state check, `7b77ef8` after the mutation check could not read the RTL,
 the PDPC of H.266 in both prediction lanes (run `pdpc-1`), the reference
 builder's masks (run `area-1`) and a two-row finalist lane (run `narrow-1`)
 before the release, and the loop attempts after it.
-
-The figures of the release:
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 groups passed, open: goals (neighbour loop) | `full-7`, `runs/signoff.rst` |
-| Prediction | H.266 8.4.5 with PDPC, luma and chroma | lane unit bench 12,012 of 12,012 tiles at 4, 2 and 1 rows; 12 top-level runs on cases from the model with PDPC | `pdpc-1`, `narrow-1` |
-| Function: bench, 12 runs | BENCH PASS | 12 of 12 pass (16 of 16 items; 59 s in all, over the command's 40 s note) | `full-7` |
-| Throughput, `ctu_cycles` | at most 103,936 / lanes + 2,080 = 106,016 | 100,334 at 1 lane (100,126 on main since, `4f79bd6`) | bench `workload`, `full-7` |
-| Lanes | 2 to 6, or fewer where sign-off can't hold the size | 1 (below the range, see the specification's Size) | `runs/lanes.rst` |
-| Setup, flow's report | met | core_clk +5.6 ps after the route ECO (-0.6 ps before it), fabric_clk +229.2 ps | `final-9` |
-| Hold, flow's report | met | core_clk +3.6 ps, fabric_clk +10.2 ps | `final-9` |
-| Sign-off timing, both modes, SS/TT/FF | met | met: worst setup +9.5 ps (func, SS), worst hold +1.3 ps (func and shift, FF, into an SRAM); SRAM paths are estimates on typical views | `full-7` |
-| core_clk insertion delay, SS | at most 380 ps | 271.2 ps | `make clock-check` on `final-9` |
-| core_clk skew, SS | at most 60 ps | 29.5 ps (27.6 TT, 28.2 FF) | `make clock-check` |
-| Port registers' spread, SS/TT/FF | within 25 ps of the mean | 10.0 / 7.7 / 6.9 ps | `make clock-check` |
-| Global routing overflow | none before detailed routing | 1,887 tracks (open) | `final-9`, `runs/overflow.rst` |
-| Router violations | none | 0 | `final-9` |
-| Static IR drop, per rail | at most 3% | VDD 1.07% (7.5 mV), VSS 1.43% (10.0 mV), fed only at the bump sites | `full-7` |
-| LVS | clean | passes (7 of 7 items; no deck for devices, metal traced to every pin) | `full-7` |
-| DRC | no class beyond a stock block's | passes on 111 of 551 windows (75,693 markers in 15 rules that stock blocks break too, not judged) | `full-7` |
-| SLVT share | at most 25%, none sequential | 15.1% routed, 17.3% synthesized, none sequential | `make check-cells-final` |
-| Off-list instances | none | none in the synthesized, placed and routed netlists and DEFs | `make check-cells-final` |
-| Outline | 1.5:1, 56% start utilisation | 283.500 x 189.000 um (the limits' die-area goal); 59.6% at the start, 67.0% routed (open) | `make check-floorplan-final` |
-| Scan | 32 chains, full scan | shift simulation 32 of 32 chains (27,682 flops) on the routed netlist | `make scan-shift` |
-| Reset, four-state | no unknown control output | passes on RTL and routed netlist | `make xcheck-final` |
-| Equivalence, routed netlist | proved | equal to the RTL in functional mode (sign-off, 6 of 6 items; `make equivalence` in CI, 95 s); glitches and crossings unchecked | `full-7` |
-| Coverage | 90% of lines and branches | lines 99.4% (2,938 of 2,955), branches 98.8% (1,167 of 1,181) | `full-7` |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 (93.3%) / 18 of 20 (90%) | `full-7`, `runs/mutants.rst` |
-| Neighbour loop | 10 cycles | 26, the worst of eight cases at 23 to 26 (open); 21 on main since (`4f79bd6`), after three attempts | `full-7`, `runs/neighbour_loop.rst` |
-| Power, workload at 714 ps | reported | 110.9 mW at the typical corner: 62.2 mW of cells (clock tree 20.3, registers 29.4, combinational 12.5) and 48.6 mW of SRAMs, which count 1.5 mW a macro that the specification adds (estimate) | `full-7` |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS | built and checked on `final-9` (`make views check-views`: all views pass, and the LEF without a pin fails; sizes in `runs/release.rst`) | clean checkout of `62b25d4` |
-
-The requirements estimate the size; the specification's Size section
-corrects the plan for one lane with PDPC:
-
-| Size | Requirements' estimate | Corrected plan | Measured (`final-9`) |
-|---|---|---|---|
-| Placed logic cells | about 80,000 instances | about 142,000 | 142,332 (clock tree included) |
-| Synthesized cells | | about 125,000 | 125,252 |
-| Taps | | 4,400 | 4,393 |
-| SRAMs | 30 | 30 | 30 |
 
 ## Open items
 
