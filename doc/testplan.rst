@@ -125,3 +125,30 @@ case  shape  neighbour    held block   waiting block  expected wait
 6     32x8   below-left   (0, 24)      (32, 16)       437
 7     32x8   above-right  (32, 24)     (0, 32)        437
 ====  =====  ===========  ===========  =============  =============
+
+Checks inside the design
+------------------------
+
+The runs above see only the ports, because the same bench also runs on the
+routed netlist and under the sign-off command. Three timing rules of the
+neighbour path that the loop relies on are checked inside the design
+instead:
+
+=================================  =====================================================================
+bench                              check
+=================================  =====================================================================
+top level, RTL runs of             a slot's arrays, DC values and modes do not change from the first read
+``scripts/bench.sh``               by the search lane, the mode bits or the finalist lane until the slot's
+                                   release (``WHITE_BOX`` is defined only there, so gate-level runs and the
+                                   sign-off command's runs leave it out)
+neighbour unit bench               no frontier read comes before the write of its word (the ``chase``
+                                   case returns blocks just before their dependents are gathered);
+                                   ``blk_valid`` at most 7 cycles after a gather without stalls
+scheduler unit bench               no gather is taken in the cycle of its last neighbour's ``recon_done``
+search unit bench                  every lane read of a slot falls at least ``SLOT_LEAD`` cycles after
+                                   its block is offered
+=================================  =====================================================================
+
+Each was seen to fail once: the slot check and the search bench with
+``SLOT_LEAD`` of 5, the order check with ``recon_done`` a cycle too early,
+and the latency bound when set to 6.
