@@ -151,4 +151,5 @@ search unit bench                  every lane read of a slot falls at least ``SL
 
 Each was seen to fail once: the slot check and the search bench with
 ``SLOT_LEAD`` of 5, the order check with ``recon_done`` a cycle too early,
-and the latency bound when set to 6.
+the latency bound when set to 6, and the scheduler check when it asked for
+one cycle more than the rule.
