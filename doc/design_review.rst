@@ -268,3 +268,115 @@ The review found no arithmetic fault in the model.
      - serious
      - The bench cases are regenerated in the same change as the lanes.
      - Every top-level run.
+
+Review of the neighbour-loop change
+-----------------------------------
+
+The three loop attempts, merged at commit ``4f79bd6``, were reviewed from
+the specification and the change alone (the RTL and the microarchitecture
+text of the diff from ``62b25d4``). The reviewer worked concrete cases but
+simulated nothing. Where a case could not be decided from the diff, the
+rest of the RTL settled it, as the Fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A wide block below the top row that waits only on its above
+       neighbour reads, in the cycle it is gathered, the word that the
+       neighbour's last beat completes, and that word is pushed in the same
+       cycle (8x4 at units (0,1) waiting on (0,0); also 4x4 at (1,0) and
+       the Cr word of 16x8). It fails if the lookup cannot see a word pushed
+       in the read's request cycle.
+     - serious, not a fault
+     - None needed. The write queue's lookup runs a cycle after the read
+       request, on entries that are valid from the cycle after their push,
+       so a read requested in the push cycle finds the word. The
+       Scheduler timing section gives the cycles.
+     - Neighbour unit bench, order check and ``chase`` case (smallest
+       margin one cycle).
+   * - The above-line copy at the end of a CTU starts a cycle closer to the
+       last block's pushes (8x8 at units (14,14) returned last). It fails if
+       the copy reads the frontier store past the write queue.
+     - serious, not a fault
+     - None needed. The copy reads through the same port and lookup as a
+       gather, and starts after ``ctu_end``, after the last push.
+     - ``narrow`` run (a CTU below another); every top-level run.
+   * - A reset of the fabric domain alone, reaching a gather between the
+       block's announcement and its build, would leave a descriptor whose
+       slot is never written.
+     - serious, not a fault
+     - None needed. The neighbour path has no discard, so a gather always
+       completes, and only the core reset clears the gather and the slot
+       queue, together.
+     - ``domain_resets`` and ``reset_phases`` runs.
+   * - The DC bound is the last DC read plus 6 for chroma as for luma, where
+       the code before the change gave plus 7. Cb is built a cycle before
+       the build, so the bound would bite if a chroma block read only its
+       left and above words (8x8 at units (2,2)).
+     - minor
+     - None made. Both DC values are written to the slot at the build, not
+       with Cb, and with word counts fixed by shape every chroma block reads
+       after its last DC word.
+     - Neighbour unit bench, every slot against the model in every cycle
+       until its release. Whether its runs hold the (2,2) case was not
+       checked.
+   * - The loop cannot meet the specification's 10 cycles with this
+       structure: the lane reads the array 13 cycles after the last tile in
+       the worst case.
+     - serious
+     - None in this change. The goal stays listed with 21 cycles, and the
+       neighbour-loop record says what a redesign needs.
+     - ``FIGURE neighbour_loop``; ``signoff/pending``.
+   * - The path from the build bound through ``build_ahead`` into the slot
+       queue's enables is about 25 gate levels, close to 714 ps.
+     - minor
+     - None made. Run ``loop-1`` met setup after routing (+3.1 ps after
+       the route ECO), and the path is not among its worst.
+     - Flow's routed report; sign-off timing, not yet run on this RTL.
+   * - The safety table of the Scheduler timing section was lost in the
+       merge (a lone table border), and two sentences of Gather timing were
+       a cycle off (``blk_valid`` ahead of the build, and the fill cycle).
+     - minor
+     - The table is restored and both sentences corrected.
+     - The document builds without warnings.
+   * - The recon path into the scheduler's readiness and grant logic is 18
+       to 20 gate levels, 5 or 6 more than before. The rewritten readiness
+       term must equal the old one.
+     - minor
+     - None needed. Run ``loop-1`` met setup, and the readiness term was
+       compared with the old one over all 2^20 inputs.
+     - Scheduler unit bench; flow's routed report.
+   * - The copies of the returned block's position now load from the pins
+       in every cycle and match the report only in its own cycle.
+     - minor
+     - None made. The scheduler reads the position only in the pulse
+       cycle.
+     - The scheduler's check that a reconstructed block is one of its last
+       eight issued blocks.
+   * - The lead of the announcement over the build could exceed
+       ``SLOT_LEAD`` (nearer builds, a second request at once, slot reuse,
+       the finalist lane's later reads).
+     - none
+     - None needed. The lead is 4 at most, and the lane's first read falls
+       on the first stable cycle. ``SLOT_LEAD`` must not exceed 1 +
+       ``REF_DELAY``, which no elaboration check enforces.
+     - Top-level slot check and search unit bench, both seen to fail with
+       ``SLOT_LEAD`` of 5; the slot queue's assertions.
+   * - The neighbour modes, now in the slot, could be read before the build
+       or from the slot's previous block.
+     - none
+     - None needed. They are written with the arrays and read in the first
+       stable cycle.
+     - Top-level slot check (modes included).
+   * - The new read order and build bound at the top row, the right and
+       bottom picture edges, 32-sample sides and tall chroma blocks without
+       a left neighbour.
+     - none
+     - None needed.
+     - ``edges``, ``bottom_1080`` and ``narrow`` runs; neighbour unit
+       bench.

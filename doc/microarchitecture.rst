@@ -345,7 +345,31 @@ beat completes are pushed into the frontier write queues a cycle later, so
 the report comes one cycle ahead of the block's last words. This is safe
 because of the order of the gather's reads:
 
-=====  ==========================================================
+=====  =================================================================
+cycle  event, for a block whose last tile is accepted in cycle L
+=====  =================================================================
+L      last tile accepted on ``recon_*``
+L+1    beat in the intake registers, ``recon_done_valid``, mode written
+L+2    last words pushed into the write queues, ``gather_valid`` of the
+       dependent block at the earliest, first frontier read requested
+L+3    first read looked up in the queue (words pushed in L+2 are there)
+       and sent to the SRAM
+=====  =================================================================
+
+The gather requests its frontier reads one a cycle from the cycle in which
+it takes the request, in the order given under Gather timing below. The write queue compares a read with its entries a cycle after the
+request, and an entry counts from the cycle after its push until its word is
+written, so a read finds every word pushed in or before its request cycle,
+in the queue or in the SRAM. The earliest lookup of a dependent block
+therefore comes a cycle after the block's last push, whatever its shape or
+the neighbour's position. Queue back-pressure holds beats at the pin, before
+the intake registers, so it never delays a push after its beat. The
+above-line copy reads the frontier after ``ctu_end`` and the returned modes
+are read in the gather's third cycle, both later still. The neighbour unit
+testbench checks every lookup against the words still on their way to the
+queues. If you make the gather read earlier, or the intake push later, this
+margin of one cycle is gone.
+
 Gather timing
 -------------
 
@@ -361,11 +385,11 @@ or has chroma, from cycle 0 on, alongside its frontier reads.
 
 A word read in cycle k is in the sample buffers from cycle k + 4. Its
 contribution to the DC sums is ready in cycle k + 6. The builders write the
-slot in the build cycle, and ``blk_valid`` follows a cycle later. A block
+slot in the build cycle, and the slot is stable from the next cycle. A block
 with chroma builds Cb in the cycle before the build and Cr in the build
 cycle, on one builder. Missing above-right samples are filled in cycle f,
-with f the later of 5 and the cycle after the last above or above-right word
-reaches the buffers. The build cycle is the latest of these bounds:
+with f the later of 5 and the cycle in which the last above or above-right
+word reaches the buffers. The build cycle is the latest of these bounds:
 
 =========================================================  =====================
 bound                                                      build cycle
@@ -382,7 +406,9 @@ neighbour takes its DC from the above word, so its above word counts as a
 DC word. ``gather_ready`` is high in the build cycle, so the next request
 can be taken then. The build follows the request by 6 to 10 cycles, and
 the 10 are those of a block with chroma and six frontier reads, such as a
-32x8 block below the top row. ``blk_valid`` comes ``SLOT_LEAD`` cycles
-ahead of the build, or in the cycle after the build is known where it comes
-sooner, so it follows the request by 5 to 7 cycles.
+32x8 block below the top row. The gather announces the build 4 cycles
+ahead, or in cycle 4 where it comes sooner, and ``blk_valid`` rises in the
+cycle after the announcement, ``SLOT_LEAD`` cycles before the first cycle
+in which the slot is stable. It therefore follows the request by 5 to 7
+cycles.
 

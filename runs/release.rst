@@ -18,8 +18,7 @@ step                                                start  result
                                                            exit 0 at 12:37
 ``make views check-views THREADS=2``                09:26  every view built, ``check_views: all views pass``
 ``make check-views-bad``                            12:50  the LEF without ``rank_valid`` fails, as it must
-``signoff run signoff/lampanga_imd.toml --release   12:30  see Release run below
--j 6 --out build/signoff/release``
+the release run (below)                             12:30  see Release run below
 ==================================================  =====  =================================================
 
 The layout of ``final-9`` has the figures of ``final-8`` to the last digit,
@@ -45,8 +44,12 @@ Release run
 -----------
 
 The release run ``release-1`` started at 12:30 on the same checkout and
-layout, on six jobs. A release allows nothing open, so with the
-neighbour-loop goal open it can't pass.
+layout, on six jobs::
+
+    signoff run signoff/lampanga_imd.toml --release -j 6 --out build/signoff/release
+
+A release allows nothing open, so with the neighbour-loop goal open it
+can't pass.
 
 Hand-off views
 --------------
