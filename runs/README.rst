@@ -57,6 +57,7 @@ final-8      7c2c402, clean checkout     GDS                                    
 full-6       7c2c402, layout final-8     whole sign-off: OPEN (loop goal)                                                                            ``signoff.rst``
 final-9      62b25d4, clean checkout     GDS                                    +5.6 (+229.2)   0         3.6        1,887     0         34,676 um2  ``signoff.rst``
 full-7       62b25d4, layout final-9     whole sign-off: OPEN (loop goal)                                                                            ``signoff.rst``
+release-1    62b25d4, layout final-9     release run: FAIL (loop goal)                                                                               ``release.rst``
 loop-a       c954c41, early recon_done   bench: neighbour loop 25                                                                                    ``neighbour_loop_early_gather.rst``
 loop-b       5700dfc, gather bound       bench: neighbour loop 26                                                                                    ``neighbour_loop_forward.rst``
 loop-c       10c8139, slot lead 4        bench: neighbour loop 22                                                                                    ``neighbour_loop_early_issue.rst``

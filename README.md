@@ -75,7 +75,7 @@ verdicts and the report lines of every open item.
 | Run | Verdict |
 |---|---|
 | `full-7`, `make signoff` | SIGNOFF OPEN: 27 groups passed, open: goals (`bench_max_neighbour_loop` 26 against 10, listed in `signoff/pending`); own checks all passed, exit 0 |
-| `release-1`, `signoff run --release` | started at 12:30 on the same checkout and layout, not ended when this README was written |
+| `release-1`, `signoff run --release` | SIGNOFF FAIL (exit 1): 28 groups passed, failed: goals (`bench_max_neighbour_loop` 26 against 10, the item that `full-7` left open; a release bars open items) |
 
 Release 1.0 is therefore not signed off. Closed at release: function (12
 bench runs, PDPC of H.266 in both lanes, coverage, mutants), equivalence of
@@ -138,8 +138,9 @@ In short (the figures are in `signoff/pending`):
   held it on four jobs, and `release-1` on six.
 - The sign-off DRC samples windows, so some windows of the die were never
   checked.
-- Release 1.0 is made but not signed off: its release run allows nothing
-  open, and the neighbour-loop goal is open (`runs/release.rst`).
+- Release 1.0 is made but not signed off: its release run `release-1`
+  ended SIGNOFF FAIL on the neighbour-loop goal alone, since a release
+  allows nothing open (`runs/release.rst`).
 - The bench's 12 runs take about 60 s, over the 40 s that the command notes
   as slowing the gate-level and mutation checks.
 - Two mutants over all modules and two in control logic survive; no legal
