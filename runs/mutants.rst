@@ -214,3 +214,41 @@ given under mutants-2. Two of the four replaced mutants lie in code that the
 PDPC change touched (``imd_pred_lane_taps.sv:124`` and
 ``imd_pred_lane_weights.sv:153``); the command's prover showed that neither
 changes an output.
+
+The control survivors, read again
+---------------------------------
+
+The reasons given under mutants-2 for the two control survivors were read
+again against the RTL of commit ``707d576`` (the neighbour-loop change
+included), since the first of them suggested that a picture whose width
+changes could show it. Neither is reached by a legal input. This is a reading
+of the RTL, written out here; no prover settled either mutant, and no test
+was added.
+
+* ``imd_scheduler.sv:259``: ``ctu_valid`` stuck at 1 as the condition of the
+  picture-width load in state ``IDLE``. The mutant loads ``width_units`` in
+  every idle cycle, and the design only in the cycle that leaves ``IDLE``;
+  both load ``width_next`` of the same CTU in that cycle, so the register
+  differs in ``IDLE`` only. There the shape walkers read it through
+  ``columns``: ``in_picture`` and ``skip`` are gated by ``enable``
+  (``state == RUN``), ``finished`` is loaded only in ``clear``
+  (``state == LOAD``, after the load) or with an issue, and the walkers'
+  ``stage_valid``, ``stage_last`` and ``wait_mask``, which do follow it in
+  ``IDLE``, are cleared in ``LOAD``. A recon release counts only in ``RUN``
+  (``recon_accept``). So a width that changes while the scheduler waits, or
+  any value on the descriptor with ``ctu_valid`` low, leaves every later
+  cycle as it would be.
+* ``imd_scheduler_shape.sv:177``: ``!advance`` stuck at 1 in the 8x4 walker's
+  term of ``stage_valid`` (shape 11, instance ``g_shape[11]``). The mutant differs only in
+  the cycle after an issue or a skip. After a skip the block was outside the
+  picture, so ``in_picture`` was 0 and both give 0. After the issue of block
+  i, the mutant sets ``stage_valid`` with the ``wait_mask`` of block i, which
+  holds the bit of i's own window slot, and that bit was just cleared by the
+  issue. ``ready`` then needs a release of that slot in the same cycle: of
+  block i itself, which has not been predicted yet, or of block i-8 again,
+  which the walker's own assertion on ``recon_age`` rejects as a repeated
+  release. So ``ready`` is 0 in that cycle in both, and in the next cycle
+  ``stage_valid`` and ``wait_mask`` are those of block i+1 in both.
+
+Both stay listed as survivors of the control draw, unseen at the ports; the
+count of caught control mutants stays at 18 of 20.
