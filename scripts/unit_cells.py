@@ -77,7 +77,11 @@ def main():
                         help="levels of the instance path that name a unit")
     parser.add_argument("--macro-outputs", default="rd_out,dout,Q,QA,QB",
                         help="output pin names of the SRAM macros")
+    parser.add_argument("--specification", action="store_true",
+                        help="also print the rows of the specification's Size table (needs --depth 2)")
     args = parser.parse_args()
+    if args.specification and args.depth != 2:
+        sys.exit("unit_cells: --specification groups the units of --depth 2")
 
     print(f"unit_cells: reading Liberty pins from {args.lib_dir}")
     outputs = read_output_pins(args.lib_dir)
@@ -170,6 +174,44 @@ def main():
     print(f"{'total logic cells':<40} {totals['register']:>10,} {totals['gate']:>7,} {totals['logic']:>10,} {placed:>10,} "
           f"{totals['macro']:>6}")
     print(f"taps {totals['tap']:,}, fill {totals['fill']:,}")
+    if args.specification:
+        print_specification(table, totals)
+
+
+# rows of the specification's Size table: the first test that a depth-2 unit meets names its row
+SPECIFICATION_ROWS = [
+    ("search: prediction lane", lambda unit: unit == "u_search.g_lane[0]"),
+    ("search: cost lane, issue, ranking, output", lambda unit: unit.startswith("u_search")),
+    ("neighbour: reference builder (gather)", lambda unit: unit == "u_neighbour.u_gather"),
+    ("neighbour: reference slots", lambda unit: unit == "u_neighbour.u_slots"),
+    ("neighbour: ports, intake, SRAM wrappers", lambda unit: unit.startswith("u_neighbour")),
+    ("finalist: prediction lane (two rows)", lambda unit: unit == "u_finalist.u_lane"),
+    ("finalist: tile buffer, issue, blocks", lambda unit: unit.startswith("u_finalist")),
+    ("scheduler", lambda unit: unit.startswith("u_scheduler")),
+    ("original buffer", lambda unit: unit.startswith("u_orig")),
+    ("ingest", lambda unit: unit.startswith("u_ingest")),
+    ("resets, top level and ports", lambda unit: True),
+]
+
+
+def print_specification(table, totals):
+    rows = {name: [0, 0] for name, _ in SPECIFICATION_ROWS}
+    for unit, (registers, logic, _, _) in table.items():
+        name = next(name for name, test in SPECIFICATION_ROWS if test(unit))
+        rows[name][0] += registers
+        rows[name][1] += registers + logic
+    rule = "=" * 42 + "  " + "=" * 10 + "  " + "=" * 11
+    print("unit_cells: rows of the specification's Size table")
+    print(rule)
+    print(f"{'unit':<42}  {'registers':<10}  placed")
+    print(f"{'':<42}  {'and ICGs':<10}  cells")
+    print(rule)
+    for name, _ in SPECIFICATION_ROWS:
+        print(f"{name:<42}  {rows[name][0]:<10,}  {rows[name][1]:,}")
+    print(f"{'clock tree':<42}  {'':<10}  {totals['clock']:,}")
+    placed = totals["register"] + totals["logic"] + totals["clock"]
+    print(f"{'total':<42}  {totals['register']:<10,}  {placed:,}")
+    print(rule)
 
 
 if __name__ == "__main__":
