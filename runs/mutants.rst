@@ -238,8 +238,9 @@ was added.
   (``recon_accept``). So a width that changes while the scheduler waits, or
   any value on the descriptor with ``ctu_valid`` low, leaves every later
   cycle as it would be.
-* ``imd_scheduler_shape.sv:177``: ``!advance`` stuck at 1 in the 8x4 walker's
-  term of ``stage_valid`` (shape 11, instance ``g_shape[11]``). The mutant differs only in
+* ``imd_scheduler_shape.sv:178`` (line 177 before the neighbour-loop change):
+  ``!advance`` stuck at 1 in the 8x4 walker's term of ``stage_valid`` (shape
+  11, instance ``g_shape[11]``). The mutant differs only in
   the cycle after an issue or a skip. After a skip the block was outside the
   picture, so ``in_picture`` was 0 and both give 0. After the issue of block
   i, the mutant sets ``stage_valid`` with the ``wait_mask`` of block i, which
@@ -252,3 +253,14 @@ was added.
 
 Both stay listed as survivors of the control draw, unseen at the ports; the
 count of caught control mutants stays at 18 of 20.
+
+Run mutants-7
+-------------
+
+The mutation check of the whole sign-off run ``full-8`` (a clean checkout of
+commit ``707d576``) drew its mutants from the RTL with the
+neighbour-loop change and caught 28 of 30 over all modules (4 others proved
+equivalent) and 18 of 20 in control logic. Its survivors are the four read
+above: ``imd_neighbour_ref.sv:97`` and ``imd_pred_lane_window.sv:111`` over
+all modules, ``imd_scheduler.sv:259`` and ``imd_scheduler_shape.sv:178`` in
+control logic.
