@@ -62,4 +62,7 @@ loop-a       c954c41, early recon_done   bench: neighbour loop 25               
 loop-b       5700dfc, gather bound       bench: neighbour loop 26                                                                                    ``neighbour_loop_forward.rst``
 loop-c       10c8139, slot lead 4        bench: neighbour loop 22                                                                                    ``neighbour_loop_early_issue.rst``
 loop-1       4f79bd6, loop-a+b+c         GDS, bench: neighbour loop 21          +3.1 (+258.1)   0         8.0        1,840     0         34,763 um2  ``neighbour_loop.rst``
+final-10     707d576, clean checkout     GDS                                    +3.1 (+258.1)   0         8.0        1,840     0         34,763 um2  ``signoff.rst``
+full-8       707d576, layout final-10    whole sign-off: OPEN (loop goal)                                                                            ``signoff.rst``
+mutants-7    707d576, in full-8          sources: 28 of 30, 18 of 20 caught                                                                          ``mutants.rst``
 ===========  ==========================  =====================================  ==============  ========  =========  ========  ========  ==========  ====================

@@ -6,6 +6,122 @@ final layout of ``make final`` (DEF and GDS), the synthesized netlist, both
 modes (``func`` and ``shift``) and the SS, TT and FF corners. Times are the
 command's, from its start.
 
+Run full-8
+----------
+
+Run full-8 is the sign-off of main with the neighbour-loop change. ``make
+signoff THREADS=8 SIGNOFF_JOBS=4`` ran from a clean checkout of commit
+``707d576`` (the RTL of ``4f79bd6``, with records and documents only after
+it) in a folder beside the locked limits. It rebuilt the layout as run
+``final-10`` in about 10 minutes, synthesis included, with the
+figures of run ``loop-1`` to the last digit (route ECO: 29 cells to SLVT,
+setup -1.5 to +3.1 ps, hold +8.0 ps, fabric_clk setup +258.1 ps, 3,620
+overflowed tracks after the
+first global route and 1,840 before detailed routing), started the whole
+run at 15:44 and ended at 18:35 with **SIGNOFF OPEN**::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 4 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 135 s
+    PASS  placement    4 of 4 items passed, 169 s
+    PASS  structure    7 of 7 items passed, 173 s
+    PASS  bench        16 of 16 items passed, 561 s
+    PASS  crossings    7 of 7 items passed, 633 s
+    PASS  grid         7 of 7 items passed, 674 s
+    PASS  coverage     3 of 3 items passed, 1200 s
+    PASS  equiv        6 of 6 items passed, 1680 s
+    PASS  lvs          7 of 7 items passed, 1818 s
+    PASS  power        4 of 4 items passed, 3883 s
+    PASS  electrical   13 of 13 items passed, 3918 s
+    PASS  parasitics   3 of 3 items passed, 3930 s
+    PASS  slack        36 of 36 items passed, 3944 s
+    PASS  corners      11 of 11 items passed, 3945 s
+    PASS  macros       15 of 15 items passed, 4308 s
+    PASS  ir           2 of 2 items passed, 4686 s
+    PASS  rtl          7 of 7 items passed, 6620 s
+    PASS  routing      6 of 6 items passed, 7578 s
+    PASS  exceptions   3 of 3 items passed, 8006 s
+    PASS  constrained  19 of 19 items passed, 8008 s
+    PASS  clocks       16 of 16 items passed, 8008 s
+    PASS  sdc          21 of 21 items passed, 8010 s
+    PASS  gatesim      24 of 24 items passed, 9010 s
+    PASS  drc          3 of 3 items passed, 9874 s
+    PASS  mutants      2 of 2 items passed, 10252 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        5 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN lampanga_imd (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The open item is the limits' goal on the neighbour loop, 21 cycles against
+10 in the bench run ``neighbour_loop``, which ``signoff/pending`` lists with
+its three attempts. It wrote ``runs/signoff.csv`` (``bench_ctu_cycles``
+100,126, ``bench_neighbour_loop`` 21, ``synth_cells`` 126,103, setup
++9.9 ps, hold +8.7 ps, 112.7 mW).
+
+Worst slack in the command's timing reports (ns), with its extracted
+parasitics and 5% derates; paths through the SRAMs rest on their typical
+views and are estimates:
+
+======  ======  ==========  ==========
+mode    corner  setup       hold
+======  ======  ==========  ==========
+func    SS      +0.0099     +0.0229
+func    TT      +0.1304     +0.0141
+func    FF      +0.1823     +0.0087
+shift   SS      +7.2005     +0.0229
+shift   TT      +7.2834     +0.0141
+shift   FF      +7.3300     +0.0087
+======  ======  ==========  ==========
+
+The worst setup path at SS now runs inside the reference builder's chroma DC
+sum (``u_neighbour.u_gather.u_chroma_dc``, ``cr_second_fill`` to
+``cr_total[14]``), and the worst hold (+8.7 ps at FF) between two registers
+of the search lane on the scan path. Against run full-7 the setup slack at
+SS is about the same (+9.5 ps there), the setup slack at TT and FF is 25
+and 20 ps smaller, and the hold slack at FF is 7.4 ps larger; the worst
+hold path of full-7 ran into an SRAM, that of full-8 between registers.
+
+The static IR drop is 1.01% (7.06 mV) on VDD and 1.52% (10.6 mV) on VSS,
+against 3%. The workload's power at 714 ps is 112.7 mW at the typical
+corner: 20.0 mW in the clock tree, 30.5 mW in the registers, 13.5 mW in
+combinational cells and 48.6 mW in the SRAMs, which are estimates. Coverage
+is 99.4% of lines (3,008 of 3,025) and 98.8% of branches (1,195 of 1,209).
+The mutation check (run ``mutants-7`` in ``runs/mutants.rst``) caught 28 of
+30 over all modules and 18 of 20 in control logic. DRC ran the flow's deck
+on a draw of 111 of the die's 551 windows, with no rule beyond the stock
+list (73,585 markers in 14 rules that stock blocks break too are not
+judged), so windows of the die stay unchecked. The equivalence of the
+routed netlist to the RTL rests on 20,000 random cycles for 36 of 86,256
+compare points (registers of the finalist lane's projection), as the
+command notes; it was the same for 36 points in full-7.
+
+The project's own checks then passed (``own checks: all passed``, exit 0):
+the scan shift simulation of 32 chains (27,710 flops, 589 to 875 a chain),
+the four-state reset check on the RTL and the routed netlist, the clock
+check, the approved cells (SLVT 18.8% synthesized, 11.5% placed, 13.9%
+routed, no fault in four netlists and databases) and the floorplan, whose
+utilisation stays open and listed (67.2% routed). The clock check on the
+routed database:
+
+==================================  ======  ======  ======
+core_clk, ps                        SS      TT      FF
+==================================  ======  ======  ======
+insertion delay                     274.7   207.4   173.5
+skew                                30.2    25.3    24.5
+spread of the port registers        12.3    10.1    8.9
+==================================  ======  ======  ======
+
+From the same checkout, ``make picture-final views check-views`` then drew
+``runs/layout_final10.png`` and built the hand-off views of final-10 (LEF,
+Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC of both modes at
+each corner, GDS, database, scan chains, approved cells); their check
+passed (``check_views: all views pass``). Its failing case was not run on
+them. These views are not released; release 1.0 keeps those of final-9.
+
 Run full-7
 ----------
 
