@@ -207,6 +207,33 @@ routing, M6 1,165, M4 403 and M2 285 of them, in the same region around the
 reference builder and the window cuts (``runs/congestion_final7.png``). The
 detailed router again finished with no violation.
 
+Layout final-10
+---------------
+
+The layout of the neighbour-loop change (run ``final-10``, clean checkout of
+commit ``707d576``, the same figures as run ``loop-1``) carries 126,133
+synthesized cells and ends its global route with 3,620 tracks after the
+first route and 1,840 before detailed routing: M6 1,108, M4 410, M2 286, M3
+16, M7 11 and M5 9 (``runs/congestion_final10.png``, drawn from the map
+that the flow wrote). The excess again sits on the horizontal layers over
+the reference builder and the window cuts in the middle of the die, where
+M6 is full in most gcells, while the vertical layers there keep free
+tracks. The router named its tightest area at (21.7, 127.7) um, beside the
+first original column, at 98% of what detailed routing can fill. The
+detailed router finished with no violation. No further structural attempt
+was made on this netlist, so the row in ``signoff/pending`` names the three
+above (ovf-3 to ovf-5) and the cause that they left.
+
+========================================  ==========  ==========
+global router, overflowed tracks          final-7     final-10
+========================================  ==========  ==========
+after the first route                     3,742       3,620
+before detailed routing                   1,887       1,840
+of it on M6                               1,165       1,108
+of it on M4                               403         410
+of it on M2                               285         286
+========================================  ==========  ==========
+
 core_clk skew
 -------------
 
@@ -256,13 +283,20 @@ check measured 29.5 ps at SS (27.6 at TT, 28.2 at FF), with 271.2 ps of
 insertion and 10.0 ps of port spread, so the estimate by the extraction
 rules held on the larger netlist too.
 
-======================================  =========  =========  =========
-core_clk at SS, clock check             final-5    ovf-2      final-7
-======================================  =========  =========  =========
-skew, ps                                52.4       32.2       29.5
-insertion, ps                           275.1      270.3      271.2
-port register spread, ps                10.6       10.1       10.0
-======================================  =========  =========  =========
+On final-10 (the neighbour-loop change) the tree builder reported 28.8 ps
+and the clock check measured 30.2 ps at SS (25.3 at TT, 24.5 at FF), with
+274.7 ps of insertion and 12.3 ps of port spread. The estimate by the
+extraction rules held on this netlist too: the clock check came within 1.4
+ps of the tree builder's figure, under its limit of 40 ps, which leaves
+about 30 ps to the 60 ps limit.
+
+======================================  =========  =========  =========  =========
+core_clk at SS, clock check             final-5    ovf-2      final-7    final-10
+======================================  =========  =========  =========  =========
+skew, ps                                52.4       32.2       29.5       30.2
+insertion, ps                           275.1      270.3      271.2      274.7
+port register spread, ps                10.6       10.1       10.0       12.3
+======================================  =========  =========  =========  =========
 
 Not checked
 -----------
