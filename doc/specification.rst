@@ -253,30 +253,32 @@ The requirements estimate about 80,000 placed instances and 30 SRAMs. One
 lane is the floor, and at one lane the two prediction lanes with PDPC, the
 reference builder and the slots already hold more than that, so the estimate
 can't be met without dropping function. The planned size is corrected to
-about 142,000 placed logic cells (125,000 synthesized), 4,400 taps and 30
-SRAMs. The table gives the routed layout of run ``final-8`` by unit (run ``final-7``
-has the same counts, since the route ECO only changes threshold flavours). Each
-logic cell counts with the unit of the nearest register or SRAM that it feeds
-(``scripts/unit_cells.py``), so hold buffers count with the unit that they
-serve, and the clock tree is counted apart.
+about 143,000 placed logic cells (126,000 synthesized), 4,400 taps and 30
+SRAMs. The table gives the routed layout of run ``final-10`` (the RTL of
+main with the neighbour-loop change, commit ``707d576``) by unit, as
+``scripts/unit_cells.py --depth 2 --specification`` prints it from the
+routed netlist. Each logic cell counts with the unit of the nearest register
+or SRAM that it feeds, so hold buffers count with the unit that they serve,
+and the clock tree is counted apart. Release 1.0 (run ``final-8``) had
+30,188 registers and 142,332 placed cells by the same count.
 
 ==========================================  ==========  ===========
 unit                                        registers   placed
                                             and ICGs    cells
 ==========================================  ==========  ===========
-search: prediction lane                     5,903       41,358
-search: cost lane, issue, ranking, output   2,550       9,308
-neighbour: reference builder (gather)       7,052       24,247
-neighbour: reference slots                  4,638       13,169
-neighbour: ports, intake, SRAM wrappers     2,190       9,577
-finalist: prediction lane (two rows)        4,594       31,804
-finalist: tile buffer, issue, blocks        1,906       4,264
-scheduler                                   423         2,877
-original buffer                             423         2,499
-ingest                                      483         1,459
-resets, top level and ports                 26          722
-clock tree                                              1,048
-total                                       30,188      142,332
+search: prediction lane                     5,903       43,281
+search: cost lane, issue, ranking, output   2,562       9,700
+neighbour: reference builder (gather)       7,070       23,922
+neighbour: reference slots                  4,643       11,735
+neighbour: ports, intake, SRAM wrappers     2,190       9,404
+finalist: prediction lane (two rows)        4,594       32,676
+finalist: tile buffer, issue, blocks        1,906       3,921
+scheduler                                   422         3,014
+original buffer                             425         2,222
+ingest                                      485         1,406
+resets, top level and ports                 15          687
+clock tree                                              1,003
+total                                       30,215      142,971
 ==========================================  ==========  ===========
 
 The limits allow 160,000 cells.
