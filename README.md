@@ -17,54 +17,60 @@ N/FN pairs along the north, and the eight recon stores at the east edge.
 
 ## Results
 
-The figures are those of release 1.0, commit `62b25d4`, unless a row names
-another run.
+The table gives two layouts, and neither is signed off: both whole runs end
+SIGNOFF OPEN on the neighbour-loop goal alone. Release 1.0 is commit
+`62b25d4` (layout `final-9`, whole sign-off run `full-7`). Main holds the
+neighbour-loop change since; a clean checkout of commit `707d576` was
+rebuilt and taken through the whole sign-off run (layout `final-10`, run
+`full-8`). Each figure comes from the run that its column or row names.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.0, `final-9` / `full-7` | Main, `final-10` / `full-8` |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 groups passed, open: goals (neighbour loop) | `full-7`, `runs/signoff.rst` |
-| Prediction | H.266 8.4.5 with PDPC, luma and chroma | lane unit bench 12,012 of 12,012 tiles at 4, 2 and 1 rows; 12 top-level runs on cases from the model with PDPC | `pdpc-1`, `narrow-1` |
-| Function: bench, 12 runs | BENCH PASS | 12 of 12 pass (16 of 16 items; 59 s in all, over the command's 40 s note) | `full-7` |
-| Throughput, `ctu_cycles` | at most 103,936 / lanes + 2,080 = 106,016 | 100,334 at 1 lane (100,126 on main since, `4f79bd6`) | bench `workload`, `full-7` |
-| Lanes | 2 to 6, or fewer where sign-off can't hold the size | 1 (below the range, see the specification's Size) | `runs/lanes.rst` |
-| Setup, flow's report | met | core_clk +5.6 ps after the route ECO (-0.6 ps before it), fabric_clk +229.2 ps | `final-9` |
-| Hold, flow's report | met | core_clk +3.6 ps, fabric_clk +10.2 ps | `final-9` |
-| Sign-off timing, both modes, SS/TT/FF | met | met: worst setup +9.5 ps (func, SS), worst hold +1.3 ps (func and shift, FF, into an SRAM); SRAM paths are estimates on typical views | `full-7` |
-| core_clk insertion delay, SS | at most 380 ps | 271.2 ps | `make clock-check` on `final-9` |
-| core_clk skew, SS | at most 60 ps | 29.5 ps (27.6 TT, 28.2 FF) | `make clock-check` |
-| Port registers' spread, SS/TT/FF | within 25 ps of the mean | 10.0 / 7.7 / 6.9 ps | `make clock-check` |
-| Global routing overflow | none before detailed routing | 1,887 tracks (open) | `final-9`, `runs/overflow.rst` |
-| Router violations | none | 0 | `final-9` |
-| Static IR drop, per rail | at most 3% | VDD 1.07% (7.5 mV), VSS 1.43% (10.0 mV), fed only at the bump sites | `full-7` |
-| LVS | clean | passes (7 of 7 items; no deck for devices, metal traced to every pin) | `full-7` |
-| DRC | no class beyond a stock block's | passes on 111 of 551 windows (75,693 markers in 15 rules that stock blocks break too, not judged) | `full-7` |
-| SLVT share | at most 25%, none sequential | 15.1% routed, 17.3% synthesized, none sequential | `make check-cells-final` |
-| Off-list instances | none | none in the synthesized, placed and routed netlists and DEFs | `make check-cells-final` |
-| Outline | 1.5:1, 56% start utilisation | 283.500 x 189.000 um (the limits' die-area goal); 59.6% at the start, 67.0% routed (open) | `make check-floorplan-final` |
-| Scan | 32 chains, full scan | shift simulation 32 of 32 chains (27,682 flops) on the routed netlist | `make scan-shift` |
-| Reset, four-state | no unknown control output | passes on RTL and routed netlist | `make xcheck-final` |
-| Equivalence, routed netlist | proved | equal to the RTL in functional mode (sign-off, 6 of 6 items; `make equivalence` in CI, 95 s); glitches and crossings unchecked | `full-7` |
-| Coverage | 90% of lines and branches | lines 99.4% (2,938 of 2,955), branches 98.8% (1,167 of 1,181) | `full-7` |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 (93.3%) / 18 of 20 (90%) | `full-7`, `runs/mutants.rst` |
-| Neighbour loop | 10 cycles | 26, the worst of eight cases at 23 to 26 (open); 21 on main since (`4f79bd6`), after three attempts | `full-7`, `runs/neighbour_loop.rst` |
-| Power, workload at 714 ps | reported | 110.9 mW at the typical corner: 62.2 mW of cells (clock tree 20.3, registers 29.4, combinational 12.5) and 48.6 mW of SRAMs, which count 1.5 mW a macro that the specification adds (estimate) | `full-7` |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS | built and checked on `final-9` (`make views check-views`: all views pass, and the LEF without a pin fails; sizes in `runs/release.rst`) | clean checkout of `62b25d4` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 groups passed, open: goals (neighbour loop) | SIGNOFF OPEN, 27 groups passed, open: goals (neighbour loop) |
+| Prediction | H.266 8.4.5 with PDPC, luma and chroma | lane unit bench 12,012 of 12,012 tiles at 4, 2 and 1 rows; 12 top-level runs on cases from the model with PDPC (`pdpc-1`, `narrow-1`) | the same lanes (the loop change leaves them alone); 12 of 12 top-level runs |
+| Function: bench, 12 runs | BENCH PASS | 12 of 12 pass (16 of 16 items; 59 s, over the command's 40 s note) | 12 of 12 pass (16 of 16 items; 57 s, over the 40 s note) |
+| Throughput, `ctu_cycles` | at most 103,936 / lanes + 2,080 = 106,016 | 100,334 at 1 lane | 100,126 at 1 lane |
+| Neighbour loop | 10 cycles | 26, the worst of eight cases at 23 to 26 (open) | 21, the worst of eight cases at 19 to 21 (open, after three attempts, `runs/neighbour_loop.rst`) |
+| Lanes | 2 to 6, or fewer where sign-off can't hold the size | 1 (below the range, see the specification's Size; `runs/lanes.rst`) | 1 |
+| Setup, flow's report | met | core_clk +5.6 ps after the route ECO (-0.6 ps before), fabric_clk +229.2 ps | core_clk +3.1 ps after the route ECO (-1.5 ps before), fabric_clk +258.1 ps |
+| Hold, flow's report | met | +3.6 ps (both clocks) | +8.0 ps (both clocks) |
+| Sign-off setup, func, SS / TT / FF | met | +9.5 / +155.4 / +202.3 ps | +9.9 / +130.4 / +182.3 ps |
+| Sign-off hold, func, SS / TT / FF | met | +20.0 / +10.4 / +1.3 ps | +22.9 / +14.1 / +8.7 ps |
+| Sign-off setup, shift, SS / TT / FF | met | +7,153.9 / +7,264.0 / +7,324.2 ps (hold as func) | +7,200.5 / +7,283.4 / +7,330.0 ps (hold as func) |
+| core_clk insertion delay, SS / TT / FF | at most 380 ps at SS | 271.2 / 207.8 / 174.9 ps | 274.7 / 207.4 / 173.5 ps |
+| core_clk skew, SS / TT / FF | at most 60 ps at SS | 29.5 / 27.6 / 28.2 ps | 30.2 / 25.3 / 24.5 ps |
+| Port registers' spread, SS / TT / FF | within 25 ps of the mean | 10.0 / 7.7 / 6.9 ps | 12.3 / 10.1 / 8.9 ps |
+| Global routing overflow | none before detailed routing | 1,887 tracks (3,742 after the first route; open) | 1,840 tracks (3,620; open, `runs/overflow.rst`) |
+| Router violations | none | 0 | 0 |
+| Static IR drop, per rail | at most 3% | VDD 1.07% (7.5 mV), VSS 1.43% (10.0 mV) | VDD 1.01% (7.1 mV), VSS 1.52% (10.6 mV) |
+| LVS | clean | passes (7 of 7 items; no deck for devices, metal traced to every pin) | passes (7 of 7) |
+| DRC | no class beyond a stock block's | passes on 111 of 551 windows (75,693 markers in 15 stock rules, not judged) | passes on 111 of 551 windows (73,585 markers in 14 stock rules) |
+| SLVT share | at most 25%, none sequential | 15.1% routed, 17.3% synthesized, none sequential | 13.9% routed, 18.8% synthesized, none sequential |
+| Off-list instances | none | none in the synthesized, placed and routed netlists and DEFs | none |
+| Outline | 1.5:1, 56% start utilisation | 283.500 x 189.000 um (the limits' die-area goal); 59.6% at the start, 67.0% routed (open) | the same outline; 67.2% routed (open) |
+| Scan | 32 chains, full scan | shift simulation 32 of 32 chains (27,682 flops) on the routed netlist | 32 of 32 chains (27,710 flops) |
+| Reset, four-state | no unknown control output | passes on RTL and routed netlist | passes on RTL and routed netlist |
+| Equivalence, routed netlist | proved | equal to the RTL in functional mode (6 of 6 items; 36 compare points by random cycles only); glitches and crossings unchecked | the same (36 of 86,256 compare points by random cycles only) |
+| Coverage | 90% of lines and branches | lines 99.4%, branches 98.8% | lines 99.4% (3,008 of 3,025), branches 98.8% (1,195 of 1,209) |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | 28 of 30 / 18 of 20 (`mutants-7`, `runs/mutants.rst`) |
+| Power, workload at 714 ps | reported | 110.9 mW at TT (62.2 mW of cells, 48.6 mW of SRAMs, an estimate) | 112.7 mW at TT (64.1 mW of cells, 48.6 mW of SRAMs) |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS | built and checked (`make views check-views`; sizes in `runs/release.rst`) | built and checked on `final-10` from the same checkout (`make views check-views`: all views pass); not released |
 
 The requirements estimate the size; the specification's Size section
 corrects the plan for one lane with PDPC:
 
-| Size | Requirements' estimate | Corrected plan | Measured (`final-9`) |
-|---|---|---|---|
-| Placed logic cells | about 80,000 instances | about 142,000 | 142,332 (clock tree included) |
-| Synthesized cells | | about 125,000 | 125,252 |
-| Taps | | 4,400 | 4,393 |
-| SRAMs | 30 | 30 | 30 |
+| Size | Requirements' estimate | Corrected plan | Release 1.0 (`final-9`) | Main (`final-10`) |
+|---|---|---|---|---|
+| Placed logic cells | about 80,000 instances | about 143,000 | 142,332 (clock tree included) | 142,971 |
+| Synthesized cells | | about 126,000 | 125,252 | 126,133 |
+| Taps | | 4,400 | 4,393 | 4,393 |
+| SRAMs | 30 | 30 | 30 | 30 |
 
 ## Release 1.0
 
 Release 1.0 is commit `62b25d4` (its code is that of `7c2c402`; later
 commits of that line changed only records and documents), and the results
-above come from it. From a
+of its column above come from it. From a
 clean checkout of it, `make signoff` rebuilt the layout (run `final-9`),
 ran the whole `signoff run` in both modes with `--record` (run `full-7`) and
 the project's own checks, and `make views check-views` built and checked
@@ -95,11 +101,18 @@ Since the release, main holds three attempts on the neighbour loop
 reports a block done a cycle earlier, the gather builds at the latest of its
 bounds, and the slot queue offers a block to the search four cycles before
 its build. The loop went from 26 to 21 cycles and `ctu_cycles` from 100,334
-to 100,126. Run `loop-1` took it through `make final` (setup +3.1 ps after
-the route ECO, hold +8.0 ps, 1,840 overflowed tracks, no router violation),
-`signoff run --only lock,design,bench,coverage,mutants` passed on it, and
-CI's steps passed 21 of 21 from a clean checkout of `2700f0d`. No whole
-sign-off run has been made on it, so it is not part of release 1.0.
+to 100,126. From a clean checkout of commit `707d576`, `make signoff`
+rebuilt the layout (run `final-10`, the figures of run `loop-1` to the last
+digit), ran the whole `signoff run` in both modes with `--record` (run
+`full-8`: SIGNOFF OPEN, 27 groups passed, the neighbour-loop goal alone
+open) and the project's own checks (all passed, exit 0); `runs/signoff.rst`
+has the record. Main is not released: release 1.0 and its views stay those
+of `62b25d4`.
+
+![Routed layout of main](runs/layout_final10.png)
+
+The picture is the routed layout of run `final-10`, with the macros where
+release 1.0 has them.
 
 The RTL was frozen at commit `a165c02`. Since then it changed where sign-off
 runs or the specification called for it: `0aea898` after a failing
@@ -112,39 +125,45 @@ before the release, and the loop attempts after it.
 
 In short (the figures are in `signoff/pending`):
 
-- The neighbour loop takes 26 cycles at release 1.0 and 21 on main since,
-  against 10 (bench run `neighbour_loop`, judged by the limits' goal). Three
-  attempts, now merged, moved the recon report, the gather's build and the
-  block's issue earlier (`runs/neighbour_loop.rst`). From the build to the
-  first predicted tile now takes the 9 cycles that the lane needs, and the
-  build comes 12 cycles after the last returned tile, because every word of
-  the waiting block is read after the request, one a cycle. The goal needs a
-  gather issued while one neighbour is still awaited, with the returned
-  samples written straight into its slot, which is a redesign of the
-  scheduler's issue rule, the gather and the slots.
+- The neighbour loop takes 26 cycles at release 1.0 and 21 on main (run
+  `full-8`), against 10 (bench run `neighbour_loop`, judged by the limits'
+  goal). Three attempts, now merged, moved the recon report, the gather's
+  build and the block's issue earlier (`runs/neighbour_loop.rst`). From the
+  build to the first predicted tile now takes the 9 cycles that the lane
+  needs, and the build comes 12 cycles after the last returned tile,
+  because every word of the waiting block is read after the request, one a
+  cycle. The goal needs a gather issued while one neighbour is still
+  awaited, with the returned samples written straight into its slot, which
+  is a redesign of the scheduler's issue rule, the gather and the slots.
 - The global router ends with 1,887 overflowed tracks before detailed
-  routing (1,840 on main since). Three structural attempts (halved rail stacks, density caps over
-  the reference builder, clock wires from M2) did not lower it
-  (`runs/overflow.rst`). The detailed router finishes with no violation.
-- The flow's placed report misses core_clk setup by 40.6 ps (343.2 ps on
-  main since, on the search lane's PDPC combine, which the loop change does
-  not touch), before the repairs of the clock-tree and routing steps, which
-  close it.
-- Utilisation is 59.6% at the start and 67.0% routed, against 56% and the
-  floorplan check's 64%, since PDPC grew the netlist inside the outline that
-  the limits freeze.
-- The synthesized count (125,252) is above the 110,000 or so that one
-  sign-off run was thought to hold. The whole runs `full-6` and `full-7`
-  held it on four jobs, and `release-1` on six.
-- The sign-off DRC samples windows, so some windows of the die were never
-  checked.
+  routing at release 1.0 and 1,840 on main (run `final-10`), mostly M6 over
+  the reference builder and the window cuts. Three structural attempts
+  (halved rail stacks, density caps over the reference builder, clock wires
+  from M2) did not lower it (`runs/overflow.rst`); the cause left is the
+  wiring of the reference path itself. The detailed router finishes with no
+  violation.
+- The flow's placed report misses core_clk setup by 40.6 ps at release 1.0
+  and 343.2 ps on main, before the repairs of the clock-tree and routing
+  steps, which close it.
+- Utilisation is 59.6% at the start and 67.0% routed at release 1.0 (67.2%
+  on main), against 56% and the floorplan check's 64%, since PDPC grew the
+  netlist inside the outline that the limits freeze.
+- The synthesized count (125,252 at release 1.0, 126,133 on main) is above
+  the 110,000 or so that one sign-off run was thought to hold. The whole
+  runs `full-6` to `full-8` held it on four jobs, and `release-1` on six.
+- The sign-off DRC samples windows (111 of 551), so some windows of the die
+  were never checked.
+- The equivalence of the routed netlist rests on random cycles for 36
+  compare points of the finalist lane's projection registers, as the
+  sign-off command notes; the rest is proved.
 - Release 1.0 is made but not signed off: its release run `release-1`
   ended SIGNOFF FAIL on the neighbour-loop goal alone, since a release
-  allows nothing open (`runs/release.rst`).
-- The bench's 12 runs take about 60 s, over the 40 s that the command notes
-  as slowing the gate-level and mutation checks.
-- Two mutants over all modules and two in control logic survive; no legal
-  input reaches the first two (`runs/mutants.rst`).
+  allows nothing open (`runs/release.rst`). Main is not released.
+- The bench's 12 runs take about 57 to 60 s, over the 40 s that the command
+  notes as slowing the gate-level and mutation checks.
+- Two mutants over all modules and two in control logic survive; by a
+  reading of the RTL, no legal input reaches any of them, which no prover
+  settled (`runs/mutants.rst`).
 
 The design is one flat level, so no script for flat timing across a
 hierarchy is needed.
@@ -173,7 +192,8 @@ installs what it needs and calls it. From a clean checkout of commit
 `2700f0d` (the loop attempts after the release), with an empty HOME,
 `scripts/ci.sh` (the steps of `make ci`) passed 21 of 21 steps in 49 minutes
 on eight threads, with the sign-off run `full-7` beside it. On the code of
-release 1.0, `.ci/run` passed 21 of 21 in 48 min 40 s (commit `fa03e61`). The slack and floorplan checks report a miss that
+release 1.0, `.ci/run` passed 21 of 21 in 48 min 40 s (commit `fa03e61`),
+and CI passed on the landing of commit `707d576` in 2,895 s. The slack and floorplan checks report a miss that
 `signoff/pending` lists as open and pass on it, and fail on a listed item
 that is met, so that its row goes.
 
