@@ -100,7 +100,12 @@ Layout of the merged RTL
 Run ``loop-1`` took commit ``2700f0d`` (the RTL of ``4f79bd6``) through
 ``make final`` and the project's checks, and CI's steps ran from a clean
 checkout of it with an empty HOME on eight threads, with the same figures.
-It is not signed off: no whole sign-off run has been made on it.
+A whole sign-off run followed later: ``make signoff`` from a clean
+checkout of commit ``707d576`` (the same RTL) rebuilt the same layout as run
+``final-10`` and ran ``full-8``, which ended SIGNOFF OPEN with the loop goal
+alone open at 21 cycles, the figure of the bench run above
+(``runs/signoff.rst``). The merged RTL is therefore measured at the top in
+the sign-off run itself, and not signed off.
 
 =================================  ================  ================
 figure                             ``62b25d4``       ``4f79bd6``
