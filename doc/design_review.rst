@@ -337,7 +337,8 @@ rest of the RTL settled it, as the Fix column says.
      - minor
      - None made. Run ``loop-1`` met setup after routing (+3.1 ps after
        the route ECO), and the path is not among its worst.
-     - Flow's routed report; sign-off timing, not yet run on this RTL.
+     - Flow's routed report; sign-off timing of run ``full-8`` on this RTL
+       (core_clk setup +9.9 ps at SS).
    * - The safety table of the Scheduler timing section was lost in the
        merge (a lone table border), and two sentences of Gather timing were
        a cycle off (``blk_valid`` ahead of the build, and the fill cycle).

@@ -140,10 +140,39 @@ frontier stores after the request, one a cycle, and reaches the builders 4
 cycles after its read, so the build can't come sooner than the number of
 reads plus 3 after the request. The request can't come before the last
 neighbour is reconstructed, because the scheduler issues only fully
-available blocks. Meeting the goal therefore needs a neighbour path built
-the other way round: a gather issued while one neighbour is still awaited,
-that reads every other word and holds its slot, and the returned samples
-written from the recon intake straight into that slot and its DC sums, with
-Cb and Cr built together. That is a redesign of the scheduler's issue rule,
-the gather and the slots, beyond the three attempts, so the goal stays
-listed in ``signoff/pending`` with 21 cycles.
+available blocks.
+
+A faster gather alone is not enough, because the 9 cycles count from a
+descriptor offered 4 cycles ahead of the build. From the descriptor to the
+first predicted tile takes 12 cycles: the search puts the first tile on the
+lane in the next cycle, the lane reads the array 3 cycles later and gives
+the tile 8 cycles after that (cycles 9, 10, 13 and 21 of case 7). A
+descriptor can't be offered before the last tile is accepted, since the
+return's timing is the reconstruction block's, so with this lane the loop
+is at least 13 cycles, even with the returned samples written into the
+slot in the cycle after the last tile:
+
+=====  ===============================================================
+cycle  event, without a hold in the lane
+=====  ===============================================================
+0      last tile accepted on ``recon_*``
+1      beat in the intake registers, samples written into the slot,
+       descriptor offered
+2      first tile on the lane
+5      lane reads the array
+13     first predicted tile leaves the lane
+=====  ===============================================================
+
+Meeting the goal therefore needs all of the architecture's means together.
+The waiting block's first tile must go through the lane's front stages
+(mode decode and window position, which need no samples) before its last
+neighbour returns, and wait ahead of the array read, with the original
+tile's read and the cost lane held in step. The returned samples must be
+written from the recon intake straight into the slot in cycle 1, with the
+DC sums and the fill of missing samples that depend on them, so that the
+lane reads them in cycle 2 and gives the tile in cycle 10. Every other
+reference must be gathered beforehand, by a gather issued while one
+neighbour is still awaited. That is a redesign of the scheduler's issue
+rule, the gather, the slots, the search issue and the lane's front end,
+beyond the three attempts, so the goal stays listed in ``signoff/pending``
+with 21 cycles.

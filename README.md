@@ -132,9 +132,14 @@ In short (the figures are in `signoff/pending`):
   build to the first predicted tile now takes the 9 cycles that the lane
   needs, and the build comes 12 cycles after the last returned tile,
   because every word of the waiting block is read after the request, one a
-  cycle. The goal needs a gather issued while one neighbour is still
-  awaited, with the returned samples written straight into its slot, which
-  is a redesign of the scheduler's issue rule, the gather and the slots.
+  cycle. Even with the samples written into the slot in the cycle after the
+  last tile, this lane gives 13 at best, since the search and the lane take
+  12 cycles from the descriptor and no descriptor can come before the last
+  tile. The goal needs the first tile held in the lane ahead of its array
+  read, the returned samples written straight into the slot and a gather
+  issued while one neighbour is still awaited: a redesign of the
+  scheduler's issue rule, the gather, the slots, the search issue and the
+  lane's front end.
 - The global router ends with 1,887 overflowed tracks before detailed
   routing at release 1.0 and 1,840 on main (run `final-10`), mostly M6 over
   the reference builder and the window cuts. Three structural attempts
