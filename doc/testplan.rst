@@ -78,7 +78,10 @@ run                 what it shows
 ``directional``     regions drawn along the candidates' directions, so that every candidate wins
                     some blocks
 ``neighbour_loop``  the neighbour loop cases below on one CTU of a 64x40 picture; prints
-                    ``FIGURE neighbour_loop``, which the limits' goal holds to 10
+                    ``FIGURE neighbour_loop``, which the limits' goal holds to 10. The run
+                    passes whatever the figure, because the sign-off command takes no
+                    figure from a failing run and runs no coverage or mutants while one
+                    run fails
 ==================  ==============================================================================
 
 Pictures are kept small, and most CTUs are only partly inside their picture,

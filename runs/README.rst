@@ -65,4 +65,5 @@ loop-1       4f79bd6, loop-a+b+c         GDS, bench: neighbour loop 21          
 final-10     707d576, clean checkout     GDS                                    +3.1 (+258.1)   0         8.0        1,840     0         34,763 um2  ``signoff.rst``
 full-8       707d576, layout final-10    whole sign-off: OPEN (loop goal)                                                                            ``signoff.rst``
 mutants-7    707d576, in full-8          sources: 28 of 30, 18 of 20 caught                                                                          ``mutants.rst``
+assert-1     2e3805a, loop run fails     bench FAIL, coverage and mutants stop                                                                       ``neighbour_loop.rst``
 ===========  ==========================  =====================================  ==============  ========  =========  ========  ========  ==========  ====================

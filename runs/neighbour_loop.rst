@@ -130,6 +130,32 @@ the same four survivors as before. The placed report's worst setup path is
 combine (``u_pdpc.across_late`` to ``u_output.pred``), which the RTL change
 does not touch. The repairs of the clock-tree and routing steps closed it.
 
+Asserting the count in the bench, run assert-1
+----------------------------------------------
+
+The ``neighbour_loop`` run prints ``FIGURE neighbour_loop`` and passes
+whatever the figure, and the limits' goal (``bench_max_neighbour_loop`` at
+most 10) judges it in the sign-off run. A bench that fails above 10 was
+tried on commit ``2e3805a``: the line that reports the loop over the goal
+was made an error of the run, and ``signoff run signoff/lampanga_imd.toml
+--only bench,coverage,mutants -j 6`` ran on that copy::
+
+    FAIL  bench        15 of 16 items passed, 70 s
+            fail run/test=neighbour_loop: BENCH FAIL, after: [57851] every expected block ranked and predicted
+    ERROR coverage     1 of 2 items passed, 82 s
+            error run: run test=neighbour_loop of lampanga_imd_tb does not pass: BENCH FAIL, ...
+    ERROR mutants      0 of 1 items passed, 237 s
+            error run: with no mutant on, run test=neighbour_loop of lampanga_imd_tb does not pass ...
+    figures: bench_lanes=1 bench_ctu_cycles=1.0013e+05
+
+The run's log still printed ``FIGURE neighbour_loop 21`` before ``BENCH
+FAIL``, but the command takes no figure from a failing run, so the goal
+would have nothing to judge, and neither coverage nor the mutants can run
+while one run fails. The failing bench would therefore hide the loop figure
+and stop three checks, while the miss that it reports is already open in
+the goals check and listed in ``signoff/pending``. The bench was left as it
+is, the change was not committed, and the run stays a passing measurement.
+
 What the goal needs
 -------------------
 
