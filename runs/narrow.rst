@@ -86,6 +86,15 @@ minutes and was stopped. The RTL reset check (``scripts/reset_xcheck.sh
 Commit c1f2350 only moves the spacing assertion and aligns the weight ports.
 It synthesizes to the same 125,889 cells and passes the lane unit bench.
 
+The one-row lane was tried again on the RTL of commit ``6fef85c`` (PDPC
+and the neighbour-loop change), with ``LANE_ROWS`` 1 and ``PRED_LATENCY``
+14 in ``imd_finalist.sv``, not committed. ``make synth THREADS=4`` gave
+119,571 cells against 126,133 (area 29,906.9 against 30,759.5 um2, timing
+estimate -115 ps against -73 ps, on the finalist lane's projection), and
+``bash scripts/bench.sh`` passed its 12 runs with ``ctu_cycles`` 108,675
+against the goal of 106,016. Two rows therefore stay the narrowest
+finalist lane that meets the throughput goal.
+
 Not checked: the layout, the equivalence of the netlist with the RTL, a
 formal proof that the search lane is unchanged, and the sign-off checks
 other than the bench.
