@@ -139,7 +139,9 @@ In short (the figures are in `signoff/pending`):
   read, the returned samples written straight into the slot and a gather
   issued while one neighbour is still awaited: a redesign of the
   scheduler's issue rule, the gather, the slots, the search issue and the
-  lane's front end.
+  lane's front end. The bench run itself passes at any figure and the
+  limits' goal judges it, because a run that failed above 10 lost the
+  figure and stopped coverage and mutants (run `assert-1`).
 - The global router ends with 1,887 overflowed tracks before detailed
   routing at release 1.0 and 1,840 on main (run `final-10`), mostly M6 over
   the reference builder and the window cuts. Three structural attempts
