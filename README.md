@@ -201,8 +201,9 @@ installs what it needs and calls it. From a clean checkout of commit
 on eight threads, with the sign-off run `full-7` beside it. On the code of
 release 1.0, `.ci/run` passed 21 of 21 in 48 min 40 s (commit `fa03e61`),
 CI passed on the landing of commit `707d576` in 2,895 s, and `.ci/run`
-passed 21 of 21 in 41 min from a clean checkout of commit `9cd75a1` with an
-empty HOME on eight threads. The slack and floorplan checks report a miss that
+passed 21 of 21 in 41 min from a clean checkout of commit `9cd75a1` and in
+40 min from one of commit `5f58ae7`, each with an empty HOME on eight
+threads. The slack and floorplan checks report a miss that
 `signoff/pending` lists as open and pass on it, and fail on a listed item
 that is met, so that its row goes.
 
