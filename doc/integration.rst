@@ -122,9 +122,17 @@ the CTU tag, so that reconstructed tiles of a discarded CTU that arrive later
 are accepted and dropped. You don't need to hold back ``recon_*`` traffic of a
 discarded CTU, since it is never taken as new data. While ``core_clk`` logic
 is in reset, ``pred_valid``, ``rank_valid`` and ``recon_ready`` are low.
-``s_axis_tready`` stays low until both domains are out of reset and each has
-seen the other's reset status, and the ingest then drops beats up to the next
-picture-start configuration beat.
+``s_axis_tready`` falls at most 5 fabric cycles after ``fabric_rst_n`` falls
+and at most 4 core cycles plus 4 fabric cycles after ``core_rst_n`` falls.
+Beats accepted before it falls are discarded with the CTUs in the engine.
+After a reset, send the picture-start beat once ``s_axis_tready`` has fallen
+and risen again, since the ingest drops beats up to the next picture-start
+configuration beat. A core reset alone shows at the stream port only as this
+fall of ``s_axis_tready``, which full banks also cause, so the top must tell
+the stream source to start its picture again.
+
+Reset the reconstruction block with a reset of both domains: after such a
+reset, no block of a CTU sent before it may be returned.
 
 The constraints give each reset pin one period of its own clock from the pin
 to the first synchroniser stage and no hold check. Constrain the top's reset

@@ -89,10 +89,13 @@ z-scan (Morton) order of its 4x4 units, ``s_axis_tlast`` on the 256th. A CTU
 at the right or bottom edge still arrives whole. The engine counts tiles and
 ends a CTU at the 256th; ``s_axis_tlast`` is not checked.
 
-``s_axis_tready`` is high while a bank is free for the fabric side, neither
-domain is in reset, and each domain has seen the other's reset status
-cleared. After either reset the ingest accepts beats and drops them up to
-the next picture-start beat.
+``s_axis_tready`` is high while a bank is free for the fabric side and no
+reset round trip is in progress. It falls at most 5 fabric cycles after
+``fabric_rst_n`` falls and at most 4 core cycles plus 4 fabric cycles after
+``core_rst_n`` falls. Beats accepted before it falls are discarded with the
+CTUs in the engine. After a reset, send the picture-start beat once
+``s_axis_tready`` has fallen and risen again. The ingest drops beats up to
+that picture-start beat.
 
 Predictions
 -----------
@@ -126,7 +129,7 @@ Reconstruction
 ``recon_info`` has the layout of ``pred_info``. The reconstruction returns,
 for every block, the tiles of exactly one of the three finalists in the
 order in which they were sent (luma, Cb, Cr), with ``recon_last`` on the last
-beat. The rank and mode fields name the finalist returned. Blocks can be
+beat. A block's beats are contiguous on ``recon_*``, as on ``pred_*``. The rank and mode fields name the finalist returned. Blocks can be
 returned in any order and at any time after their last prediction beat. A
 block whose tag does not match the CTU now in the engine is accepted and
 dropped. ``recon_ready`` is low while the core is in reset and may also drop
@@ -169,11 +172,12 @@ has not yet seen released                    fabric side fills it only after the
 ``recon_valid`` low in the middle of a      Nothing is lost; the block's dependants wait.
 block
 configuration beat between CTUs             Applies to the CTUs whose first tile follows it.
-core reset alone                            Every CTU in the engine is discarded; both banks return to the
-                                             fabric side after the reset-status round trip; ``pred_valid``,
-                                             ``rank_valid`` and ``recon_ready`` are low during the reset.
-fabric reset alone                          The bank being filled is discarded; the core finishes nothing of
-                                             it; the ingest drops beats up to the next picture start.
+core reset alone                            Every CTU in the engine is discarded, and both banks return to the
+                                             fabric side after the reset-status round trip. ``pred_valid``,
+                                             ``rank_valid`` and ``recon_ready`` are low from at most 5 core
+                                             cycles after ``core_rst_n`` falls.
+fabric reset alone                          Every CTU in the engine is discarded, as for a core reset. The
+                                             ingest drops beats up to the next picture start.
 first cycle after a reset ends              A beat offered in the first cycle in which ready is high is
                                              accepted in that cycle.
 ==========================================  =================================================================

@@ -370,6 +370,11 @@ clock           period                        domain
 ``fabric_clk``  1000 ps, asynchronous         stream ingest, original write side
 ==============  ============================  =====================================================
 
+Either clock may run slower than its period in the table, as long as
+neither period is more than four times the other. The reset round trip
+ignores the partner's echo for 15 cycles of its own clock, which covers an
+echo left from an earlier round trip only within that ratio.
+
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous at the pin and are
 synchronised in their own domain by three flip-flops. All other logic resets
 synchronously. Modes are ``func`` (both clocks at speed, ``scan_en`` and
