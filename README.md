@@ -125,6 +125,19 @@ before the release, and the loop attempts after it.
 
 In short (the figures are in `signoff/pending`):
 
+- Three RTL faults are known and not yet mended, so the layout and sign-off
+  figures above are of a design that has them. A late return of a
+  discarded CTU can be taken as new data after two overlapping resets of
+  one domain or four spaced ones, because the CTU count restarts and the
+  two-bit reset epoch wraps (the specification's Clocks, resets and modes
+  still claims otherwise). A reset of the fabric domain alone withdraws a
+  `pred_*` or `rank_*` beat that is waiting for ready. The finalist lane
+  (two rows, six credits) takes about 0.43 tiles a cycle, enough at one
+  lane but short of the throughput goal from four lanes up.
+- The interface does not yet bound how long `recon_ready` can stay low
+  while the frontier write queue is full, nor the time from the last
+  return of a CTU to `s_axis_tready` rising with both banks full.
+
 - The neighbour loop takes 26 cycles at release 1.0 and 21 on main (run
   `full-8`), against 10 (bench run `neighbour_loop`, judged by the limits'
   goal). Three attempts, now merged, moved the recon report, the gather's
