@@ -162,7 +162,9 @@ recon write and neighbour read of one       A block is issued only after every n
 frontier word                                been reconstructed and written, so the read returns the new
                                              samples. Reads of unrelated words are served in either order.
 recon tile while the frontier port is busy  ``recon_ready`` drops for that cycle; the tile is taken next.
-both original banks full                    ``s_axis_tready`` stays low until the core releases a bank.
+both original banks full                    ``s_axis_tready`` stays low until the core releases a bank. It rises at
+                                             most 21 core cycles plus 4 fabric cycles after the core takes the last
+                                             return of its CTU.
 core finishes a bank that the fabric side   The bank returns to the fabric side through the toggle pair; the
 has not yet seen released                    fabric side fills it only after the toggle arrives.
 ``pred_ready`` low                           The finalist lane stalls; search goes on until its queue of

@@ -135,8 +135,7 @@ In short (the figures are in `signoff/pending`):
   (two rows, six credits) takes about 0.43 tiles a cycle, enough at one
   lane but short of the throughput goal from four lanes up.
 - The interface does not yet bound how long `recon_ready` can stay low
-  while the frontier write queue is full, nor the time from the last
-  return of a CTU to `s_axis_tready` rising with both banks full.
+  while the frontier write queue is full.
 
 - The neighbour loop takes 26 cycles at release 1.0 and 21 on main (run
   `full-8`), against 10 (bench run `neighbour_loop`, judged by the limits'
