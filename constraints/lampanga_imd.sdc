@@ -41,7 +41,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
-# fabric_rst_n likewise, within one fabric_clk period.
+# fabric_rst_n likewise, within one fabric_clk period. It also reaches the first stage of a core_clk synchroniser,
+# whose output only tells the CTU tag count that both pins are low.
 set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fabric_rst_n]
 set_false_path -hold -from [get_ports fabric_rst_n]
 

@@ -4,11 +4,17 @@ module imd_finalist
   import imd_pkg::SAMPLE_BITS, imd_pkg::TILE_BITS, imd_pkg::REF_LEN, imd_pkg::CREF_LEN;
   import imd_pkg::INFO_BITS, imd_pkg::block_id_t, imd_pkg::cand_mode;
 #(
-  parameter int PRED_LATENCY = 12,
+  parameter int LANES = imd_pkg::LANES,
+
+  // Use four rows from two lanes up, because a two-row lane holds the reference slots
+  // long enough to stall a search of two or more lanes.
+  parameter int LANE_ROWS = (LANES >= 2) ? 4 : 2,
+  parameter int PRED_LATENCY = 10 + 4 / LANE_ROWS,
   parameter int REF_DELAY = 3
 ) (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             port_rst,
 
   input  logic                             res_valid,
   output logic                             res_ready,
@@ -32,11 +38,12 @@ module imd_finalist
   output logic [3:0]                       slot_release
 );
 
-  // The finalist lane has a back end of two rows, so it takes a tile every other cycle.
-  localparam int LANE_ROWS = 2;
+  // A credit returns PRED_LATENCY + 2 cycles after its tile is issued, so a four-row lane
+  // needs at least that many credits to take a tile every cycle. A 4x4 block (three tiles)
+  // holds its entry for about 16 cycles, so six entries keep the lane busy on them.
   localparam int SPACING = 4 / LANE_ROWS;
-  localparam int TILE_DEPTH = 6;
-  localparam int BLOCK_DEPTH = 4;
+  localparam int TILE_DEPTH = (LANE_ROWS == 4) ? 16 : 6;
+  localparam int BLOCK_DEPTH = (LANE_ROWS == 4) ? 6 : 4;
 
   logic                             credit_return;
   logic                             block_space;
@@ -224,17 +231,23 @@ module imd_finalist
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pred_valid <= 1'b0;
-      pred_last <= 1'b0;
       skid_valid <= 1'b0;
       port_room <= 1'b0;
     end else begin
       skid_valid <= skid_next;
       port_room <= !skid_next;
-      if (port_free) begin
-        pred_valid <= skid_valid || load;
-        pred_last <= skid_valid ? skid_last : beat_last;
-      end
+    end
+  end
+
+  // Hold a waiting beat through a reset that starts in the fabric domain, since the port
+  // belongs to the core. Only the core's own reset pin clears it.
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      pred_valid <= 1'b0;
+      pred_last <= 1'b0;
+    end else if (port_free) begin
+      pred_valid <= !rst && (skid_valid || load);
+      pred_last <= !rst && (skid_valid ? skid_last : beat_last);
     end
   end
 

@@ -24,7 +24,6 @@ module imd_orig_buffer
   output logic                 ctu_valid,
   output ctu_cfg_t             ctu_cfg,
   input  logic                 ctu_release,
-  output logic [1:0]           core_epoch,
   input  logic                 orig_rd_en,
   input  logic [7:0]           orig_rd_addr,
   output logic [TILE_BITS-1:0] orig_rd_data
@@ -32,7 +31,6 @@ module imd_orig_buffer
 
   logic           fabric_status;
   logic           fabric_echo;
-  logic [1:0]     fabric_epoch;
   logic           fabric_run;
   logic           fabric_clear;
   logic           core_status;
@@ -59,10 +57,8 @@ module imd_orig_buffer
     .rst            (fabric_sync_rst),
     .partner_status (core_status),
     .partner_echo   (core_echo),
-    .partner_epoch  (core_epoch),
     .status         (fabric_status),
     .echo           (fabric_echo),
-    .epoch          (fabric_epoch),
     .run            (fabric_run),
     .clear          (fabric_clear)
   );
@@ -72,10 +68,8 @@ module imd_orig_buffer
     .rst            (core_sync_rst),
     .partner_status (fabric_status),
     .partner_echo   (fabric_echo),
-    .partner_epoch  (fabric_epoch),
     .status         (core_status),
     .echo           (core_echo),
-    .epoch          (core_epoch),
     .run            (core_run),
     .clear          (core_clear)
   );

@@ -9,12 +9,10 @@ module imd_orig_buffer_reset #(
   // from the other domain, unsynchronised
   input  logic       partner_status,
   input  logic       partner_echo,
-  input  logic [1:0] partner_epoch,
 
   // to the other domain
   output logic       status,
   output logic       echo,
-  output logic [1:0] epoch,
 
   output logic       run,
   output logic       clear
@@ -28,7 +26,6 @@ module imd_orig_buffer_reset #(
   logic                  guard_done;
   logic                  echoed;
   logic                  cleared;
-  logic                  partner_rise;
 
   imd_sync #(
     .STAGES (2),
@@ -57,7 +54,6 @@ module imd_orig_buffer_reset #(
 
   assign guard_done = guard == GUARD_BITS'(GUARD_CYCLES);
   assign echoed = status & guard_done & partner_echo_seen;
-  assign partner_rise = partner_status_seen & ~echo;
 
   // Clear the toggle pairs while the partner is known to be holding, and drop our status one
   // cycle later, so that the partner never sees the status clear ahead of the toggles.
@@ -77,20 +73,6 @@ module imd_orig_buffer_reset #(
       status <= 1'b1;
     end else if (echoed && cleared) begin
       status <= 1'b0;
-    end
-  end
-
-  // Adopt the epoch of a surviving partner, which has already stepped it. A partner that is
-  // still in its own round trip leaves both at 0.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      epoch <= 2'd0;
-    end else if (echoed && cleared) begin
-      if (!partner_status_seen) begin
-        epoch <= partner_epoch;
-      end
-    end else if (!status && partner_rise) begin
-      epoch <= epoch + 2'd1;
     end
   end
 

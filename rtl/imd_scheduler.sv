@@ -8,7 +8,7 @@ module imd_scheduler
 
   input  logic                ctu_valid,
   input  ctu_cfg_t            ctu_cfg,
-  input  logic [1:0]          core_epoch,
+  input  logic                tag_clear,
   output logic                ctu_release,
 
   output logic                ctu_start,
@@ -40,7 +40,7 @@ module imd_scheduler
   } state_t;
 
   state_t                  state;
-  logic [3:0]              ctu_count;
+  logic [TAG_BITS-1:0]     tag_next;
   logic [4:0]              width_units;
   logic [4:0]              height_units;
   logic [13:0]             width_left;
@@ -239,11 +239,20 @@ module imd_scheduler
     end
   end
 
+  // Number the CTUs through resets of one domain, so that a late return of a discarded CTU never
+  // matches a later tag. Only a reset of both domains starts the count again.
+  always_ff @(posedge clk) begin
+    if (tag_clear) begin
+      tag_next <= '0;
+    end else if (!rst && state == IDLE && ctu_valid) begin
+      tag_next <= tag_next + 1'b1;
+    end
+  end
+
   // CTU sequencing
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      ctu_count <= 4'd0;
       ctu_tag <= '0;
       ctu_start <= 1'b0;
       ctu_end <= 1'b0;
@@ -259,8 +268,7 @@ module imd_scheduler
           if (ctu_valid) begin
             state <= LOAD;
             ctu_start <= 1'b1;
-            ctu_tag <= {core_epoch, ctu_count};
-            ctu_count <= ctu_count + 4'd1;
+            ctu_tag <= tag_next;
             width_units <= width_next;
             height_units <= height_next;
           end

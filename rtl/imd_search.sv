@@ -10,6 +10,7 @@ module imd_search
 ) (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             port_rst,
 
   input  logic                             blk_valid,
   output logic                             blk_ready,
@@ -339,6 +340,7 @@ module imd_search
   ) u_output (
     .clk         (clk),
     .rst         (rst),
+    .port_rst    (port_rst),
     .push_valid  (best_valid),
     .push_slot   (best_slot),
     .push_id     (slot_id[best_slot]),

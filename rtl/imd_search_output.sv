@@ -8,6 +8,7 @@ module imd_search_output
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   port_rst,
 
   input  logic                   push_valid,
   input  logic [1:0]             push_slot,
@@ -141,17 +142,23 @@ module imd_search_output
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rank_valid <= 1'b0;
-      rank_last <= 1'b0;
       skid_valid <= 1'b0;
       rank_room <= 1'b0;
     end else begin
       skid_valid <= skid_next;
       rank_room <= !skid_next;
-      if (rank_free) begin
-        rank_valid <= skid_valid || rank_load;
-        rank_last <= skid_valid ? skid_last : rank_load && beat_last;
-      end
+    end
+  end
+
+  // Hold a waiting beat through a reset that starts in the fabric domain, since the port
+  // belongs to the core. Only the core's own reset pin clears it.
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      rank_valid <= 1'b0;
+      rank_last <= 1'b0;
+    end else if (rank_free) begin
+      rank_valid <= !rst && (skid_valid || rank_load);
+      rank_last <= !rst && (skid_valid ? skid_last : rank_load && beat_last);
     end
   end
 

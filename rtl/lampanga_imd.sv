@@ -62,6 +62,18 @@ module lampanga_imd
     .rst     (fabric_sync_rst)
   );
 
+  // Restart the CTU tags only when both reset pins are low together
+  logic fabric_pin_rst;
+  logic tag_clear;
+
+  imd_reset_sync u_tag_reset (
+    .clk     (core_clk),
+    .rst_n   (fabric_rst_n),
+    .rst     (fabric_pin_rst)
+  );
+
+  assign tag_clear = core_sync_rst & fabric_pin_rst;
+
   // fabric side
   logic [1:0]           bank_free;
   logic                 write_en;
@@ -91,7 +103,6 @@ module lampanga_imd
   logic                 ctu_valid;
   ctu_cfg_t             ctu_cfg;
   logic                 ctu_release;
-  logic [1:0]           core_epoch;
   logic                 orig_rd_en;
   logic [7:0]           orig_rd_addr;
   logic [TILE_BITS-1:0] orig_rd_data;
@@ -114,7 +125,6 @@ module lampanga_imd
     .ctu_valid       (ctu_valid),
     .ctu_cfg         (ctu_cfg),
     .ctu_release     (ctu_release),
-    .core_epoch      (core_epoch),
     .orig_rd_en      (orig_rd_en),
     .orig_rd_addr    (orig_rd_addr),
     .orig_rd_data    (orig_rd_data)
@@ -141,7 +151,7 @@ module lampanga_imd
     .rst              (core_rst),
     .ctu_valid        (ctu_valid),
     .ctu_cfg          (ctu_cfg),
-    .core_epoch       (core_epoch),
+    .tag_clear        (tag_clear),
     .ctu_release      (ctu_release),
     .ctu_start        (ctu_start),
     .ctu_tag          (ctu_tag),
@@ -227,6 +237,7 @@ module lampanga_imd
   ) u_search (
     .clk             (core_clk),
     .rst             (core_rst),
+    .port_rst        (core_sync_rst),
     .blk_valid       (blk_valid),
     .blk_ready       (blk_ready),
     .blk_slot        (blk_slot),
@@ -253,9 +264,12 @@ module lampanga_imd
   );
 
   // finalists on their own lane
-  imd_finalist u_finalist (
+  imd_finalist #(
+    .LANES (LANES)
+  ) u_finalist (
     .clk          (core_clk),
     .rst          (core_rst),
+    .port_rst     (core_sync_rst),
     .res_valid    (res_valid),
     .res_ready    (res_ready),
     .res_slot     (res_slot),

@@ -84,13 +84,8 @@ reason = "core_rst_n is asserted asynchronously and released through its own syn
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
-to = ["u_fabric_reset.u_sync.first_stage"]
-reason = "fabric_rst_n is asserted asynchronously and released through its own synchroniser"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_orig.u_core_reset.epoch", "u_orig.u_fabric_reset.epoch"]
-reason = "a side takes the partner's epoch only when the synchronised echo shows the partner's round trip done, while the partner holds its epoch still"
+to = ["u_fabric_reset.u_sync.first_stage", "u_tag_reset.u_sync.first_stage"]
+reason = "fabric_rst_n is asserted asynchronously and released through its own synchroniser, and sampled by a second one in core_clk that tells the CTU tag count when both pins are low"
 
 [[crossing]]
 scheme = "qualified"

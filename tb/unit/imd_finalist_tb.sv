@@ -41,6 +41,7 @@ module imd_finalist_tb #(
   imd_finalist dut (
     .clk          (clk),
     .rst          (rst),
+    .port_rst     (rst),
     .res_valid    (res_valid),
     .res_ready    (res_ready),
     .res_slot     (res_slot),

@@ -34,7 +34,6 @@ module imd_orig_buffer_tb;
   logic                 ctu_valid;
   ctu_cfg_t             ctu_cfg;
   logic                 ctu_release = 1'b0;
-  logic [1:0]           core_epoch;
   logic                 orig_rd_en = 1'b0;
   logic [7:0]           orig_rd_addr = '0;
   logic [TILE_BITS-1:0] orig_rd_data;
@@ -98,7 +97,6 @@ module imd_orig_buffer_tb;
     .ctu_valid       (ctu_valid),
     .ctu_cfg         (ctu_cfg),
     .ctu_release     (ctu_release),
-    .core_epoch      (core_epoch),
     .orig_rd_en      (orig_rd_en),
     .orig_rd_addr    (orig_rd_addr),
     .orig_rd_data    (orig_rd_data)
@@ -301,8 +299,6 @@ module imd_orig_buffer_tb;
   int           read_addr_line [2];
   logic         read_line [2] = '{1'b0, 1'b0};
   int           checked_ctus = 0;
-  int unsigned  expected_epoch = 0;
-  logic         epoch_known = 1'b1;
   ctu_cfg_t     held_cfg;
 
   task automatic shuffle_order();
@@ -352,12 +348,6 @@ module imd_orig_buffer_tb;
             if (ctu_cfg !== current.cfg) begin
               fail($sformatf("configuration %h, expected %h", ctu_cfg, current.cfg));
             end
-            if (epoch_known && core_epoch != 2'(expected_epoch)) begin
-              fail($sformatf("core epoch %0d, expected %0d", core_epoch, expected_epoch));
-            end
-            if (!fabric_rst && u_orig.fabric_epoch != core_epoch) begin
-              fail($sformatf("fabric epoch %0d, core epoch %0d", u_orig.fabric_epoch, core_epoch));
-            end
             held_cfg = ctu_cfg;
             shuffle_order();
             issued = 0;
@@ -391,9 +381,9 @@ module imd_orig_buffer_tb;
             fail("ctu_valid did not fall after the release");
           end
           checked_ctus++;
-          $display("ctu %0d ok: x %0d y %0d pic_start %0d lambda %0d epoch %0d", checked_ctus,
+          $display("ctu %0d ok: x %0d y %0d pic_start %0d lambda %0d", checked_ctus,
                    current.cfg.ctu_x, current.cfg.ctu_y, current.cfg.pic_start,
-                   current.cfg.lambda, core_epoch);
+                   current.cfg.lambda);
           consumer = IDLE;
         end
         default: consumer = IDLE;
@@ -502,7 +492,7 @@ module imd_orig_buffer_tb;
     $display("%s: both domains run %0d core cycles after the pin was released", label, started);
   endtask
 
-  // Wait for the core units to be reset, after which every CTU taken carries the new epoch
+  // Wait for the core units to be reset
   task automatic wait_flush(input string label);
     int cycles = 0;
     while (!core_rst) begin
@@ -513,7 +503,6 @@ module imd_orig_buffer_tb;
         return;
       end
     end
-    expected_epoch = (expected_epoch + 1) % 4;
   endtask
 
   // Pulse a reset pin at a time that is not aligned to either clock
@@ -534,7 +523,7 @@ module imd_orig_buffer_tb;
     last_pin_reset = $time;
   endtask
 
-  // A reset of one domain alone steps the epoch
+  // Reset one domain alone
   task automatic single_reset(input string label, input logic core, input int length_ps);
     $display("%s: %s reset for %0d ps after %0d beats", label, core ? "core" : "fabric", length_ps,
              accepted_beats);
@@ -543,10 +532,6 @@ module imd_orig_buffer_tb;
       wait_flush(label);
     join
     wait_running(label);
-    if (u_orig.fabric_epoch != core_epoch || core_epoch != 2'(expected_epoch)) begin
-      fail($sformatf("%s: epochs %0d and %0d, expected %0d", label, u_orig.fabric_epoch,
-                     core_epoch, expected_epoch));
-    end
   endtask
 
   // Restart the stream after a reset: a few beats to drop, then a new picture
@@ -615,9 +600,6 @@ module imd_orig_buffer_tb;
     fabric_rst_n = 1'b1;
     last_pin_reset = $time;
     wait_running("power-up");
-    if (core_epoch != 2'd0 || u_orig.fabric_epoch != 2'd0) begin
-      fail("epoch is not 0 after power-up");
-    end
 
     // normal traffic with lambda changes and a second picture
     $display("traffic: two pictures");
@@ -695,11 +677,10 @@ module imd_orig_buffer_tb;
     hold_max = 40;
     read_idle_pct = 20;
 
-    // overlapping resets: the epochs must still agree
+    // overlapping resets
     $display("overlap: fabric reset while the core recovers");
     add_picture(128, 64, 4);
     repeat (700) @(posedge fabric_clk);
-    epoch_known = 1'b0;
     fork
       pulse_reset(1'b1, 2000);
       begin
@@ -708,18 +689,12 @@ module imd_orig_buffer_tb;
       end
     join
     wait_running("overlap");
-    if (u_orig.fabric_epoch != core_epoch) begin
-      fail($sformatf("overlap: epochs %0d and %0d differ", u_orig.fabric_epoch, core_epoch));
-    end
-    expected_epoch = core_epoch;
-    epoch_known = 1'b1;
     restart_stream(1'b1, 128, 64, 2);
     wait_drained("overlap");
 
     // a second reset just as the first round trip ends
     for (int i = 0; i < 64; i++) begin
       core = (i % 2) == 0;
-      epoch_known = 1'b0;
       pulse_reset(core, 1500);
 
       // Assert the pin again a little before or after our status clears
@@ -732,18 +707,13 @@ module imd_orig_buffer_tb;
       pulse_reset(core, core ? 800 : 1100);
       repeat (8) @(posedge core_clk);
       wait_running($sformatf("again %0d", i));
-      if (u_orig.fabric_epoch != core_epoch) begin
-        fail($sformatf("again %0d: epochs %0d and %0d differ", i, u_orig.fabric_epoch, core_epoch));
-      end
-      expected_epoch = core_epoch;
-      epoch_known = 1'b1;
       if (i % 8 == 7) begin
         restart_stream(!core, 128, 64, 2);
         wait_drained($sformatf("again %0d", i));
       end
     end
 
-    // both pins together return the epoch to 0
+    // both pins low together
     $display("both: both pins low together");
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
@@ -752,7 +722,6 @@ module imd_orig_buffer_tb;
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
     last_pin_reset = $time;
-    expected_epoch = 0;
     wait_running("both");
     restart_stream(1'b1, 64, 64, 2);
     wait_drained("both");

@@ -19,7 +19,7 @@ module imd_scheduler_tb;
   logic                rst;
   logic                ctu_valid;
   ctu_cfg_t            ctu_cfg;
-  logic [1:0]          core_epoch;
+  logic                tag_clear;
   logic                ctu_release;
   logic                ctu_start;
   logic [TAG_BITS-1:0] ctu_tag;
@@ -41,7 +41,7 @@ module imd_scheduler_tb;
     .rst(rst),
     .ctu_valid(ctu_valid),
     .ctu_cfg(ctu_cfg),
-    .core_epoch(core_epoch),
+    .tag_clear(tag_clear),
     .ctu_release(ctu_release),
     .ctu_start(ctu_start),
     .ctu_tag(ctu_tag),
@@ -80,7 +80,8 @@ module imd_scheduler_tb;
   logic       in_ctu;
   logic       ending;
   int         end_wait;
-  logic [3:0] expect_count;
+  logic [TAG_BITS-1:0] next_tag;
+  logic [TAG_BITS-1:0] current_tag;
   int         expect_total;
   int         issued_total;
   int         recon_total;
@@ -279,7 +280,7 @@ module imd_scheduler_tb;
       fail("gather outside a CTU");
       return;
     end
-    if (gather_block.tag != ctu_tag || ctu_tag != {core_epoch, expect_count}) begin
+    if (gather_block.tag != ctu_tag || ctu_tag != current_tag) begin
       fail($sformatf("gather tag %02h, CTU tag %02h", gather_block.tag, ctu_tag));
     end
     if (s >= NUM_SHAPES || bx % (shape_width(s) / 4) != 0 || by % (shape_height(s) / 4) != 0) begin
@@ -401,7 +402,6 @@ module imd_scheduler_tb;
     end_wait = 0;
     ctu_begin = -1;
     release_lag = 0;
-    expect_count = 4'd0;
     slot_busy = 4'd0;
     recon_queue.delete();
     release_queue.delete();
@@ -440,6 +440,11 @@ module imd_scheduler_tb;
           ctu_cycles.push_back(cycle - ctu_begin);
         end
         ctu_begin = cycle;
+        if (ctu_tag != next_tag) begin
+          fail($sformatf("CTU tag %02h, expected %02h", ctu_tag, next_tag));
+        end
+        current_tag = next_tag;
+        next_tag = next_tag + 1'b1;
         open_ctu();
         ctu_taken = 1'b1;
       end
@@ -496,7 +501,6 @@ module imd_scheduler_tb;
           close_ctu();
           in_ctu = 1'b0;
           ending = 1'b0;
-          expect_count = expect_count + 4'd1;
         end
       end
     end
@@ -523,7 +527,7 @@ module imd_scheduler_tb;
     gathers_prompt = 0;
     ctu_done = 0;
     ctu_next = 0;
-    core_epoch = 2'd1;
+    next_tag = '0;
     rst_held = 1'b0;
     reset_models();
 
@@ -540,8 +544,10 @@ module imd_scheduler_tb;
     $display("seed %0d, %0s, %0d CTUs", seed, paced != 0 ? $sformatf("paced at %0d lanes", lanes) : "random delays", ctu_list.size());
 
     rst = 1'b1;
+    tag_clear = 1'b1;
     repeat (4) @(negedge clk);
     rst = 1'b0;
+    tag_clear = 1'b0;
 
     // reset in mid-traffic, then start over with the next picture
     if (reset_at > 0) begin
@@ -556,7 +562,6 @@ module imd_scheduler_tb;
       end
       ctu_next = restart;
       ctu_cycles.delete();
-      core_epoch = 2'd2;
       repeat (5) @(negedge clk);
       rst = 1'b0;
     end

@@ -57,6 +57,7 @@ module imd_search_tb #(
   ) dut (
     .clk             (clk),
     .rst             (rst),
+    .port_rst        (rst),
     .blk_valid       (blk_valid),
     .blk_ready       (blk_ready),
     .blk_slot        (blk_slot),
