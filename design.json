@@ -101,7 +101,11 @@
       "+test=wide",
       "+test=narrow",
       "+test=directional",
-      "+test=neighbour_loop"
+      "+test=neighbour_loop",
+      "+test=late_return",
+      "+test=late_return +seed=2",
+      "+test=late_return +seed=3",
+      "+test=held_beats"
     ]
   },
   "spec": "doc/specification.rst",

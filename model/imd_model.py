@@ -507,6 +507,10 @@ def make_tag(epoch, count):
     return ((epoch & 3) << 4) | (count & 15)
 
 
+def ctu_tag(number):
+    return number & 63
+
+
 def block_info(tag, shape, bx, by):
     return tag | (shape << 6) | (bx << 10) | (by << 14)
 
@@ -691,14 +695,14 @@ def expect_word(record):
             | (record["signature"] << 22) | (record["beats"] << 6))
 
 
-def run_picture_stream(beats, epoch=0, first_count=0, progress=None):
+def run_picture_stream(beats, first_tag=0, progress=None):
     # follow the ingest: nothing counts before the first picture start
     records = []
     ctus = []
     state = None
     lam = 0
     pending = []
-    count = first_count
+    count = first_tag
     position = (0, 0)
     for tuser, _last, data in beats:
         if tuser == TUSER_RESERVED:
@@ -725,7 +729,7 @@ def run_picture_stream(beats, epoch=0, first_count=0, progress=None):
         for word, (ux, uy) in zip(pending, MORTON_ORDER):
             original[4 * uy:4 * uy + 4, 4 * ux:4 * ux + 4] = word_tile(word)
         pending = []
-        tag = make_tag(epoch, count)
+        tag = ctu_tag(count)
         ctu_x, ctu_y = position
         found = search_ctu(state, original, ctu_x, ctu_y, ctu_lambda, tag)
         for record in found:
@@ -735,7 +739,7 @@ def run_picture_stream(beats, epoch=0, first_count=0, progress=None):
                      "blocks": len(found)})
         if progress:
             progress(len(ctus), ctu_x, ctu_y, len(found))
-        count = (count + 1) & 15
+        count = (count + 1) & 63
         ctu_x += 1
         if ctu_x * CTU_SIZE >= state.width:
             ctu_x = 0

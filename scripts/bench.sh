@@ -18,6 +18,10 @@ runs=(
   "+test=narrow"
   "+test=directional"
   "+test=neighbour_loop"
+  "+test=late_return"
+  "+test=late_return +seed=2"
+  "+test=late_return +seed=3"
+  "+test=held_beats"
 )
 
 usage() {

@@ -39,7 +39,6 @@ module lampanga_imd_tb;
   localparam int SETTLE_WAIT = 200;
   localparam int LATE_WAIT = 6000;
   localparam int RELEASE_WAIT = 400;
-  localparam int FLUSH_WINDOW = 400;
   localparam int IDLE_LIMIT = 40000;
   localparam int CTU_LIMIT = 150000;
   localparam int ERROR_LIMIT = 10;
@@ -58,6 +57,18 @@ module lampanga_imd_tb;
   localparam int COST_LATENCY = 7;
   localparam int RANKER_LATENCY = 3;
   localparam int RESULT_LATENCY = 2;
+
+  // Tags within this many steps after a phase's first tag belong to the phase, tags before it
+  // to discarded CTUs.
+  localparam int TAG_SPAN = 32;
+
+  // late_return run: the 4x4 block at (52,4) of the first CTU, tag counted from the picture
+  localparam logic [17:0] LATE_BLOCK = {4'd1, 4'd13, 4'd13, 6'd0};
+  localparam int READY_WAIT = 4000;
+
+  // held_beats run: cycles of ready low after the fabric pin falls, wait for the waiting beats
+  localparam int HELD_LOW_WAIT = 100;
+  localparam int OFFER_WAIT = 2000;
 
   // long back-pressure in the stalls run, each once, after this many blocks on its port
   localparam int LONG_STALL = 2000;
@@ -136,6 +147,9 @@ module lampanga_imd_tb;
   bit long_stall_run;
   bit reset_run;
   bit loop_run;
+  bit late_run;
+  bit held_run;
+  int late_order;
   bit settings_ready;
   bit powered_up;
   bit run_finished;
@@ -145,6 +159,8 @@ module lampanga_imd_tb;
   logic [TILE_BITS-1:0] original_memory [MAX_TILES];
   logic [167:0] expect_memory [MAX_BLOCKS];
   logic [31:0] meta_memory [8];
+  bit ctu_first_line [MAX_BEATS];
+  logic [5:0] first_tag;
   int stream_beats;
   int stream_tiles;
   int stream_ctus;
@@ -164,16 +180,15 @@ module lampanga_imd_tb;
 
   // reset plan
   int reset_count;
-  int checked_epoch;
   bit reset_in_core [4];
   bit reset_is_long [4];
   bit reset_skips [4];
   bit reset_after_release [4];
   int phase;
-  int phase_epoch;
   bit phase_base_pending;
   int phase_base;
   int phase_pred_blocks;
+  int phase_pred_beats;
   int phase_ctus_ranked;
   bit reset_armed;
   bit reset_fire;
@@ -236,11 +251,39 @@ module lampanga_imd_tb;
   int pred_expect;
   int pred_ordinal;
   int pred_return_rank;
-  bit track_valid [4];
-  logic [3:0] track_count [4];
-  int track_ordinal [4];
   logic [21:0] rank_mode_table [BLOCK_IDS];
   logic [21:0] pred_mode_table [BLOCK_IDS];
+
+  // CTU tags: the newest seen, and the first of the phase
+  int ctus_begun;
+  logic [5:0] tag_last_seen;
+  int tag_last_begun;
+  logic [5:0] phase_floor;
+  int phase_floor_begun;
+  bit phase_tag_exact;
+  bit phase_tag_known;
+  logic [5:0] phase_tag_base;
+
+  // beats of discarded CTUs once a reset has taken effect
+  int fabric_effect_cycles;
+  int discard_wait;
+  bit discard_closed;
+  bit pred_held_allowed;
+  bit rank_held_allowed;
+
+  // late_return run: the held return and its injection
+  bit inject_pending;
+  bit inject_active;
+  bit inject_taken;
+  bit late_target_seen;
+  int late_base_cycle;
+
+  // held_beats run: ready control
+  typedef enum int {HELD_RUN, HELD_STOP, HELD_WAIT, HELD_FIRE, HELD_LOW} held_state_t;
+  held_state_t held_state;
+  bit held_ready;
+  int held_draw;
+  int held_count;
 
   // rank sequence
   bit rank_sequence_valid;
@@ -366,6 +409,10 @@ module lampanga_imd_tb;
                core_cycle, stale_blocks, late_returns);
     end
 
+    if (late_run && !inject_taken && errors == 0) begin
+      report_error("the held return was never taken on recon_*");
+    end
+
     // report the throughput figures
     if (workload_run) begin
       $display("FIGURE lanes %0d", LANES);
@@ -452,7 +499,9 @@ module lampanga_imd_tb;
       return;
     end
     for (int i = 0; i < stream_beats; i++) begin
+      ctu_first_line[i] = 1'b0;
       if (stream_memory[i][165:164] === 2'b00) begin
+        ctu_first_line[i] = (stream_tiles % 256 == 0);
         if (stream_tiles < MAX_TILES) begin
           original_memory[stream_tiles] = stream_memory[i][TILE_BITS-1:0];
         end
@@ -492,9 +541,9 @@ module lampanga_imd_tb;
       // Choose the middle of the second CTU, or of the only CTU before a fabric reset. A reset
       // after a release waits there until the core has finished and returned the first bank.
       hold_tile = tiles_seen;
-      if (tiles_seen >= 512) begin
+      if (reset_run && tiles_seen >= 512) begin
         hold_tile = 384;
-      end else if (tiles_seen >= 256 && !reset_in_core[p % 4]) begin
+      end else if (reset_run && tiles_seen >= 256 && !reset_in_core[p % 4]) begin
         hold_tile = 128;
       end
       picture_core_done[p] = reset_run && reset_after_release[p % 4] && hold_tile >= 256;
@@ -544,19 +593,18 @@ module lampanga_imd_tb;
     end
     expected_ctus = tags_seen;
 
-    // plan the resets, one in every picture but the last
-    if (reset_run) begin
+    // plan the resets, one in every picture but the last, or two or four in late_return
+    if (reset_run || held_run) begin
       reset_count = pictures - 1;
       if (reset_count == 0) begin
         report_error("a reset run needs a picture after the reset");
         return;
       end
     end
-    checked_epoch = reset_count % 4;
-    for (int i = 0; i < expected_blocks; i++) begin
-      if (int'(expect_memory[i][155:154]) != checked_epoch) begin
-        report_error($sformatf("expect.hex line %0d carries epoch %0d, the bench expects %0d after %0d resets",
-                               i + 1, expect_memory[i][155:154], checked_epoch, reset_count));
+    if (late_run) begin
+      reset_count = (late_order == 2) ? 4 : 2;
+      if (pictures != 5) begin
+        report_error($sformatf("late_return needs 5 pictures, the stream has %0d", pictures));
         return;
       end
     end
@@ -568,12 +616,13 @@ module lampanga_imd_tb;
     end
     if (int'(meta_memory[0]) != stream_beats || int'(meta_memory[1]) != expected_blocks
         || (int'(meta_memory[2]) != stream_ctus && int'(meta_memory[2]) != expected_ctus)
-        || int'(meta_memory[3]) != checked_epoch) begin
-      report_error($sformatf("meta.hex gives %0d beats, %0d blocks, %0d CTUs, epoch %0d; the files give %0d, %0d, %0d, epoch %0d",
+        || meta_memory[3] > 63) begin
+      report_error($sformatf("meta.hex gives %0d beats, %0d blocks, %0d CTUs, first tag %0d; the files give %0d, %0d, %0d",
                              meta_memory[0], meta_memory[1], meta_memory[2], meta_memory[3],
-                             stream_beats, expected_blocks, stream_ctus, checked_epoch));
+                             stream_beats, expected_blocks, stream_ctus));
       return;
     end
+    first_tag = 6'(meta_memory[3]);
 
     // read the neighbour loop cases
     if (loop_run) begin
@@ -631,12 +680,11 @@ module lampanga_imd_tb;
     expected_ctus = 0;
     pictures = 0;
     reset_count = 0;
-    checked_epoch = 0;
     phase = 0;
-    phase_epoch = 0;
     phase_base_pending = 1'b1;
     phase_base = -1;
     phase_pred_blocks = 0;
+    phase_pred_beats = 0;
     phase_ctus_ranked = 0;
     reset_armed = 1'b0;
     reset_fire = 1'b0;
@@ -658,11 +706,29 @@ module lampanga_imd_tb;
       expect_ranked[i] = 1'b0;
       expect_predicted[i] = 1'b0;
     end
-    foreach (track_valid[e]) begin
-      track_valid[e] = 1'b0;
-      track_count[e] = '0;
-      track_ordinal[e] = -1;
-    end
+    // Power-up resets both domains, so the first CTU must carry tag 0.
+    ctus_begun = 0;
+    tag_last_seen = 6'h3f;
+    tag_last_begun = 0;
+    phase_floor = 6'h3f;
+    phase_floor_begun = 0;
+    phase_tag_exact = 1'b1;
+    phase_tag_known = 1'b0;
+    phase_tag_base = '0;
+    first_tag = '0;
+    discard_wait = 0;
+    discard_closed = 1'b0;
+    pred_held_allowed = 1'b0;
+    rank_held_allowed = 1'b0;
+    inject_pending = 1'b0;
+    inject_active = 1'b0;
+    inject_taken = 1'b0;
+    late_target_seen = 1'b0;
+    late_base_cycle = 0;
+    held_state = HELD_RUN;
+    held_ready = 1'b1;
+    held_draw = 0;
+    held_count = 0;
     loop_cases = 0;
     loop_case = 0;
     loop_released = 1'b0;
@@ -708,6 +774,11 @@ module lampanga_imd_tb;
     long_stall_run = (test_name == "stalls");
     reset_run = (test_name == "domain_resets") || (test_name == "reset_phases");
     loop_run = (test_name == "neighbour_loop");
+    late_run = (test_name == "late_return");
+    held_run = (test_name == "held_beats");
+
+    // late_return: seed 1 resets the core then the fabric, seed 2 the reverse, seed 3 four times
+    late_order = ((seed - 1) % 3 + 3) % 3;
 
     // Reset a domain in each picture but the last: in reset_phases alternately and short or
     // long; in domain_resets the core, then the fabric, then the fabric after the bank is back.
@@ -730,6 +801,7 @@ module lampanga_imd_tb;
       finish_run();
     end
     cycle_limit = (stream_ctus + 2) * CTU_LIMIT * (stall_run ? 2 : 1);
+    fabric_effect_cycles = 5 + int'($ceil(4.0 * fabric_period / core_period));
     $display("[0] core period %0.3f ns, fabric period %0.3f ns at phase %0.3f ns", core_period, fabric_period,
              fabric_phase);
     if (stall_run) begin
@@ -771,15 +843,25 @@ module lampanga_imd_tb;
     return (5 + sequence_random % 90) / 100.0;
   endfunction
 
+  function automatic int random_below(input int limit);
+    sequence_random = next_random(sequence_random);
+    return int'(sequence_random % limit);
+  endfunction
+
   task automatic pulse_reset(input bit core_domain, input int cycles);
-    real period;
-    period = core_domain ? core_period : fabric_period;
     if (core_domain) begin
       @(posedge core_clk);
     end else begin
       @(posedge fabric_clk);
     end
-    #(random_fraction() * period);
+    #(random_fraction() * (core_domain ? core_period : fabric_period));
+    hold_reset_pin(core_domain, cycles);
+  endtask
+
+  // drive one pin low now for the given cycles of its own clock and a fraction
+  task automatic hold_reset_pin(input bit core_domain, input int cycles);
+    real period;
+    period = core_domain ? core_period : fabric_period;
     tready_low_seen = 1'b0;
     reset_fabric_edges = 0;
     if (core_domain) begin
@@ -793,6 +875,39 @@ module lampanga_imd_tb;
     end else begin
       fabric_rst_n = 1'b1;
     end
+  endtask
+
+  // wait for s_axis_tready to fall and rise again after the last reset
+  task automatic await_stream_ready();
+    do begin
+      @(negedge fabric_clk);
+    end while (reset_fabric_edges < CROSS_GRACE || (!tready_low_seen && reset_fabric_edges < RELEASE_WAIT));
+    if (!tready_low_seen) begin
+      report_error($sformatf("s_axis_tready did not fall within %0d fabric cycles of the reset", RELEASE_WAIT));
+    end
+    while (s_axis_tready !== 1'b1 && reset_fabric_edges < READY_WAIT) begin
+      @(negedge fabric_clk);
+    end
+    if (s_axis_tready !== 1'b1) begin
+      report_error($sformatf("s_axis_tready did not rise within %0d fabric cycles of the reset", READY_WAIT));
+    end
+  endtask
+
+  // send one picture of the stream and hold the stream at the next one
+  task automatic release_picture(input int p, input int next);
+    stream_jump_target = picture_beat[p];
+    stream_jump_pending = 1'b1;
+    stream_hold = (next < pictures) ? picture_beat[next] : -1;
+    first_offer_watch = 1'b1;
+    $display("[%0d] stream resumes with picture %0d at line %0d", core_cycle, p, picture_beat[p] + 1);
+  endtask
+
+  // wait until the core-side bench fires the pending reset
+  task automatic await_reset_fire();
+    reset_fire = 1'b0;
+    reset_armed = 1'b1;
+    wait (reset_fire);
+    reset_armed = 1'b0;
   endtask
 
   initial begin : reset_sequence
@@ -815,7 +930,7 @@ module lampanga_imd_tb;
     $display("[%0d] power-up reset released", core_cycle);
 
     // reset one domain in every picture but the last
-    for (int p = 0; p < reset_count; p++) begin
+    for (int p = 0; reset_run && p < reset_count; p++) begin
       kind = p % 4;
       reset_fire = 1'b0;
       reset_armed = 1'b1;
@@ -845,6 +960,62 @@ module lampanga_imd_tb;
     end
   end
 
+  // late_return: resets while a return of the first CTU is held back
+  initial begin : late_sequence
+    bit core_first;
+    bit core_domain;
+    int cycles;
+    wait (settings_ready);
+    if (late_run && errors == 0) begin
+      wait (powered_up);
+      await_reset_fire();
+      if (late_order < 2) begin
+        // Keep the pins at least 4 core cycles apart, so that each counts as a reset of one domain.
+        core_first = (late_order == 0);
+        cycles = 4 + random_below(10);
+        $display("[%0d] %0s reset for 3 cycles, then the %0s reset %0d core cycles after it ends", core_cycle,
+                 core_first ? "core" : "fabric", core_first ? "fabric" : "core", cycles);
+        pulse_reset(core_first, 3);
+        #((cycles + random_fraction()) * core_period);
+        hold_reset_pin(!core_first, 3);
+        await_stream_ready();
+        release_picture(4, 5);
+      end else begin
+        for (int r = 0; r < 4; r++) begin
+          if (r > 0) begin
+            await_reset_fire();
+          end
+
+          // End with a core reset, after which a count restarted by the core would repeat tag 0.
+          core_domain = (r == 3) ? 1'b1 : (random_below(2) == 1);
+          cycles = 2 + random_below(7);
+          $display("[%0d] reset %0d of 4: %0s reset for %0d cycles", core_cycle, r + 1, core_domain ? "core" : "fabric",
+                   cycles);
+          pulse_reset(core_domain, cycles);
+          await_stream_ready();
+          release_picture(r + 1, r + 2);
+        end
+      end
+    end
+  end
+
+  // held_beats: fabric resets while a prediction beat and a rank beat wait
+  initial begin : held_sequence
+    int cycles;
+    wait (settings_ready);
+    if (held_run && errors == 0) begin
+      wait (powered_up);
+      for (int p = 0; p < reset_count; p++) begin
+        await_reset_fire();
+        cycles = 2 + random_below(9);
+        $display("[%0d] fabric reset for %0d fabric cycles in picture %0d", core_cycle, cycles, p);
+        pulse_reset(1'b0, cycles);
+        await_stream_ready();
+        release_picture(p + 1, p + 2);
+      end
+    end
+  end
+
   // stream driver and fabric-side checks
   initial begin
     s_axis_tvalid = 1'b0;
@@ -866,7 +1037,7 @@ module lampanga_imd_tb;
     fabric_reset_acted = 1'b0;
     wait (settings_ready);
     if (reset_count > 0) begin
-      stream_hold = picture_hold[0];
+      stream_hold = (late_run || held_run) ? picture_beat[1] : picture_hold[0];
     end
   end
 
@@ -913,6 +1084,7 @@ module lampanga_imd_tb;
           $display("[%0d] first stream beat after the reset taken at once, s_axis_tready was already high", core_cycle);
         end
         first_offer_active = 1'b0;
+        ctus_begun = ctus_begun + (ctu_first_line[stream_index] ? 1 : 0);
         stream_index = stream_index + 1;
         stream_taken = stream_taken + 1;
         last_progress_cycle = core_cycle;
@@ -965,14 +1137,30 @@ module lampanga_imd_tb;
     int waiting;
     int first_late;
     phase = phase + 1;
-    phase_epoch = phase % 4;
     phase_base_pending = 1'b1;
     phase_pred_blocks = 0;
+    phase_pred_beats = 0;
     phase_ctus_ranked = 0;
     trigger_wait = 0;
     rank_sequence_valid = 1'b0;
-    track_valid[phase_epoch] = 1'b0;
     clear_mode_tables();
+
+    // The next CTU must follow the newest tag seen, within the CTUs sent since.
+    phase_floor = tag_last_seen;
+    phase_floor_begun = tag_last_begun;
+    phase_tag_exact = held_run;
+    phase_tag_known = 1'b0;
+
+    // A fabric reset may let beats through until it takes effect, then only the waiting beat.
+    if (core_domain) begin
+      discard_wait = 0;
+      discard_closed = 1'b1;
+      pred_held_allowed = 1'b0;
+      rank_held_allowed = 1'b0;
+    end else if (core_rst_n) begin
+      discard_wait = fabric_effect_cycles;
+      discard_closed = 1'b0;
+    end
 
     // drop the prediction block that the core reset cut
     if (core_domain && pred_open) begin
@@ -989,8 +1177,8 @@ module lampanga_imd_tb;
     late_gate_open = 1'b0;
     late_after_start = 1'b0;
     late_gate_deadline = core_cycle + LATE_WAIT;
-    $display("[%0d] %0s reset asserted: phase %0d, tag epoch %0d expected next, %0d returns pending, %0d held back",
-             core_cycle, core_domain ? "core" : "fabric", phase, phase_epoch, waiting, waiting / 2);
+    $display("[%0d] %0s reset asserted: phase %0d, tags after %0d expected next, %0d returns pending, %0d held back",
+             core_cycle, core_domain ? "core" : "fabric", phase, phase_floor, waiting, waiting / 2);
   endtask
 
   task automatic track_core_pins();
@@ -1038,8 +1226,8 @@ module lampanga_imd_tb;
       report_error($sformatf("unknown field in a valid rank beat: rank_last %b, rank_info %h", rank_last, rank_info));
     end
 
-    // check that waiting beats are held, except while a reset discards the CTUs
-    exempt = !core_rst_n || core_quiet_edges < RESET_GRACE || !fabric_rst_n || fabric_quiet_edges < FLUSH_WINDOW;
+    // check that waiting beats are held, also through a fabric reset; a core reset may withdraw them
+    exempt = !core_rst_n || core_quiet_edges < RESET_GRACE;
     if (pred_waiting && !exempt) begin
       if (pred_valid !== 1'b1) begin
         report_error("pred_valid fell before pred_ready took the beat");
@@ -1056,7 +1244,26 @@ module lampanga_imd_tb;
     end
   endtask
 
+  // keep the newest tag offered on either port, and the CTUs sent until then
+  task automatic note_tag(input logic [5:0] tag);
+    int step;
+    if ($isunknown(tag) || !core_rst_n || core_quiet_edges < RESET_GRACE) begin
+      return;
+    end
+    step = tag_distance(tag_last_seen, tag);
+    if (step > 0 && step < TAG_SPAN) begin
+      tag_last_seen = tag;
+      tag_last_begun = ctus_begun;
+    end
+  endtask
+
   task automatic snapshot_core_ports();
+    if (pred_valid === 1'b1) begin
+      note_tag(block_tag(pred_info[17:0]));
+    end
+    if (rank_valid === 1'b1) begin
+      note_tag(block_tag(rank_info));
+    end
     pred_waiting = (pred_valid === 1'b1) && (pred_ready !== 1'b1);
     pred_previous = {pred_data, pred_info, pred_last};
     rank_waiting = (rank_valid === 1'b1) && (rank_ready !== 1'b1);
@@ -1080,16 +1287,78 @@ module lampanga_imd_tb;
     return "";
   endfunction
 
-  function automatic bit epoch_allowed(input logic [5:0] tag);
-    if (int'(tag[5:4]) == phase_epoch) begin
-      return 1'b1;
+  // Learn the phase's first tag from the first beat of a CTU newer than the floor. Before the
+  // stream has sent the new picture start, such a CTU was started and then discarded by the reset.
+  task automatic place_tag(input logic [5:0] tag);
+    int step;
+    int window;
+    if (phase_tag_known) begin
+      return;
     end
-    return (phase > 0) && (int'(tag[5:4]) == (phase + 3) % 4);
+    step = tag_distance(phase_floor, tag);
+    if (step == 0 || step >= TAG_SPAN) begin
+      return;
+    end
+    if (phase_base_pending) begin
+      phase_floor = tag;
+      return;
+    end
+    window = ctus_begun - phase_floor_begun + 1;
+    if (phase_tag_exact && step != 1) begin
+      report_error($sformatf("first CTU of phase %0d carries tag %0d, expected %0d", phase, tag, 6'(phase_floor + 1)));
+    end else if (step > window) begin
+      report_error($sformatf("first CTU of phase %0d carries tag %0d, more than %0d CTUs after tag %0d", phase, tag,
+                             window, phase_floor));
+    end
+    phase_tag_known = 1'b1;
+    phase_tag_base = tag;
+    $display("[%0d] phase %0d starts at tag %0d, the newest tag before it was %0d", core_cycle, phase, tag, phase_floor);
+  endtask
+
+  // Return the held block once the new picture's first beat has appeared. Take any tag here,
+  // so that a wrong tag rule still meets the late return.
+  task automatic start_late_return();
+    if (!late_run || phase != reset_count || phase_base_pending || late_base_cycle > 0) begin
+      return;
+    end
+    if (!loop_held[0]) begin
+      report_error($sformatf("no held return of %0s to send", block_name(LATE_BLOCK)));
+    end
+    inject_pending = loop_held[0];
+    late_base_cycle = core_cycle;
+  endtask
+
+  function automatic bit tag_current(input logic [5:0] tag);
+    return phase_tag_known && tag_distance(phase_tag_base, tag) < TAG_SPAN;
+  endfunction
+
+  // the block with its tag counted from the phase's first CTU, as in expect.hex
+  function automatic logic [17:0] relative_block(input logic [17:0] block);
+    return {block[17:6], 6'(block_tag(block) - phase_tag_base + first_tag)};
   endfunction
 
   function automatic bit block_checked(input logic [17:0] block);
-    return (phase == reset_count) && (int'(block[5:4]) == checked_epoch);
+    return (phase == reset_count) && tag_current(block_tag(block));
   endfunction
+
+  // check for beats of discarded CTUs once a reset has taken effect
+  task automatic check_discarded(input bit rank_port, input logic [17:0] block);
+    string port;
+    if (!discard_closed || tag_current(block_tag(block))) begin
+      return;
+    end
+    port = rank_port ? "rank" : "prediction";
+    if (rank_port ? rank_held_allowed : pred_held_allowed) begin
+      $display("[%0d] waiting %0s beat of %0s taken after the reset", core_cycle, port, block_name(block));
+    end else begin
+      report_error($sformatf("%0s beat of %0s, a discarded CTU, after the reset took effect", port, block_name(block)));
+    end
+    if (rank_port) begin
+      rank_held_allowed = 1'b0;
+    end else begin
+      pred_held_allowed = 1'b0;
+    end
+  endtask
 
   function automatic logic [6:0] expected_mode(input int index, input int rank);
     return expect_memory[index][54 + 32 * rank + 25 +: 7];
@@ -1122,21 +1391,12 @@ module lampanga_imd_tb;
     end
   endtask
 
-  // map a CTU tag to its CTU in the stream
+  // map a CTU tag of the phase to its CTU in the stream
   function automatic int ctu_of_tag(input logic [5:0] tag);
-    int epoch;
-    epoch = int'(tag[5:4]);
-    if (!track_valid[epoch]) begin
-      track_valid[epoch] = 1'b1;
-      track_count[epoch] = tag[3:0];
-      track_ordinal[epoch] = (epoch == phase_epoch && !phase_base_pending) ? phase_base : -1;
-    end else if (track_count[epoch] != tag[3:0]) begin
-      if (track_ordinal[epoch] >= 0) begin
-        track_ordinal[epoch] = track_ordinal[epoch] + int'(4'(tag[3:0] - track_count[epoch]));
-      end
-      track_count[epoch] = tag[3:0];
+    if (!tag_current(tag) || phase_base < 0) begin
+      return -1;
     end
-    return track_ordinal[epoch];
+    return phase_base + tag_distance(phase_tag_base, tag);
   endfunction
 
   // prediction port
@@ -1147,22 +1407,21 @@ module lampanga_imd_tb;
       report_error($sformatf("prediction beat with info %h: %0s", pred_info, fault));
       return;
     end
-    if (!epoch_allowed(block_tag(block))) begin
-      report_error($sformatf("prediction beat of %0s carries an epoch not expected in phase %0d", block_name(block), phase));
-    end
     pred_open = 1'b1;
     pred_block = block;
     pred_beat = 0;
     pred_rank_size = rank_beats(block_shape(block));
     pred_total = block_beats(block_shape(block));
     pred_signature = '0;
-    pred_return_rank = returned_rank(block);
+    // Choose the returned rank from the tag counted from the phase's first CTU, as the model
+    // does for the checked picture. From power-up the two tags are equal.
+    pred_return_rank = returned_rank(tag_current(block_tag(block)) ? relative_block(block) : block);
     block_tile_start = queue_tile_write;
     pred_ordinal = ctu_of_tag(block_tag(block));
     pred_checked = block_checked(block);
     pred_expect = -1;
     if (pred_checked) begin
-      pred_expect = expect_index[block];
+      pred_expect = expect_index[relative_block(block)];
       if (pred_expect < 0) begin
         report_error($sformatf("unexpected prediction block %0s", block_name(block)));
         pred_checked = 1'b0;
@@ -1172,8 +1431,12 @@ module lampanga_imd_tb;
       end
     end
 
+    if (late_run && phase == reset_count && tag_current(block_tag(block)) && relative_block(block) == LATE_BLOCK) begin
+      late_target_seen = 1'b1;
+    end
+
     // release the held-back returns once the new CTU has started
-    if (!late_gate_open && int'(block[5:4]) == phase_epoch && phase > 0) begin
+    if (!late_gate_open && tag_current(block_tag(block)) && phase > 0) begin
       late_gate_open = 1'b1;
       late_after_start = 1'b1;
       $display("[%0d] first prediction after the reset, %0s", core_cycle, block_name(block));
@@ -1217,10 +1480,17 @@ module lampanga_imd_tb;
       predicted_blocks = predicted_blocks + 1;
     end else begin
       match_modes(pred_block, {pred_mode[0], pred_mode[1], pred_mode[2]}, 1'b0);
-      stale_blocks = stale_blocks + (int'(pred_block[5:4]) != phase_epoch ? 1 : 0);
+      stale_blocks = stale_blocks + (tag_current(block_tag(pred_block)) ? 0 : 1);
     end
-    if (int'(pred_block[5:4]) == phase_epoch) begin
+    if (tag_current(block_tag(pred_block))) begin
       phase_pred_blocks = phase_pred_blocks + 1;
+    end
+
+    // keep back the return of the late_return block in the first picture
+    if (late_run && phase == 0 && !loop_held[0] && tag_current(block_tag(pred_block))
+        && relative_block(pred_block) == LATE_BLOCK) begin
+      hold_return(0);
+      return;
     end
 
     // keep back the return of a loop case's held block
@@ -1238,7 +1508,7 @@ module lampanga_imd_tb;
     queue_last[(queue_tile_write - 1) % QUEUE_TILES] = 1'b1;
     slot = queue_block_write % QUEUE_BLOCKS;
     queue_block_due[slot] = core_cycle + RECON_TURNAROUND;
-    queue_block_late[slot] = !late_gate_open && int'(pred_block[5:4]) != phase_epoch;
+    queue_block_late[slot] = !late_gate_open && !tag_current(block_tag(pred_block));
     queue_block_write = queue_block_write + 1;
   endtask
 
@@ -1252,8 +1522,14 @@ module lampanga_imd_tb;
     block = pred_info[17:0];
     pred_beats_taken = pred_beats_taken + 1;
     last_progress_cycle = core_cycle;
+    place_tag(block_tag(block));
+    start_late_return();
+    check_discarded(1'b0, block);
+    if (tag_current(block_tag(block))) begin
+      phase_pred_beats = phase_pred_beats + 1;
+    end
     if (pred_open && block !== pred_block) begin
-      if (int'(pred_block[5:4]) != phase_epoch && int'(block[5:4]) == phase_epoch) begin
+      if (!tag_current(block_tag(pred_block)) && tag_current(block_tag(block))) begin
         $display("[%0d] %0s of a discarded CTU cut after %0d of %0d beats", core_cycle, block_name(pred_block),
                  pred_beat, pred_total);
       end else begin
@@ -1305,7 +1581,8 @@ module lampanga_imd_tb;
                              expected_mode(pred_expect, rank)));
     end
 
-    pred_signature = next_signature(pred_signature, pred_data, pred_info);
+    pred_signature = next_signature(pred_signature, pred_data,
+                                    tag_current(block_tag(block)) ? {pred_info[INFO_BITS-1:18], relative_block(block)} : pred_info);
     if (rank == pred_return_rank) begin
       capture_return(component, tile);
     end
@@ -1453,9 +1730,9 @@ module lampanga_imd_tb;
       report_error($sformatf("rank beat with info %h: %0s", rank_info, fault));
       return;
     end
-    if (!epoch_allowed(tag)) begin
-      report_error($sformatf("rank beat of %0s carries an epoch not expected in phase %0d", block_name(block), phase));
-    end
+    place_tag(tag);
+    start_late_return();
+    check_discarded(1'b1, block);
     measure_loop(block);
 
     // check the three entries: candidates, best first, ties by candidate index
@@ -1473,20 +1750,20 @@ module lampanga_imd_tb;
       end
     end
 
-    // check that CTUs follow each other
-    if (rank_sequence_valid && rank_sequence_tag[5:4] == tag[5:4]) begin
-      if (rank_sequence_closed && tag[3:0] != 4'(rank_sequence_tag[3:0] + 1)) begin
-        report_error($sformatf("CTU count %0d follows %0d on the rank port", tag[3:0], rank_sequence_tag[3:0]));
+    // check that the phase's CTUs follow each other
+    if (tag_current(tag)) begin
+      if (rank_sequence_valid && rank_sequence_closed && tag != 6'(rank_sequence_tag + 1)) begin
+        report_error($sformatf("CTU tag %0d follows %0d on the rank port", tag, rank_sequence_tag));
       end
-      if (!rank_sequence_closed && tag != rank_sequence_tag) begin
-        report_error($sformatf("rank beat of %0s before rank_last of count %0d", block_name(block), rank_sequence_tag[3:0]));
+      if (rank_sequence_valid && !rank_sequence_closed && tag != rank_sequence_tag) begin
+        report_error($sformatf("rank beat of %0s before rank_last of tag %0d", block_name(block), rank_sequence_tag));
       end
-    end
-    rank_sequence_valid = 1'b1;
-    rank_sequence_tag = tag;
-    rank_sequence_closed = (rank_last === 1'b1);
-    if (rank_last === 1'b1 && int'(tag[5:4]) == phase_epoch) begin
-      phase_ctus_ranked = phase_ctus_ranked + 1;
+      rank_sequence_valid = 1'b1;
+      rank_sequence_tag = tag;
+      rank_sequence_closed = (rank_last === 1'b1);
+      if (rank_last === 1'b1) begin
+        phase_ctus_ranked = phase_ctus_ranked + 1;
+      end
     end
 
     if (!block_checked(block)) begin
@@ -1494,7 +1771,9 @@ module lampanga_imd_tb;
       return;
     end
 
-    // compare with expect.hex
+    // compare with expect.hex, whose tags count from the phase's first CTU
+    block = relative_block(block);
+    tag = block_tag(block);
     index = expect_index[block];
     if (index < 0) begin
       report_error($sformatf("unexpected rank beat for %0s", block_name(block)));
@@ -1520,18 +1799,28 @@ module lampanga_imd_tb;
         ctu_finish_cycle[ctu_finished] = core_cycle;
       end
       ctu_finished = ctu_finished + 1;
-      $display("[%0d] CTU tag %0d.%0d ranked, %0d blocks, %0d of %0d checked blocks so far", core_cycle, tag[5:4], tag[3:0],
-               tag_expected[tag], ranked_blocks, expected_blocks);
+      $display("[%0d] CTU tag %0d ranked, %0d blocks, %0d of %0d checked blocks so far", core_cycle,
+               6'(tag + phase_tag_base - first_tag), tag_expected[tag], ranked_blocks, expected_blocks);
     end
   endtask
 
   // reconstruction stand-in
   task automatic take_recon_beat();
     int slot;
-    slot = queue_tile_read % QUEUE_TILES;
-    watch_loop_return(slot);
     recon_beats_taken = recon_beats_taken + 1;
     last_progress_cycle = core_cycle;
+    if (inject_active) begin
+      inject_active = 1'b0;
+      inject_taken = 1'b1;
+      $display("[%0d] held return of %0s taken, %0d cycles after the new CTU's first beat", core_cycle,
+               block_name(held_info[0][0][17:0]), core_cycle - late_base_cycle);
+      if (late_target_seen) begin
+        report_error($sformatf("held return taken after the new CTU's %0s was predicted", block_name(LATE_BLOCK)));
+      end
+      return;
+    end
+    slot = queue_tile_read % QUEUE_TILES;
+    watch_loop_return(slot);
     queue_tile_read = queue_tile_read + 1;
     if (queue_last[slot]) begin
       if (queue_block_late[queue_block_read % QUEUE_BLOCKS] && late_after_start) begin
@@ -1553,6 +1842,18 @@ module lampanga_imd_tb;
     if (!late_gate_open && core_cycle >= late_gate_deadline) begin
       late_gate_open = 1'b1;
       $display("[%0d] no new CTU after the reset, returning the held-back blocks", core_cycle);
+    end
+
+    // send the held return between two blocks, ahead of the queue
+    if (inject_pending && !recon_active) begin
+      inject_pending = 1'b0;
+      inject_active = 1'b1;
+      recon_valid <= 1'b1;
+      recon_data <= held_data[0][0];
+      recon_info <= held_info[0][0];
+      recon_last <= 1'b1;
+      $display("[%0d] sending the held return of %0s", core_cycle, block_name(held_info[0][0][17:0]));
+      return;
     end
 
     // start the next block when it is due
@@ -1579,7 +1880,66 @@ module lampanga_imd_tb;
     end
   endtask
 
+  // held_beats: stop both readies after some prediction beats, then fire a fabric reset
+  task automatic step_held();
+    if (!held_run) begin
+      return;
+    end
+    case (held_state)
+      HELD_RUN: begin
+        if (held_draw == 0) begin
+          core_random = next_random(core_random);
+          held_draw = 1 + int'(core_random % 20);
+        end
+        if (phase < reset_count && phase_pred_beats >= held_draw) begin
+          held_ready = 1'b0;
+          held_count = 0;
+          held_state = HELD_STOP;
+          $display("[%0d] pred_ready and rank_ready low after %0d prediction beats of phase %0d", core_cycle,
+                   phase_pred_beats, phase);
+        end
+      end
+      HELD_STOP: begin
+        held_count = held_count + 1;
+        if ((pred_valid === 1'b1 && rank_valid === 1'b1) || held_count >= OFFER_WAIT) begin
+          if (pred_valid !== 1'b1 || rank_valid !== 1'b1) begin
+            $display("[%0d] no beat waits on %0s", core_cycle, pred_valid !== 1'b1 ? "pred_*" : "rank_*");
+          end
+          core_random = next_random(core_random);
+          held_count = 1 + int'(core_random % 20);
+          held_state = HELD_WAIT;
+        end
+      end
+      HELD_WAIT: begin
+        held_count = held_count - 1;
+        if (held_count == 0) begin
+          reset_fire = 1'b1;
+          held_state = HELD_FIRE;
+        end
+      end
+      HELD_FIRE: begin
+        if (!fabric_rst_n) begin
+          held_count = HELD_LOW_WAIT;
+          held_state = HELD_LOW;
+        end
+      end
+      default: begin
+        held_count = held_count - 1;
+        if (held_count == 0) begin
+          held_ready = 1'b1;
+          held_draw = 0;
+          held_state = HELD_RUN;
+        end
+      end
+    endcase
+  endtask
+
   task automatic drive_readies();
+    if (held_run) begin
+      pred_ready <= held_ready;
+      rank_ready <= held_ready;
+      return;
+    end
     if (!stall_run) begin
       pred_ready <= 1'b1;
       rank_ready <= 1'b1;
@@ -1701,6 +2061,16 @@ module lampanga_imd_tb;
       // go. Beats the engine sends before the reset reaches its logic belong to cut blocks.
       core_running = core_pin_previous && core_quiet_edges >= RESET_GRACE;
 
+      // close the window in which a fabric reset still lets beats through
+      if (discard_wait > 0) begin
+        discard_wait = discard_wait - 1;
+        if (discard_wait == 0) begin
+          discard_closed = 1'b1;
+          pred_held_allowed = (pred_valid === 1'b1);
+          rank_held_allowed = (rank_valid === 1'b1);
+        end
+      end
+
       // take the beats of the cycle that just ended
       if (core_reset_acted) begin
         check_core_ports();
@@ -1718,6 +2088,7 @@ module lampanga_imd_tb;
       track_core_pins();
       snapshot_core_ports();
       step_loop();
+      step_held();
       drive_recon(recon_taken);
       drive_readies();
 
@@ -1725,7 +2096,15 @@ module lampanga_imd_tb;
       // with the core idle after it has returned a bank.
       // Pause the returns before a core-side reset, so that some are still due after it.
       stand_in_paused = 1'b0;
-      if (reset_armed && !reset_fire) begin
+      if (late_run && reset_armed && !reset_fire) begin
+        // Fire once the engine is idle with the first picture's block held back, or with the
+        // phase's picture ranked and every block returned.
+        idle = (phase == 0 ? loop_held[0] : phase_ctus_ranked > 0) && !pred_open && !recon_active && !recon_valid
+               && queue_block_read == queue_block_write && pred_valid !== 1'b1 && rank_valid !== 1'b1;
+        trigger_wait = idle && core_cycle - last_progress_cycle >= SETTLE_WAIT ? trigger_wait + 1 : 0;
+        reset_fire = (trigger_wait > 0);
+      end
+      if (reset_run && reset_armed && !reset_fire) begin
         if (picture_core_done[phase]) begin
           idle = phase_ctus_ranked > 0 && stream_index == stream_hold && !s_axis_tvalid && !recon_active
                  && !recon_valid && queue_block_read == queue_block_write && pred_valid !== 1'b1;

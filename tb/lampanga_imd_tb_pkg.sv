@@ -102,6 +102,11 @@ package lampanga_imd_tb_pkg;
     return prediction ^ {16{10'h001}};
   endfunction
 
+  // steps from one CTU tag to a later one, modulo 64
+  function automatic int tag_distance(input logic [5:0] from_tag, input logic [5:0] to_tag);
+    return int'(6'(to_tag - from_tag));
+  endfunction
+
   // xorshift generator for stalls and phases
   function automatic logic [31:0] next_random(input logic [31:0] state);
     logic [31:0] value;
@@ -117,8 +122,8 @@ package lampanga_imd_tb_pkg;
   endfunction
 
   function automatic string block_name(input logic [17:0] block);
-    return $sformatf("tag %0d.%0d shape %0d at (%0d,%0d)", block[5:4], block[3:0],
-                     block_shape(block), block_x(block), block_y(block));
+    return $sformatf("tag %0d shape %0d at (%0d,%0d)", block_tag(block), block_shape(block), block_x(block),
+                     block_y(block));
   endfunction
 
 endpackage

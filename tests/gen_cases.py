@@ -139,18 +139,18 @@ def beat_line(beat):
     return format((tuser << 164) | (last << 160) | data, "042x")
 
 
-def write_case(name, stream, checked_picture, epoch, resets, note,
-               extra=None):
+def write_case(name, stream, checked_picture, resets, note, extra=None):
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
     start = time.time()
 
-    # model the checked part, from its picture start on
+    # Model the checked part from its picture start on. Its tags count from 0,
+    # and the bench adds the first tag that it sees after the last reset.
     first_beat = stream.pictures[checked_picture]
     first_ctu = sum(1 for beat in stream.beats[:first_beat]
                     if beat[0] == model.TUSER_TILE) // model.CTU_TILES
     records, ctus = model.run_picture_stream(
-        stream.beats[first_beat:], epoch=epoch, first_count=0,
+        stream.beats[first_beat:], first_tag=0,
         progress=lambda number, x, y, blocks: print(
             "  {}: CTU {} at ({}, {}), {} blocks".format(name, number, x, y,
                                                          blocks), flush=True))
@@ -167,7 +167,7 @@ def write_case(name, stream, checked_picture, epoch, resets, note,
         for record in records:
             handle.write(format(model.expect_word(record), "042x") + "\n")
         handle.write(END_BEAT + "\n")
-    meta = (len(stream.beats), len(records), stream.ctu_count, epoch,
+    meta = (len(stream.beats), len(records), stream.ctu_count, 0,
             first_ctu, resets, first_beat)
     with open(os.path.join(folder, "meta.hex"), "w") as handle:
         for word in meta:
@@ -194,14 +194,14 @@ def write_case(name, stream, checked_picture, epoch, resets, note,
 def run_workload(rng):
     stream = Stream()
     stream.picture(128, 64, 400, mixed, rng)
-    return stream, 0, 0, 0, ("Two CTUs of one 128x64 picture (gradient "
+    return stream, 0, 0, ("Two CTUs of one 128x64 picture (gradient "
                              "and edges).")
 
 
 def run_stalls(rng):
     stream = Stream()
     stream.picture(32, 32, 250, edges, rng)
-    return stream, 0, 0, 0, "One CTU of a 32x32 picture of edges."
+    return stream, 0, 0, "One CTU of a 32x32 picture of edges."
 
 
 def run_domain_resets(rng):
@@ -211,12 +211,12 @@ def run_domain_resets(rng):
     stream.picture(128, 64, 320, noise, rng)
     stream.picture(128, 8, 350, noise, rng)
     stream.picture(32, 16, 500, noise, rng)
-    return stream, 3, 3, 3, (
+    return stream, 3, 3, (
         "Picture 0 (128x64) is cut by a core reset while the core works on "
         "its first CTU, picture 1 (128x64) by a fabric reset at the same "
         "point, and picture 2 (128x8) by a fabric reset after the core has "
         "finished its first CTU and returned the bank; picture 3 (32x16, "
-        "noise) is checked, tags epoch 3 from CTU count 0.")
+        "noise) is checked.")
 
 
 def run_reset_phases(rng):
@@ -224,22 +224,22 @@ def run_reset_phases(rng):
     for number in range(6):
         stream.picture(64, 64, 300 + 50 * number, noise, rng)
     stream.picture(32, 32, 500, mixed, rng)
-    return stream, 6, 2, 6, (
+    return stream, 6, 6, (
         "Pictures 0 to 5 (64x64) are each cut by one reset; picture 6 "
-        "(32x32) is checked, tags epoch 2 from CTU count 0.")
+        "(32x32) is checked.")
 
 
 def run_edges(rng):
     stream = Stream()
     stream.picture(24, 112, 350, mixed, rng)
-    return stream, 0, 0, 0, ("One 24x112 picture, two CTUs: a right edge "
+    return stream, 0, 0, ("One 24x112 picture, two CTUs: a right edge "
                              "inside the CTU and a last row of 48 lines.")
 
 
 def run_bottom_1080(rng):
     stream = Stream()
     stream.picture(16, 120, 350, mixed, rng)
-    return stream, 0, 0, 0, ("One 16x120 picture, two CTUs, the second "
+    return stream, 0, 0, ("One 16x120 picture, two CTUs, the second "
                              "with the 56 lines of a 1080 picture's last row.")
 
 
@@ -268,7 +268,7 @@ def run_two_pictures(rng):
     for number in (1 + 99, 1 + 255):
         tuser, last, data = stream.beats[number]
         stream.beats[number] = (tuser, 1 - last, data)
-    return stream, 0, 0, 0, (
+    return stream, 0, 0, (
         "Picture 0 (72x32) with lambda 200, then 600 and 900 before its "
         "second CTU, the last one with width and height fields that are "
         "ignored, and tlast on the 100th tile of its first CTU in place of "
@@ -280,7 +280,7 @@ def run_two_pictures(rng):
 def run_wide(rng):
     stream = Stream()
     stream.picture(4096, 8, 400, mixed, rng, ctus=2)
-    return stream, 0, 0, 0, ("The first two CTUs of a 4096x8 picture; "
+    return stream, 0, 0, ("The first two CTUs of a 4096x8 picture; "
                              "the stream ends there.")
 
 
@@ -293,7 +293,7 @@ def run_narrow(rng):
     # each is read back before the entry of its older copy is reused.
     stream.picture(16, 96, 300, mixed, rng)
     stream.picture(128, 8, 300, edges, rng)
-    return stream, 0, 0, 0, ("A 16x96 picture, one CTU below the other, the "
+    return stream, 0, 0, ("A 16x96 picture, one CTU below the other, the "
                              "lower one 32 lines high, then a 128x8 picture, "
                              "two CTUs each.")
 
@@ -301,8 +301,33 @@ def run_narrow(rng):
 def run_directional(rng):
     stream = Stream()
     stream.picture(64, 32, 24, lambda width, height, rng: directional(width, height, rng, region=8), rng)
-    return stream, 0, 0, 0, ("One CTU of a 64x32 picture of regions drawn "
+    return stream, 0, 0, ("One CTU of a 64x32 picture of regions drawn "
                              "along the directions of the candidate modes.")
+
+
+def run_late_return(rng):
+    # One stream serves all three orders, which the bench picks by seed. With
+    # two resets it skips the 8x8 pictures.
+    stream = Stream()
+    first = mixed(128, 64, rng)
+    stream.picture(72, 8, 400, lambda width, height, rng: first, rng)
+    for _ in range(3):
+        stream.picture(8, 8, 300, noise, rng)
+    stream.picture(72, 8, 400, lambda width, height, rng: first, rng)
+    return stream, 4, 0, (
+        "Picture 0 (72x8, two CTUs) is cut by resets while the return of its "
+        "4x4 block at (52,4) is held back. Pictures 1 to 3 (8x8) follow the "
+        "first three of four resets in seed 3. Picture 4 repeats picture 0 and "
+        "is checked while the held return arrives.")
+
+
+def run_held_beats(rng):
+    stream = Stream()
+    for number in range(5):
+        stream.picture(64, 8, 300 + 50 * number, mixed, rng)
+    return stream, 4, 4, (
+        "Pictures 0 to 3 (64x8) are each cut by a fabric reset while a "
+        "prediction beat and a rank beat wait; picture 4 (64x8) is checked.")
 
 
 # Neighbour loop cases
@@ -395,7 +420,7 @@ def loop_cases(width, height):
         for other in waits_on(shape, order, stopped, True):
             assert shape_done[other] or order[other] == (x, y)
 
-        tag = model.make_tag(0, 0)
+        tag = model.ctu_tag(0)
         word = (model.block_info(tag, shape, x >> 2, y >> 2)
                 | (model.block_info(tag, shape, waiting[0] >> 2,
                                     waiting[1] >> 2) << 18)
@@ -417,7 +442,7 @@ def run_neighbour_loop(rng):
               "blocks ranked before the return".format(
                   case, neighbour, *model.shape_size(shape), waiting, held,
                   ranked), flush=True)
-    return stream, 0, 0, 0, (
+    return stream, 0, 0, (
         "One CTU of a 64x40 picture of edges; loop.hex holds the neighbour "
         "loop cases."), {"loop.hex": lines}
 
@@ -434,6 +459,8 @@ RUNS = {
     "narrow": run_narrow,
     "directional": run_directional,
     "neighbour_loop": run_neighbour_loop,
+    "late_return": run_late_return,
+    "held_beats": run_held_beats,
 }
 
 
@@ -449,8 +476,8 @@ def main(argv):
         # seed each run by its name so one run regenerates alone
         seed = sum(ord(char) * 31 ** number for number, char in enumerate(name))
         rng = np.random.default_rng(seed % (1 << 32))
-        stream, checked, epoch, resets, note, *extra = RUNS[name](rng)
-        write_case(name, stream, checked, epoch, resets, note, *extra)
+        stream, checked, resets, note, *extra = RUNS[name](rng)
+        write_case(name, stream, checked, resets, note, *extra)
     print("{} runs written to {} in {:.1f} s".format(len(names), CASES,
                                                     time.time() - start))
     return 0
