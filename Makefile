@@ -151,6 +151,11 @@ $(FINAL_PICTURE): $(FINAL_DEF) flow/picture.tcl
 bench:
 	bash scripts/bench.sh
 
+# Throughput of the workload at two to six lanes, two threads a build
+.PHONY: bench-lanes
+bench-lanes:
+	bash scripts/bench_lanes.sh --jobs $$(( ($(THREADS) + 1) / 2 ))
+
 # Placed setup slack by clock, against the open items
 check-placed-slack: $(PLACED_DEF)
 	python3 scripts/check_slack.py --report $(FLOW_DIR)/reports/asap7/$(TOP)/base/3_detailed_place.rpt --pending signoff/pending
@@ -227,7 +232,7 @@ clock-check-bad: $(FLOW_RESULTS)/3_place.odb
 # The project's own checks of the final layout, each run even if an earlier one fails
 check-own:
 	@failed=""; \
-	for target in scan-shift xcheck-final clock-check check-cells-final check-floorplan-final; do \
+	for target in scan-shift xcheck-final clock-check check-cells-final check-floorplan-final bench-lanes; do \
 		echo "own checks: $$target"; \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

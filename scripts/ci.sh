@@ -39,6 +39,9 @@ step cells-bad make check-cells-bad
 # Sign-off of the sources: lock, design, bench, coverage and mutants
 step function signoff run signoff/lampanga_imd.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/function
 
+# Throughput at two to six lanes
+step lanes make bench-lanes THREADS="$threads"
+
 # Synthesis and placement at full size
 step synth make synth THREADS="$threads"
 step place make place THREADS="$threads"
