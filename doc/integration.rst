@@ -116,12 +116,17 @@ testbench applies 20 cycles at power-up and two cycles for a short reset.
 A domain leaves reset once the released level has passed its three flops,
 and you can release the two resets in either order.
 
-You can reset either domain alone. The block then discards every CTU,
-returns both original banks to the fabric side and steps the reset epoch in
-the CTU tag, so that reconstructed tiles of a discarded CTU that arrive later
-are accepted and dropped. You don't need to hold back ``recon_*`` traffic of a
-discarded CTU, since it is never taken as new data. While ``core_clk`` logic
-is in reset, ``pred_valid``, ``rank_valid`` and ``recon_ready`` are low.
+You can reset either domain alone. The block then discards every CTU and
+returns both original banks to the fabric side, and the CTU tag count goes
+on, so that reconstructed tiles of a discarded CTU that arrive later are
+accepted and dropped. You don't need to hold back ``recon_*`` traffic of a
+discarded CTU, as long as it arrives before the core has started 64 CTUs
+after it. A beat that waits on ``pred_*`` or ``rank_*`` when a fabric reset
+reaches the core stays valid until it is taken. Apart from such a beat,
+``pred_valid``, ``rank_valid`` and ``recon_ready`` are low while ``core_clk``
+logic is in reset. Hold both pins low together for at least 4 core cycles
+for a reset of both domains, and keep resets of one domain at least 4 core
+cycles apart from a reset of the other.
 ``s_axis_tready`` falls at most 5 fabric cycles after ``fabric_rst_n`` falls
 and at most 4 core cycles plus 4 fabric cycles after ``core_rst_n`` falls.
 Beats accepted before it falls are discarded with the CTUs in the engine.

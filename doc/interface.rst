@@ -105,7 +105,7 @@ Predictions
 =========  =============================================================
 bits       field
 =========  =============================================================
-[5:0]      CTU tag: reset epoch in [5:4], CTU count in [3:0]
+[5:0]      CTU tag, a count of CTUs modulo 64
 [9:6]      shape index s
 [13:10]    block x within the CTU, in units of 4 luma samples
 [17:14]    block y within the CTU, in units of 4 luma samples
@@ -120,8 +120,13 @@ then rank 1, then rank 2. For each rank it sends the luma tiles, then, for
 shapes 0, 1, 2, 3, 6, 7 and 8, the Cb tiles and then the Cr tiles of the
 chroma block. A block's beats are contiguous, and ``pred_last`` marks the
 last of them. Blocks of different shapes and CTUs follow in an order that
-the scheduler chooses, and the receiver must not rely on it. The CTU count
-in the tag increments by one, modulo 16, from one CTU to the next.
+the scheduler chooses, and the receiver must not rely on it.
+
+The tag increments by one, modulo 64, from one CTU to the next. The first
+CTU after power-up or after a reset of both domains carries tag 0x00. The
+first CTU after a reset of one domain alone carries the tag after that of
+the last CTU that the core started, which can be a CTU that the reset
+discarded.
 
 Reconstruction
 --------------
@@ -129,11 +134,19 @@ Reconstruction
 ``recon_info`` has the layout of ``pred_info``. The reconstruction returns,
 for every block, the tiles of exactly one of the three finalists in the
 order in which they were sent (luma, Cb, Cr), with ``recon_last`` on the last
-beat. A block's beats are contiguous on ``recon_*``, as on ``pred_*``. The rank and mode fields name the finalist returned. Blocks can be
-returned in any order and at any time after their last prediction beat. A
-block whose tag does not match the CTU now in the engine is accepted and
-dropped. ``recon_ready`` is low while the core is in reset and may also drop
-for a few cycles while a frontier write is pending.
+beat. A block's beats are contiguous on ``recon_*``, as on ``pred_*``. The
+rank and mode fields name the finalist returned. Blocks can be returned in
+any order and at any time after their last prediction beat, as long as the
+core has not yet started the 64th CTU after the block's own. A block whose
+tag does not match the CTU now in the engine is accepted and dropped. Tags
+are counted as in Predictions: 0x00 for the first CTU after power-up or
+after a reset of both domains, and after a reset of one domain alone the tag
+after that of the last CTU that the core started.
+
+``recon_ready`` is low from at most 5 core cycles after ``core_rst_n``
+falls, or 4 fabric cycles plus 4 core cycles after ``fabric_rst_n`` falls,
+until the reset's round trip has ended, and otherwise for at most 10 cycles
+in a row while the frontier write queue is full.
 
 Ranked modes
 ------------
@@ -161,7 +174,10 @@ case                                         outcome
 recon write and neighbour read of one       A block is issued only after every neighbour block it reads has
 frontier word                                been reconstructed and written, so the read returns the new
                                              samples. Reads of unrelated words are served in either order.
-recon tile while the frontier port is busy  ``recon_ready`` drops for that cycle; the tile is taken next.
+recon tile while the frontier port is busy  ``recon_ready`` is low from at most 5 core cycles after ``core_rst_n``
+                                             falls, or 4 fabric cycles plus 4 core cycles after ``fabric_rst_n``
+                                             falls, until the reset's round trip has ended, and otherwise for at
+                                             most 10 cycles in a row while the frontier write queue is full.
 both original banks full                    ``s_axis_tready`` stays low until the core releases a bank. It rises at
                                              most 21 core cycles plus 4 fabric cycles after the core takes the last
                                              return of its CTU.
@@ -178,8 +194,15 @@ core reset alone                            Every CTU in the engine is discarded
                                              fabric side after the reset-status round trip. ``pred_valid``,
                                              ``rank_valid`` and ``recon_ready`` are low from at most 5 core
                                              cycles after ``core_rst_n`` falls.
-fabric reset alone                          Every CTU in the engine is discarded, as for a core reset. The
-                                             ingest drops beats up to the next picture start.
+fabric reset alone                          Every CTU in the engine is discarded, as for a core reset. A beat
+                                             that waits on ``pred_*`` or ``rank_*`` when the reset reaches the
+                                             core stays valid until it is taken, and no other beat of the
+                                             discarded CTUs follows it, so that block ends without
+                                             ``pred_last``. Apart from that beat, ``pred_valid``,
+                                             ``rank_valid`` and ``recon_ready`` are low from at most 4 fabric
+                                             cycles plus 4 core cycles after ``fabric_rst_n`` falls until the
+                                             round trip has ended. The ingest drops beats up to the next
+                                             picture start.
 first cycle after a reset ends              A beat offered in the first cycle in which ready is high is
                                              accepted in that cycle.
 ==========================================  =================================================================

@@ -20,7 +20,7 @@ module                      function                                          cl
 ``imd_sram_128x64``         wrapper of ``fakeram7_128x64``, gated clock       core
 ``imd_sram_orig``           wrapper of ``sram2clk_128x64``, gated clocks      both
 ``imd_ingest``              AXI4-Stream receive, configuration, tile writes   fabric
-``imd_orig_buffer``         12 SRAMs, bank hand-off, reset round trip, epoch  both
+``imd_orig_buffer``         12 SRAMs, bank hand-off, reset round trip         both
 ``imd_scheduler``           CTU sequencing, dependencies, slots, block issue  core
 ``imd_neighbour``           recon intake, frontier stores, above line,        core
                             neighbour gather, reference builder, slots
@@ -55,7 +55,6 @@ signal                 dir   width  meaning
 ``ctu_valid``          out   1      a full bank is held for the core (level)
 ``ctu_cfg``            out   56     ``ctu_cfg_t`` of that bank, stable while ``ctu_valid``
 ``ctu_release``        in    1      pulse: the core is done with the bank; ``ctu_valid`` falls
-``core_epoch``         out   2      reset epoch for tags
 ``orig_rd_en``         in    1      read a tile of the held bank
 ``orig_rd_addr``       in    8      Morton index of the tile in the CTU
 ``orig_rd_data``       out   160    data, ``ORIG_LATENCY`` (2) cycles after ``orig_rd_en``
@@ -67,7 +66,8 @@ Scheduler to neighbour path
 signal                  dir   width  meaning
 ======================  ====  =====  ==========================================================
 ``ctu_start``           s->n  1      pulse: a new CTU begins; ``ctu_cfg`` and ``ctu_tag`` valid
-``ctu_tag``             s->n  6      tag of the CTU in the engine
+``ctu_tag``             s->n  6      tag of the CTU in the engine, a count of started CTUs that
+                                     only a reset of both domains clears
 ``ctu_end``             s->n  1      pulse: every block of the CTU is reconstructed; copy the
                                      8x8 bottom row to the above line
 ``ctu_end_done``        n->s  1      pulse: above-line copy finished
@@ -257,16 +257,26 @@ Finalist unit
 -------------
 
 ``imd_finalist_issue`` walks the three finalists of a block tile by tile and
-puts the tiles on the finalist lane, at most one every ``SPACING`` (2)
-cycles because the lane has two rows. A tile is issued only against a
-credit. There are six credits, the depth of the tile buffer
-(``TILE_DEPTH``), and a credit comes back when its tile leaves the buffer
-for the port, so the buffer cannot overflow whatever the lane latency. At
-the earliest a credit comes back 14 cycles after its tile is issued (the
-issue register, the 12 cycles of the lane and the buffer), so six credits
-allow about 0.43 tiles a cycle while ``pred_ready`` is high. If you change
-the lane's rows, set ``SPACING`` to ``4 / ROWS`` and check that
-``TILE_DEPTH`` still covers the credit loop at that rate.
+puts the tiles on the finalist lane, at most one every ``SPACING`` cycles,
+which is ``4 / LANE_ROWS``. A tile is issued only against a credit, one for
+each entry of the tile buffer (``TILE_DEPTH``), and a credit comes back when
+its tile leaves the buffer for the port, so the buffer cannot overflow
+whatever the lane latency. ``imd_finalist`` sets the rows from ``LANES``:
+
+=======  ===========  =======  ============  ==========  =============  ==================
+LANES    LANE_ROWS    SPACING  lane latency  TILE_DEPTH  BLOCK_DEPTH    tiles a cycle
+=======  ===========  =======  ============  ==========  =============  ==================
+1        2            2        12            6           4              about 0.43
+2 to 6   4            1        11            16          6              1
+=======  ===========  =======  ============  ==========  =============  ==================
+
+A credit comes back at the earliest 2 cycles after the lane's latency,
+which is 14 cycles at two rows and 13 at four, so 16 credits keep a
+four-row lane full. A 4x4 block of three tiles holds its block entry for
+about 16 cycles, hence six block entries. The four-row lane is needed from
+two lanes up: at two lanes a two-row lane holds the reference slots long
+enough to stall the search (60,508 cycles a CTU against the goal of 54,048,
+and 53,195 with four rows, run ``lanes-1``).
 
 Cost lane
 ---------

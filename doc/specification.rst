@@ -230,11 +230,12 @@ each tile, and for PDPC the opposite-side samples of the tile's rows or
 columns.
 
 The finalists are predicted again by a finalist lane of their own, which
-does luma with the 4-tap filter and chroma with the 2-tap filter. Its back
-end works on two rows of a tile a cycle, so it takes a tile every other
-cycle, and with up to six tiles in flight it gives about 0.43 tiles a cycle
-while ``pred_ready`` is high, against the 0.14 that the finalists of a CTU
-need on average. This
+does luma with the 4-tap filter and chroma with the 2-tap filter. At one
+lane its back end works on two rows of a tile a cycle, so it takes a tile
+every other cycle, and with up to six tiles in flight it gives about 0.43
+tiles a cycle while ``pred_ready`` is high, against the 0.14 that the
+finalists of a CTU need on average. From two lanes up it has four rows and
+16 tiles in flight, and takes a tile every cycle. This
 departs from the plan of re-predicting luma finalists on the search lanes
 and is covered in the design review: the search lanes then carry only the
 93,184 search items of a CTU.
@@ -284,8 +285,9 @@ total                                       30,215      142,971
 The limits allow 160,000 cells.
 The search lane predicts one tile a cycle with the full 16-sample datapath,
 since the search items fill it in almost every cycle. The finalist lane
-predicts two rows a cycle, a tile every other cycle (about 0.43 tiles a
-cycle against the 0.14 that the finalists of a CTU need on average).
+predicts two rows a cycle at one lane, a tile every other cycle (about 0.43
+tiles a cycle against the 0.14 that the finalists of a CTU need on
+average), and four rows from two lanes up.
 
 Throughput
 ----------
@@ -385,10 +387,19 @@ original banks to the fabric side. The bank hand-off restarts only after each
 side's reset status has made a round trip through the other domain, and both
 toggle pairs are cleared inside that window. After either reset the ingest
 accepts beats and drops them up to the next picture-start configuration beat.
-The CTU tag carries a two-bit reset epoch held in both domains; after a reset
-of one domain, both adopt the surviving domain's epoch plus one during the
-round trip, so a late reconstruction of a discarded CTU never matches a new
-tag.
+The CTU tag is a six-bit count, modulo 64, of the CTUs that the core has
+started. A reset of one domain alone leaves the count as it stands, so the
+first CTU after it takes the tag after that of the last CTU started, and a
+late reconstruction of a discarded CTU matches no CTU until 64 have started
+after it. Only a reset of both domains returns the count to 0. A core_clk
+synchroniser on ``fabric_rst_n`` tells the count when both pins are low, so
+pins that are low together for at least 4 core cycles count as a reset of
+both domains, and pins whose low periods are at least 4 core cycles apart
+count as two resets of one domain.
+
+The port registers of ``pred_*`` and ``rank_*`` are reset by ``core_rst_n``
+alone. A beat that waits on either port when a reset of the fabric domain
+reaches the core stays valid with its data until it is taken.
 
 Floorplan
 ---------

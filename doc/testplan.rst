@@ -29,8 +29,9 @@ names itself in each folder's ``README`` line. Each folder holds:
 
 ``meta.hex``
     Words of 32 bits: the number of stream beats, the number of expected
-    blocks, the number of CTUs, and the tag epoch that the first checked CTU
-    carries.
+    blocks, the number of CTUs, and the tag of the first checked CTU counted
+    from the checked picture (0), since the bench learns the tag that the
+    picture starts at from its first beat.
 
 ``loop.hex``
     Only in the ``neighbour_loop`` folder. One case a line, 16 hex digits:
@@ -82,7 +83,21 @@ run                 what it shows
                     passes whatever the figure, because the sign-off command takes no
                     figure from a failing run and runs no coverage or mutants while one
                     run fails
+``late_return``     a 72x8 picture whose 4x4 block at (52,4) is held back, then resets of one
+                    domain (seed 1 the core then the fabric 4 to 14 core cycles later, seed 2
+                    the reverse, seed 3 four resets with an 8x8 picture between them) and the
+                    picture again, into whose first CTU the held return is sent before its
+                    own (52,4) is predicted; the return must be dropped and the picture must
+                    match the model
+``held_beats``      a 64x8 picture with ``pred_ready`` and ``rank_ready`` dropped after 1 to 20
+                    beats, a fabric reset 1 to 20 cycles later and ready held low for 100
+                    cycles; each waiting beat must stay until taken and no other beat of the
+                    discarded CTU may follow
 ==================  ==============================================================================
+
+``make bench-lanes`` builds the bench at two to six lanes and runs the
+workload at each. It holds ``ctu_cycles`` to the specification's formula and
+fails on a miss that ``signoff/pending`` does not list.
 
 Pictures are kept small, and most CTUs are only partly inside their picture,
 because the whole bench must run in under 40 seconds. A CTU takes about
