@@ -136,9 +136,12 @@ Changes made during design
    * - CTU tags repeat after a reset, so a late reconstruction of a discarded
        CTU could match the new CTU's tag.
      - serious
-     - A two-bit reset epoch in the tag, kept in both domains; after a reset of
-       one domain both adopt the surviving epoch plus one.
-     - ``domain_resets`` run with returns delayed past the new CTU's start.
+     - The tag is a six-bit count of started CTUs that a reset of one domain
+       leaves alone and only a reset of both domains clears. A return must
+       come before the core starts the 64th CTU after its own.
+     - ``domain_resets`` run with returns delayed past the new CTU's start;
+       ``late_return`` runs with a held return sent into a new CTU after
+       two and four resets of one domain.
    * - The neighbour's mode for the MPM list could be read as the ranker's
        first choice or as the returned finalist's mode.
      - serious

@@ -200,7 +200,8 @@ The test command is:
     make ci
 
 It runs the model's tests, the approved-cell list and its failing case,
-`signoff run --only lock,design,bench,coverage,mutants`, synthesis, placement,
+`signoff run --only lock,design,bench,coverage,mutants`, the workload at two
+to six lanes (`make bench-lanes`), synthesis, placement,
 clock tree, routing, fill and GDS at full size with scan, the cell, floorplan,
 slack and router-violation checks with their failing cases, the clock check
 at SS, TT and FF with its failing case, the layout picture,
@@ -222,9 +223,10 @@ that is met, so that its row goes.
 `make signoff` builds the final layout, runs the whole `signoff run` on it
 (with `--record`, which writes `runs/signoff.csv`) and then the project's own
 checks (`make check-own`: scan shift simulation,
-four-state reset check, clock check, approved cells and floorplan). Other
+four-state reset check, clock check, approved cells, floorplan and the
+workload at two to six lanes). Other
 targets: `make synth`, `make place`, `make cts`, `make route`, `make final`,
-`make bench`, `make check-floorplan`, `make check-cells`, `make early`,
+`make bench`, `make bench-lanes`, `make check-floorplan`, `make check-cells`, `make early`,
 `make equivalence`, `make picture-final`, `make views` (block LEF, Liberty at
 SS, TT and FF, netlist, SPEF, constraints and GDS in `build/views`) and
 `make check-views`. Unit benches have their own scripts
