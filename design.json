@@ -94,17 +94,13 @@
       "+test=stalls",
       "+test=domain_resets",
       "+test=reset_phases",
-      "+test=reset_phases +seed=2",
       "+test=edges",
-      "+test=bottom_1080",
       "+test=two_pictures",
       "+test=wide",
       "+test=narrow",
       "+test=directional",
       "+test=neighbour_loop",
       "+test=late_return",
-      "+test=late_return +seed=2",
-      "+test=late_return +seed=3",
       "+test=held_beats"
     ]
   },

@@ -95,6 +95,11 @@ run                 what it shows
                     discarded CTU may follow
 ==================  ==============================================================================
 
+The sign-off command takes at most twelve runs, so its list in
+``design.json`` leaves out ``reset_phases`` with seed 2, ``bottom_1080`` and
+``late_return`` with seeds 2 and 3. ``make bench`` runs all sixteen, and CI
+runs it as a step of its own.
+
 ``make bench-lanes`` builds the bench at two to six lanes and runs the
 workload at each. It holds ``ctu_cycles`` to the specification's formula and
 fails on a miss that ``signoff/pending`` does not list.

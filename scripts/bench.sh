@@ -5,6 +5,8 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
+# The sign-off takes at most twelve runs, so design.json leaves out reset_phases seed 2,
+# bottom_1080 and late_return seeds 2 and 3, which only this script runs.
 runs=(
   "+test=workload"
   "+test=stalls"

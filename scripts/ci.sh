@@ -39,6 +39,9 @@ step cells-bad make check-cells-bad
 # Sign-off of the sources: lock, design, bench, coverage and mutants
 step function signoff run signoff/lampanga_imd.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/function
 
+# All runs of the bench, four more than the sign-off's twelve
+step bench make bench
+
 # Throughput at two to six lanes
 step lanes make bench-lanes THREADS="$threads"
 

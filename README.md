@@ -200,8 +200,9 @@ The test command is:
     make ci
 
 It runs the model's tests, the approved-cell list and its failing case,
-`signoff run --only lock,design,bench,coverage,mutants`, the workload at two
-to six lanes (`make bench-lanes`), synthesis, placement,
+`signoff run --only lock,design,bench,coverage,mutants` (twelve bench runs,
+the command's limit), all sixteen bench runs (`make bench`), the workload at
+two to six lanes (`make bench-lanes`), synthesis, placement,
 clock tree, routing, fill and GDS at full size with scan, the cell, floorplan,
 slack and router-violation checks with their failing cases, the clock check
 at SS, TT and FF with its failing case, the layout picture,
