@@ -66,6 +66,6 @@ final-10     707d576, clean checkout     GDS                                    
 full-8       707d576, layout final-10    whole sign-off: OPEN (loop goal)                                                                            ``signoff.rst``
 mutants-7    707d576, in full-8          sources: 28 of 30, 18 of 20 caught                                                                          ``mutants.rst``
 assert-1     2e3805a, loop run fails     bench FAIL, coverage and mutants stop                                                                       ``neighbour_loop.rst``
-final-11     RTL of 625b790 (tree)       GDS                                    +5.0 (+261.8)   0         4.2        2,938     0         34,422 um2  ``resets_and_lanes.rst``
+final-11     RTL of 625b790 (tree)       GDS                                    +5.0 (+261.8)   0         4.2        1,396     0         34,422 um2  ``resets_and_lanes.rst``
 lanes-1      d46d427, 2 to 6 lanes       bench: ctu_cycles 53,195 to 28,534                                                                          ``resets_and_lanes.rst``
 ===========  ==========================  =====================================  ==============  ========  =========  ========  ========  ==========  ====================

@@ -89,7 +89,8 @@ core_clk setup before route ECO    -1.5 ps             -5.6 ps
 core_clk setup, final              +3.1 ps             +5.0 ps
 fabric_clk setup, final            +258.1 ps           +261.8 ps
 hold, final                        +8.0 ps             +4.2 ps
-overflow before detailed routing   1,840               2,938
+overflow after the first route     3,620               2,938
+overflow before detailed routing   1,840               1,396
 router violations                  0                   0
 placed utilisation                 67.2%               65.0%
 design area                        34,763 um2          34,422 um2
