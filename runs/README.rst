@@ -68,4 +68,7 @@ mutants-7    707d576, in full-8          sources: 28 of 30, 18 of 20 caught     
 assert-1     2e3805a, loop run fails     bench FAIL, coverage and mutants stop                                                                       ``neighbour_loop.rst``
 final-11     RTL of 625b790 (tree)       GDS                                    +5.0 (+261.8)   0         4.2        1,396     0         34,422 um2  ``resets_and_lanes.rst``
 lanes-1      d46d427, 2 to 6 lanes       bench: ctu_cycles 53,195 to 28,534                                                                          ``resets_and_lanes.rst``
+final-12     10c29fa, clean checkout     GDS                                    +5.0 (+261.8)   0         4.2        1,396     0         34,422 um2  ``signoff.rst``
+full-9       10c29fa, layout final-12    whole sign-off: OPEN (loop goal)                                                                            ``signoff.rst``
+mutants-8    10c29fa, in full-9          sources: 27 of 30, 18 of 20 caught                                                                          ``mutants.rst``
 ===========  ==========================  =====================================  ==============  ========  =========  ========  ========  ==========  ====================

@@ -264,3 +264,24 @@ equivalent) and 18 of 20 in control logic. Its survivors are the four read
 above: ``imd_neighbour_ref.sv:97`` and ``imd_pred_lane_window.sv:111`` over
 all modules, ``imd_scheduler.sv:259`` and ``imd_scheduler_shape.sv:178`` in
 control logic.
+
+Run mutants-8
+-------------
+
+The mutation check of the whole sign-off run ``full-9`` (a clean checkout
+of commit ``10c29fa``) drew its mutants from the RTL with the mend of the
+three faults and caught 27 of 30 over all modules (4 others proved
+equivalent) and 18 of 20 in control logic. The four survivors read above
+stay (``imd_neighbour_ref.sv:97`` and ``imd_pred_lane_window.sv:111`` over
+all modules, ``imd_scheduler.sv:268``, before ``:259``, and
+``imd_scheduler_shape.sv:178`` in control logic). One is new:
+
+* ``imd_finalist.sv:250``: ``rst`` stuck at 0 in ``!rst`` of the term that
+  loads ``pred_last`` while the port is free. The mutant loads the skid or
+  beat flag into ``pred_last`` during the internal reset, where the design
+  loads 0. In those cycles ``pred_valid`` is loaded with 0 by the same
+  condition, and the first load after the reset sets ``pred_valid`` and
+  ``pred_last`` together. So the mutant differs only in ``pred_last`` while
+  ``pred_valid`` is low, which the interface leaves undefined and no check
+  at the ports can see. It stays listed as a survivor.
+

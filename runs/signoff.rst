@@ -6,6 +6,95 @@ final layout of ``make final`` (DEF and GDS), the synthesized netlist, both
 modes (``func`` and ``shift``) and the SS, TT and FF corners. Times are the
 command's, from its start.
 
+Run full-9
+----------
+
+Run full-9 is the sign-off of main with the mend of three RTL faults
+(``runs/resets_and_lanes.rst``). ``make signoff THREADS=8 SIGNOFF_JOBS=4``
+ran from a clean checkout of commit ``10c29fa`` (the RTL of ``625b790``) in
+a folder beside the locked limits. It rebuilt the layout as run
+``final-12`` in about 10 minutes, synthesis included, with the figures of
+run ``final-11`` to the last digit (route ECO: 30 cells to SLVT, setup -5.6
+to +5.0 ps, hold +4.2 ps, fabric_clk setup +261.8 ps, 2,938 overflowed
+tracks after the first global route and 1,396 before detailed routing),
+started the whole run at 21:03 and ended at 23:53 with **SIGNOFF OPEN**::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 113 s
+    PASS  structure    7 of 7 items passed, 147 s
+    PASS  placement    4 of 4 items passed, 164 s
+    PASS  bench        16 of 16 items passed, 285 s
+    PASS  coverage     3 of 3 items passed, 341 s
+    PASS  crossings    6 of 6 items passed, 366 s
+    PASS  grid         7 of 7 items passed, 391 s
+    PASS  lvs          7 of 7 items passed, 1182 s
+    PASS  equiv        6 of 6 items passed, 1267 s
+    PASS  electrical   13 of 13 items passed, 2929 s
+    PASS  parasitics   3 of 3 items passed, 2942 s
+    PASS  slack        36 of 36 items passed, 2956 s
+    PASS  corners      11 of 11 items passed, 2957 s
+    PASS  power        4 of 4 items passed, 4872 s
+    PASS  ir           2 of 2 items passed, 5404 s
+    PASS  rtl          7 of 7 items passed, 5868 s
+    PASS  macros       15 of 15 items passed, 6225 s
+    PASS  exceptions   3 of 3 items passed, 7516 s
+    PASS  constrained  19 of 19 items passed, 7519 s
+    PASS  clocks       16 of 16 items passed, 7520 s
+    PASS  sdc          21 of 21 items passed, 7541 s
+    PASS  routing      6 of 6 items passed, 8328 s
+    PASS  gatesim      24 of 24 items passed, 8442 s
+    PASS  drc          3 of 3 items passed, 9813 s
+    PASS  mutants      2 of 2 items passed, 10230 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        5 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN lampanga_imd (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The open item is the limits' goal on the neighbour loop, 21 cycles against
+10, as in full-8. The mend leaves the loop as it was.
+
+Worst slack in the command's timing reports (ns), with its extracted
+parasitics and 5% derates; paths through the SRAMs rest on their typical
+views and are estimates:
+
+======  ======  ==========  ==========
+mode    corner  setup       hold
+======  ======  ==========  ==========
+func    SS      +0.0106     +0.0233
+func    TT      +0.1568     +0.0140
+func    FF      +0.2039     +0.0038
+shift   SS      +7.1660     +0.0233
+shift   TT      +7.2720     +0.0140
+shift   FF      +7.3281     +0.0038
+======  ======  ==========  ==========
+
+The static IR drop is 1.08% (7.57 mV) on VDD and 1.49% (10.5 mV) on VSS,
+against 3%. The workload's power at 714 ps is 111.7 mW at the typical
+corner: 20.8 mW in the clock tree, 29.7 mW in the registers, 12.5 mW in
+combinational cells and 48.6 mW in the SRAMs, which are estimates. Coverage
+is 99.6% of lines (3,011 of 3,024) and 99.0% of branches (1,192 of 1,204).
+The mutation check (run ``mutants-8`` in ``runs/mutants.rst``) caught 27 of
+30 over all modules and 18 of 20 in control logic. DRC ran the flow's deck
+on a draw of 111 of the die's 551 windows, with no rule beyond the stock
+list (73,548 markers in 14 rules that stock blocks break too are not
+judged), so windows of the die stay unchecked. The equivalence of the
+routed netlist to the RTL rests on 20,000 random cycles for 34 of 86,259
+compare points (registers of the finalist lane's projection), as the
+command notes. The clocks group measured a core_clk skew of 28.2 ps and
+port registers within 8.8 ps of their mean.
+
+The project's own checks then ran: the scan shift simulation (32 of 32
+chains, 27,710 flops), the four-state reset check on the RTL and the routed
+netlist, the clock check at SS, TT and FF (core_clk insertion 276.0, 211.9
+and 178.8 ps, skew 37.8, 32.0 and 29.0 ps, port spread 7.8, 9.0 and 10.0
+ps), the approved cells (SLVT 14.9% of the routed logic cells) and the
+floorplan, and the workload at two to six lanes (53,195 cycles at two lanes, met; three to six missed and listed). All passed (``own checks: all passed``, exit 0).
+
 Run full-8
 ----------
 

@@ -8,62 +8,58 @@ to partition decision, and sends the finalists' predictions, chroma included,
 to the reconstruction block. It is one flat level, `lampanga_imd`, on ASAP7
 with the yield-approved cell list, at a 1.4 GHz core clock, with 30 SRAMs.
 
-![Routed layout](runs/layout.png)
+![Routed layout](runs/layout_final12.png)
 
-The picture shows the released layout, run `final-9` of release 1.0 (the
-same picture as run `final-8`, byte for byte): the twelve two-clock
-original SRAMs in two columns at the west, the ten above-line SRAMs in five
-N/FN pairs along the north, and the eight recon stores at the east edge.
+The picture shows the routed layout of main, run `final-12`: the twelve
+two-clock original SRAMs in two columns at the west, the ten above-line
+SRAMs in five N/FN pairs along the north, and the eight recon stores at the
+east edge. Release 1.0's layout is `runs/layout.png`.
 
 ## Results
 
-The table gives two layouts, and neither is signed off: both whole runs end
-SIGNOFF OPEN on the neighbour-loop goal alone. Release 1.0 is commit
-`62b25d4` (layout `final-9`, whole sign-off run `full-7`). Main holds the
-neighbour-loop change since; a clean checkout of commit `707d576` was
-rebuilt and taken through the whole sign-off run (layout `final-10`, run
-`full-8`). Each figure comes from the run that its column or row names.
+The table gives two layouts, and neither is signed off. Release 1.0 is
+commit `62b25d4` (layout `final-9`, whole sign-off run `full-7`). Main
+holds the neighbour-loop change since and the mend of three RTL faults
+(late returns after resets, waiting beats withdrawn by a fabric reset, the
+finalist lane at two to six lanes). A clean checkout of commit `10c29fa`
+was rebuilt and taken through the whole sign-off (layout `final-12`, run
+`full-9`). Each figure comes from the run that its column or row names.
 
-| Target | Limit | Release 1.0, `final-9` / `full-7` | Main, `final-10` / `full-8` |
+| Target | Limit | Release 1.0, `final-9` / `full-7` | Main, `final-12` / `full-9` |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 groups passed, open: goals (neighbour loop) | SIGNOFF OPEN, 27 groups passed, open: goals (neighbour loop) |
-| Prediction | H.266 8.4.5 with PDPC, luma and chroma | lane unit bench 12,012 of 12,012 tiles at 4, 2 and 1 rows; 12 top-level runs on cases from the model with PDPC (`pdpc-1`, `narrow-1`) | the same lanes (the loop change leaves them alone); 12 of 12 top-level runs |
-| Function: bench, 12 runs | BENCH PASS | 12 of 12 pass (16 of 16 items; 59 s, over the command's 40 s note) | 12 of 12 pass (16 of 16 items; 57 s, over the 40 s note) |
-| Throughput, `ctu_cycles` | at most 103,936 / lanes + 2,080 = 106,016 | 100,334 at 1 lane | 100,126 at 1 lane |
-| Neighbour loop | 10 cycles | 26, the worst of eight cases at 23 to 26 (open) | 21, the worst of eight cases at 19 to 21 (open, after three attempts, `runs/neighbour_loop.rst`) |
+| Prediction | H.266 8.4.5 with PDPC, luma and chroma | lane unit bench 12,012 of 12,012 tiles at 4, 2 and 1 rows; 12 top-level runs on cases from the model with PDPC (`pdpc-1`, `narrow-1`) | the same lanes; 16 of 16 top-level runs (`make bench`), 12 of them in the sign-off |
+| Function: bench | BENCH PASS | 12 of 12 pass (16 of 16 items; 59 s, over the command's 40 s note) | 12 of 12 pass (16 of 16 items; 57 s, over the 40 s note) |
+| Throughput, `ctu_cycles` | at most 103,936 / lanes + 2,080 (106,016 at 1 lane) | 100,334 at 1 lane | 100,126 at 1 lane; 53,195 at 2 (met), 39,376 / 33,722 / 31,305 / 28,534 at 3 to 6 (open, run `lanes-1`) |
+| Neighbour loop | 10 cycles | 26, the worst of eight cases at 23 to 26 (open) | 21 (open, after three attempts, `runs/neighbour_loop.rst`) |
 | Lanes | 2 to 6, or fewer where sign-off can't hold the size | 1 (below the range, see the specification's Size; `runs/lanes.rst`) | 1 |
-| Setup, flow's report | met | core_clk +5.6 ps after the route ECO (-0.6 ps before), fabric_clk +229.2 ps | core_clk +3.1 ps after the route ECO (-1.5 ps before), fabric_clk +258.1 ps |
-| Hold, flow's report | met | +3.6 ps (both clocks) | +8.0 ps (both clocks) |
-| Sign-off setup, func, SS / TT / FF | met | +9.5 / +155.4 / +202.3 ps | +9.9 / +130.4 / +182.3 ps |
-| Sign-off hold, func, SS / TT / FF | met | +20.0 / +10.4 / +1.3 ps | +22.9 / +14.1 / +8.7 ps |
-| Sign-off setup, shift, SS / TT / FF | met | +7,153.9 / +7,264.0 / +7,324.2 ps (hold as func) | +7,200.5 / +7,283.4 / +7,330.0 ps (hold as func) |
-| core_clk insertion delay, SS / TT / FF | at most 380 ps at SS | 271.2 / 207.8 / 174.9 ps | 274.7 / 207.4 / 173.5 ps |
-| core_clk skew, SS / TT / FF | at most 60 ps at SS | 29.5 / 27.6 / 28.2 ps | 30.2 / 25.3 / 24.5 ps |
-| Port registers' spread, SS / TT / FF | within 25 ps of the mean | 10.0 / 7.7 / 6.9 ps | 12.3 / 10.1 / 8.9 ps |
-| Global routing overflow | none before detailed routing | 1,887 tracks (3,742 after the first route; open) | 1,840 tracks (3,620; open, `runs/overflow.rst`) |
+| Setup, flow's report | met | core_clk +5.6 ps after the route ECO (-0.6 ps before), fabric_clk +229.2 ps | core_clk +5.0 ps after the route ECO (-5.6 ps before), fabric_clk +261.8 ps |
+| Hold, flow's report | met | +3.6 ps (both clocks) | +4.2 ps |
+| Sign-off setup, func, SS / TT / FF | met | +9.5 / +155.4 / +202.3 ps | +10.6 / +156.8 / +203.9 ps |
+| Sign-off hold, func, SS / TT / FF | met | +20.0 / +10.4 / +1.3 ps | +23.3 / +14.0 / +3.8 ps |
+| Sign-off setup, shift, SS / TT / FF | met | +7,153.9 / +7,264.0 / +7,324.2 ps (hold as func) | +7,166.0 / +7,272.0 / +7,328.1 ps (hold as func) |
+| Clocks (16 items: insertion, skew, port spread) | at most 380 ps insertion and 60 ps skew at SS, ports within 25 ps | core_clk 271.2 ps insertion and 29.5 ps skew at SS, ports 10.0 ps | 16 of 16: core_clk 252.6 ps mean arrival at the port registers and 28.2 ps skew at SS, ports within 8.8 ps of their mean; own clock check: insertion 276.0 / 211.9 / 178.8 ps and skew 37.8 / 32.0 / 29.0 ps at SS / TT / FF, port spread 7.8 / 9.0 / 10.0 ps |
+| Global routing overflow | none before detailed routing | 1,887 tracks (3,742 after the first route; open) | 1,396 tracks (2,938 after the first route; open, `runs/overflow.rst`) |
 | Router violations | none | 0 | 0 |
-| Static IR drop, per rail | at most 3% | VDD 1.07% (7.5 mV), VSS 1.43% (10.0 mV) | VDD 1.01% (7.1 mV), VSS 1.52% (10.6 mV) |
+| Static IR drop, per rail | at most 3% | VDD 1.07% (7.5 mV), VSS 1.43% (10.0 mV) | VDD 1.08% (7.6 mV), VSS 1.49% (10.5 mV) |
 | LVS | clean | passes (7 of 7 items; no deck for devices, metal traced to every pin) | passes (7 of 7) |
-| DRC | no class beyond a stock block's | passes on 111 of 551 windows (75,693 markers in 15 stock rules, not judged) | passes on 111 of 551 windows (73,585 markers in 14 stock rules) |
-| SLVT share | at most 25%, none sequential | 15.1% routed, 17.3% synthesized, none sequential | 13.9% routed, 18.8% synthesized, none sequential |
-| Off-list instances | none | none in the synthesized, placed and routed netlists and DEFs | none |
-| Outline | 1.5:1, 56% start utilisation | 283.500 x 189.000 um (the limits' die-area goal); 59.6% at the start, 67.0% routed (open) | the same outline; 67.2% routed (open) |
+| DRC | no class beyond a stock block's | passes on 111 of 551 windows (75,693 markers in 15 stock rules, not judged) | passes on 111 of 551 windows (73,548 markers in 14 stock rules) |
+| Off-list instances | none | none in the synthesized, placed and routed netlists and DEFs | none (`make check-own`); SLVT 14.9% of the routed logic cells |
+| Outline | 1.5:1, 56% start utilisation | 283.500 x 189.000 um (the limits' die-area goal); 59.6% at the start, 67.0% routed (open) | the same outline; 59.6% at the start, 65.0% placed (open) |
 | Scan | 32 chains, full scan | shift simulation 32 of 32 chains (27,682 flops) on the routed netlist | 32 of 32 chains (27,710 flops) |
 | Reset, four-state | no unknown control output | passes on RTL and routed netlist | passes on RTL and routed netlist |
-| Equivalence, routed netlist | proved | equal to the RTL in functional mode (6 of 6 items; 36 compare points by random cycles only); glitches and crossings unchecked | the same (36 of 86,256 compare points by random cycles only) |
-| Coverage | 90% of lines and branches | lines 99.4%, branches 98.8% | lines 99.4% (3,008 of 3,025), branches 98.8% (1,195 of 1,209) |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | 28 of 30 / 18 of 20 (`mutants-7`, `runs/mutants.rst`) |
-| Power, workload at 714 ps | reported | 110.9 mW at TT (62.2 mW of cells, 48.6 mW of SRAMs, an estimate) | 112.7 mW at TT (64.1 mW of cells, 48.6 mW of SRAMs) |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS | built and checked (`make views check-views`; sizes in `runs/release.rst`) | built and checked on `final-10` from the same checkout (`make views check-views`: all views pass); not released |
+| Equivalence, routed netlist | proved | equal to the RTL in functional mode (6 of 6 items; 36 compare points by random cycles only); glitches and crossings unchecked | the same (34 of 86,259 compare points by random cycles only) |
+| Coverage | 90% of lines and branches | lines 99.4%, branches 98.8% | lines 99.6% (3,011 of 3,024), branches 99.0% (1,192 of 1,204) |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | 27 of 30 / 18 of 20 (`runs/mutants.rst`) |
+| Power, workload at 714 ps | reported | 110.9 mW at TT (62.2 mW of cells, 48.6 mW of SRAMs, an estimate) | 111.7 mW at TT (63.1 mW of cells, 48.6 mW of SRAMs, an estimate) |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS | built and checked (`make views check-views`; sizes in `runs/release.rst`) | built and checked by CI from a clean checkout of `10c29fa` (23 of 23 steps); not released |
 
 The requirements estimate the size; the specification's Size section
 corrects the plan for one lane with PDPC:
 
-| Size | Requirements' estimate | Corrected plan | Release 1.0 (`final-9`) | Main (`final-10`) |
+| Size | Requirements' estimate | Corrected plan | Release 1.0 (`final-9`) | Main (`final-12`) |
 |---|---|---|---|---|
-| Placed logic cells | about 80,000 instances | about 143,000 | 142,332 (clock tree included) | 142,971 |
-| Synthesized cells | | about 126,000 | 125,252 | 126,133 |
-| Taps | | 4,400 | 4,393 | 4,393 |
+| Synthesized cells | | about 126,000 | 125,252 | 125,341 |
 | SRAMs | 30 | 30 | 30 | 30 |
 
 ## Release 1.0
@@ -109,10 +105,21 @@ open) and the project's own checks (all passed, exit 0); `runs/signoff.rst`
 has the record. Main is not released: release 1.0 and its views stay those
 of `62b25d4`.
 
-![Routed layout of main](runs/layout_final10.png)
-
-The picture is the routed layout of run `final-10`, with the macros where
-release 1.0 has them.
+Main then mended three RTL faults in one change (commits `625b790` to
+`d46d427`, `runs/resets_and_lanes.rst`). The CTU tag is now a count of
+started CTUs that only a reset of both domains clears, so a late return of a
+discarded CTU is dropped after any sequence of resets of one domain. The
+port registers of `pred_*` and `rank_*` hold a waiting beat through a
+fabric reset. The finalist lane has four rows and 16 credits from two lanes
+up. New bench runs (`late_return`, `held_beats`) and `make bench-lanes` fail
+on the RTL before the mend and pass on it, except the throughput at three to
+six lanes, which stays open (Open items). From a clean checkout of commit
+`10c29fa`, `make signoff` rebuilt the layout (run `final-12`, the figures of
+run `final-11` to the last digit) and ran the whole sign-off (run `full-9`:
+SIGNOFF OPEN, 27 groups passed, the neighbour-loop goal alone open), then
+the project's own checks (`runs/signoff.rst`). No ECO script or patch became
+unused: the route ECO stage (`flow/route_eco.tcl`) is part of the flow and
+ran on the new layout.
 
 The RTL was frozen at commit `a165c02`. Since then it changed where sign-off
 runs or the specification called for it: `0aea898` after a failing
@@ -125,20 +132,21 @@ before the release, and the loop attempts after it.
 
 In short (the figures are in `signoff/pending`):
 
-- Three RTL faults are known and not yet mended, so the layout and sign-off
-  figures above are of a design that has them. A late return of a
-  discarded CTU can be taken as new data after two overlapping resets of
-  one domain or four spaced ones, because the CTU count restarts and the
-  two-bit reset epoch wraps (the specification's Clocks, resets and modes
-  still claims otherwise). A reset of the fabric domain alone withdraws a
-  `pred_*` or `rank_*` beat that is waiting for ready. The finalist lane
-  (two rows, six credits) takes about 0.43 tiles a cycle, enough at one
-  lane but short of the throughput goal from four lanes up.
-- The interface does not yet bound how long `recon_ready` can stay low
-  while the frontier write queue is full.
-
+- Throughput from three lanes up misses the specification's formula. The
+  finalist lane now has four rows and 16 credits from two lanes up and no
+  longer holds the search back, which meets the goal at two lanes (53,195
+  cycles against 54,048, run `lanes-1`). At three to six lanes the search
+  issue is the limit (39,376, 33,722, 31,305 and 28,534 cycles against
+  36,725, 28,064, 22,867 and 19,402), because it keeps a block on the lanes
+  for all of its rounds, and a ready block then waits for those rounds, for
+  a reference slot and for its gather. The figures are within 2% of the cycle
+  model's block-at-a-time schedule. Meeting the goal needs rounds of several
+  blocks interleaved on the lanes and a shorter neighbour wait, a redesign
+  of the search issue and the scheduler that was not attempted
+  (`runs/resets_and_lanes.rst`). The design is built at one lane, where the
+  goal is met.
 - The neighbour loop takes 26 cycles at release 1.0 and 21 on main (run
-  `full-8`), against 10 (bench run `neighbour_loop`, judged by the limits'
+  `full-9`), against 10 (bench run `neighbour_loop`, judged by the limits'
   goal). Three attempts, now merged, moved the recon report, the gather's
   build and the block's issue earlier (`runs/neighbour_loop.rst`). From the
   build to the first predicted tile now takes the 9 cycles that the lane
@@ -154,22 +162,19 @@ In short (the figures are in `signoff/pending`):
   lane's front end. The bench run itself passes at any figure and the
   limits' goal judges it, because a run that failed above 10 lost the
   figure and stopped coverage and mutants (run `assert-1`).
-- The global router ends with 1,887 overflowed tracks before detailed
-  routing at release 1.0 and 1,840 on main (run `final-10`), mostly M6 over
-  the reference builder and the window cuts. Three structural attempts
-  (halved rail stacks, density caps over the reference builder, clock wires
-  from M2) did not lower it (`runs/overflow.rst`); the cause left is the
-  wiring of the reference path itself. The detailed router finishes with no
-  violation.
-- The flow's placed report misses core_clk setup by 40.6 ps at release 1.0
-  and 343.2 ps on main, before the repairs of the clock-tree and routing
-  steps, which close it.
-- Utilisation is 59.6% at the start and 67.0% routed at release 1.0 (67.2%
-  on main), against 56% and the floorplan check's 64%, since PDPC grew the
-  netlist inside the outline that the limits freeze.
-- The synthesized count (125,252 at release 1.0, 126,133 on main) is above
+- The global router ends with 1,396 overflowed tracks before detailed
+  routing on main (run `final-12`; 1,840 in `final-10`, 1,887 at release
+  1.0), mostly M6 over the reference builder and the window cuts. Three
+  structural attempts (halved rail stacks, density caps over the reference
+  builder, clock wires from M2) did not lower it (`runs/overflow.rst`); the
+  cause left is the wiring of the reference path itself. The detailed router
+  finishes with no violation.
+- Utilisation is 59.6% at the start and 65.0% placed on main (run
+  `final-12`), against 56% and the floorplan check's 64%, since PDPC grew
+  the netlist inside the outline that the limits freeze.
+- The synthesized count (125,252 at release 1.0, 125,341 on main) is above
   the 110,000 or so that one sign-off run was thought to hold. The whole
-  runs `full-6` to `full-8` held it on four jobs, and `release-1` on six.
+  runs `full-6` to `full-9` held it on four jobs, and `release-1` on six.
 - The sign-off DRC samples windows (111 of 551), so some windows of the die
   were never checked.
 - The equivalence of the routed netlist rests on random cycles for 36
@@ -178,11 +183,24 @@ In short (the figures are in `signoff/pending`):
 - Release 1.0 is made but not signed off: its release run `release-1`
   ended SIGNOFF FAIL on the neighbour-loop goal alone, since a release
   allows nothing open (`runs/release.rst`). Main is not released.
-- The bench's 12 runs take about 57 to 60 s, over the 40 s that the command
-  notes as slowing the gate-level and mutation checks.
-- Two mutants over all modules and two in control logic survive; by a
-  reading of the RTL, no legal input reaches any of them, which no prover
-  settled (`runs/mutants.rst`).
+- The sign-off command takes at most twelve bench runs, so its list leaves
+  out four of the sixteen (`reset_phases` seed 2, `bottom_1080`,
+  `late_return` seeds 2 and 3), which `make bench` runs in CI. The twelve
+  take about 79 s, over the 40 s that the command notes as slowing the
+  gate-level and mutation checks.
+- Mutants that survive are listed with a reading of the RTL in
+  `runs/mutants.rst`; no prover settled them.
+- Weaknesses of the bench that are known and not mended: the 8x8 pictures
+  of `late_return` seed 3 and the cut pictures of `held_beats` are checked
+  for their tags, modes and completion but not against the model; the first
+  tag after a reset of one domain is accepted within a range (at most one
+  more than the CTUs sent since), so a skipped tag there would pass; the
+  held return is sent only in the cycle after the new CTU's first beat;
+  with ready high through a fabric reset, a second beat of a discarded CTU
+  offered just before the reset takes effect would pass; `make bench-lanes`
+  runs only the workload at two to six lanes; and the interface's bound of
+  10 cycles for `recon_ready` is reached only by a directed test of the
+  neighbour unit outside the project, while the top-level runs reach 8.
 
 The design is one flat level, so no script for flat timing across a
 hierarchy is needed.
@@ -217,7 +235,9 @@ release 1.0, `.ci/run` passed 21 of 21 in 48 min 40 s (commit `fa03e61`),
 CI passed on the landing of commit `707d576` in 2,895 s, and `.ci/run`
 passed 21 of 21 in 41 min from a clean checkout of commit `9cd75a1` and in
 40 min from one of commit `5f58ae7`, each with an empty HOME on eight
-threads. The slack and floorplan checks report a miss that
+threads. From a clean checkout of commit `10c29fa`, `.ci/run` passed 23 of
+23 steps in 68 minutes with an empty HOME on four threads, beside the
+sign-off run `full-9`. The slack and floorplan checks report a miss that
 `signoff/pending` lists as open and pass on it, and fail on a listed item
 that is met, so that its row goes.
 
