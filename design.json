@@ -47,6 +47,7 @@
     "rtl/imd_search_mode_bits.sv",
     "rtl/imd_search_output.sv",
     "rtl/imd_search_rank.sv",
+    "rtl/imd_search_rounds.sv",
     "rtl/imd_sram_128x64.sv",
     "rtl/imd_sram_256x32.sv",
     "rtl/imd_sram_orig.sv",

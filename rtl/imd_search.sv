@@ -131,6 +131,12 @@ module imd_search
   logic                             lane_first;
   logic                             lane_last;
 
+  // One lane keeps a block on the lanes for all of its rounds. More lanes change blocks between
+  // rounds, and the one-lane issue then stays idle.
+  logic                             issue_blk_ready;
+  logic                             issue_orig_rd_en;
+  logic [7:0]                       issue_orig_rd_addr;
+
   imd_search_issue #(
     .LANES        (LANES),
     .ROUNDS       (ROUNDS),
@@ -140,8 +146,8 @@ module imd_search
   ) u_issue (
     .clk          (clk),
     .rst          (rst),
-    .blk_valid    (blk_valid),
-    .blk_ready    (blk_ready),
+    .blk_valid    ((LANES == 1) && blk_valid),
+    .blk_ready    (issue_blk_ready),
     .blk_slot     (blk_slot),
     .blk_shape    (blk_id.shape),
     .blk_bx       (blk_id.bx),
@@ -161,9 +167,82 @@ module imd_search
     .lane_round   (lane_round),
     .lane_first   (lane_first),
     .lane_last    (lane_last),
-    .orig_rd_en   (orig_rd_en),
-    .orig_rd_addr (orig_rd_addr)
+    .orig_rd_en   (issue_orig_rd_en),
+    .orig_rd_addr (issue_orig_rd_addr)
   );
+
+  logic                             rounds_blk_ready;
+  logic [LANES-1:0]                 rounds_valid;
+  logic [6:0]                       rounds_mode [LANES];
+  logic [REF_LEN*SAMPLE_BITS-1:0]   rounds_ref;
+  logic [SAMPLE_BITS-1:0]           rounds_dc;
+  logic [2:0]                       rounds_log2w;
+  logic [2:0]                       rounds_log2h;
+  logic [2:0]                       rounds_tx;
+  logic [2:0]                       rounds_ty;
+  logic [1:0]                       rounds_slot;
+  logic [4:0]                       rounds_round;
+  logic                             rounds_first;
+  logic                             rounds_last;
+  logic                             rounds_orig_rd_en;
+  logic [7:0]                       rounds_orig_rd_addr;
+
+  if (LANES > 1) begin : g_rounds
+    imd_search_rounds #(
+      .LANES        (LANES),
+      .ROUNDS       (ROUNDS),
+      .PRED_LATENCY (PRED_LATENCY),
+      .REF_DELAY    (REF_DELAY),
+      .RESULT_DEPTH (RESULT_DEPTH)
+    ) u_rounds (
+      .clk          (clk),
+      .rst          (rst),
+      .blk_valid    (blk_valid),
+      .blk_ready    (rounds_blk_ready),
+      .blk_slot     (blk_slot),
+      .blk_shape    (blk_id.shape),
+      .blk_bx       (blk_id.bx),
+      .blk_by       (blk_id.by),
+      .blk_last     (blk_last),
+      .result_free  (result_free),
+      .slot_ref     (slot_ref),
+      .slot_dc      (slot_dc),
+      .lane_valid   (rounds_valid),
+      .lane_mode    (rounds_mode),
+      .lane_ref     (rounds_ref),
+      .lane_dc      (rounds_dc),
+      .lane_log2w   (rounds_log2w),
+      .lane_log2h   (rounds_log2h),
+      .lane_tx      (rounds_tx),
+      .lane_ty      (rounds_ty),
+      .lane_slot    (rounds_slot),
+      .lane_round   (rounds_round),
+      .lane_first   (rounds_first),
+      .lane_last    (rounds_last),
+      .orig_rd_en   (rounds_orig_rd_en),
+      .orig_rd_addr (rounds_orig_rd_addr)
+    );
+  end else begin : g_no_rounds
+    assign rounds_blk_ready = 1'b0;
+    assign rounds_valid = '0;
+    assign rounds_mode = '{default: '0};
+    assign rounds_ref = '0;
+    assign rounds_dc = '0;
+    assign rounds_log2w = '0;
+    assign rounds_log2h = '0;
+    assign rounds_tx = '0;
+    assign rounds_ty = '0;
+    assign rounds_slot = '0;
+    assign rounds_round = '0;
+    assign rounds_first = 1'b0;
+    assign rounds_last = 1'b0;
+    assign rounds_orig_rd_en = 1'b0;
+    assign rounds_orig_rd_addr = '0;
+  end
+
+  assign blk_ready = (LANES == 1) ? issue_blk_ready : rounds_blk_ready;
+  assign orig_rd_en = (LANES == 1) ? issue_orig_rd_en : rounds_orig_rd_en;
+  assign orig_rd_addr = (LANES == 1) ? issue_orig_rd_addr : rounds_orig_rd_addr;
 
   // prediction lanes, lane 0 carrying the tag for all
   logic [LANES-1:0]      pred_valid;
@@ -177,7 +256,8 @@ module imd_search
     logic [WIDTH-1:0] tag_out;
 
     if (i == 0) begin : g_tag
-      assign tag_in = {lane_slot, lane_round, lane_first, lane_last};
+      assign tag_in = (LANES == 1) ? {lane_slot, lane_round, lane_first, lane_last}
+                                    : {rounds_slot, rounds_round, rounds_first, rounds_last};
       assign pred_tag = tag_out;
     end else begin : g_no_tag
       assign tag_in = '0;
@@ -190,16 +270,16 @@ module imd_search
     ) u_lane (
       .clk         (clk),
       .rst         (rst),
-      .in_valid    (lane_valid[i]),
-      .in_log2w    (lane_log2w),
-      .in_log2h    (lane_log2h),
+      .in_valid    ((LANES == 1) ? lane_valid[i] : rounds_valid[i]),
+      .in_log2w    ((LANES == 1) ? lane_log2w : rounds_log2w),
+      .in_log2h    ((LANES == 1) ? lane_log2h : rounds_log2h),
       .in_chroma   (1'b0),
-      .in_mode     (lane_mode[i]),
-      .in_tx       (lane_tx),
-      .in_ty       (lane_ty),
+      .in_mode     ((LANES == 1) ? lane_mode[i] : rounds_mode[i]),
+      .in_tx       ((LANES == 1) ? lane_tx : rounds_tx),
+      .in_ty       ((LANES == 1) ? lane_ty : rounds_ty),
       .in_tag      (tag_in),
-      .in_ref      (lane_ref),
-      .in_dc       (lane_dc),
+      .in_ref      ((LANES == 1) ? lane_ref : rounds_ref),
+      .in_dc       ((LANES == 1) ? lane_dc : rounds_dc),
       .out_valid   (pred_valid[i]),
       .out_pred    (pred_tile[i]),
       .out_tag     (tag_out)

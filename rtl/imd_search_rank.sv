@@ -132,9 +132,29 @@ module imd_search_rank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (round_valid) begin
-      best <= merged;
+  // With blocks interleaved between rounds, keep each slot's three and load the slot of the
+  // round behind into best, so that the merge always sees its own block.
+  if (LANES > 1) begin : g_slots
+    entry_t saved [4][3];
+
+    always_ff @(posedge clk) begin
+      if (round_valid) begin
+        saved[round_slot] <= merged;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (round_valid && round_slot == compare_slot) begin
+        best <= merged;
+      end else begin
+        best <= saved[compare_slot];
+      end
+    end
+  end else begin : g_one_slot
+    always_ff @(posedge clk) begin
+      if (round_valid) begin
+        best <= merged;
+      end
     end
   end
 

@@ -18,7 +18,7 @@ if [ -z "$lane_files" ]; then
   exit 1
 fi
 
-search_files="rtl/imd_cost_lane.sv rtl/imd_search_mode_bits.sv rtl/imd_search_rank.sv rtl/imd_search_issue.sv
+search_files="rtl/imd_cost_lane.sv rtl/imd_search_mode_bits.sv rtl/imd_search_rank.sv rtl/imd_search_issue.sv rtl/imd_search_rounds.sv
               rtl/imd_search_output.sv rtl/imd_search.sv"
 finalist_files="rtl/imd_finalist_walk.sv rtl/imd_finalist_buffer.sv rtl/imd_finalist_issue.sv rtl/imd_finalist.sv"
 
