@@ -2179,6 +2179,15 @@ module lampanga_imd_tb;
     end
   endtask
 
+  // From two lanes up the search takes its rounds from the interleaving issue.
+  logic [3:0] search_select;
+
+  if (LANES == 1) begin : g_search_select
+    assign search_select = dut.u_search.u_issue.ref_select[3];
+  end else begin : g_rounds_select
+    assign search_select = dut.u_search.g_rounds.u_rounds.ref_select[3];
+  end
+
   always @(posedge core_clk) begin
     if (dut.core_rst) begin
       for (int s = 0; s < 4; s++) begin
@@ -2187,7 +2196,7 @@ module lampanga_imd_tb;
     end else begin
       // take the reads of the cycle that just ended, then the release
       if (dut.u_search.g_lane[0].u_lane.valid_pipe[2]) begin
-        check_slot_read(dut.u_search.u_issue.ref_select[3], "search lane");
+        check_slot_read(search_select, "search lane");
       end
       if (dut.u_search.modes_due[3]) begin
         check_slot_read(4'd1 << dut.u_search.modes_slot[3], "search mode bits");
