@@ -53,12 +53,15 @@ module imd_neighbour_slots
 
   localparam int DEPTH = 3;
 
-  // Slot 0 holds arrays of every length, slot 1 those of up to 73 luma and 33
-  // chroma entries (not shapes 0, 2 and 3), and slot 2 luma arrays of up to
-  // 41 entries (shapes 9 to 13). Slot 3 does not exist. The scheduler gives
-  // out slots accordingly, and absent entries read as zero.
-  localparam int LUMA_SLOTS = 3;
-  localparam int CHROMA_SLOTS = 2;
+  // At one lane, slot 0 holds arrays of every length, slot 1 those of up to 73
+  // luma and 33 chroma entries (not shapes 0, 2 and 3), and slot 2 luma arrays
+  // of up to 41 entries (shapes 9 to 13). Slot 3 does not exist. The scheduler
+  // gives out slots accordingly, and absent entries read as zero. From two
+  // lanes up, all four slots hold arrays of every length, because the search
+  // then keeps more blocks in flight than three partial slots allow.
+  localparam bit FULL_SLOTS = LANES > 1;
+  localparam int LUMA_SLOTS = FULL_SLOTS ? 4 : 3;
+  localparam int CHROMA_SLOTS = FULL_SLOTS ? 4 : 2;
 
   // Shapes that only slot 0 holds, and those that slot 2 holds
   function automatic logic first_slot_only(input logic [3:0] shape);
@@ -96,7 +99,7 @@ module imd_neighbour_slots
   // The lengths are generate constants, because the open synthesis front end did not finish elaborating loops
   // whose bounds came from a function of the slot number.
   for (genvar n = 0; n < LUMA_SLOTS; n++) begin : g_luma
-    localparam int LENGTH = (n == 0) ? REF_LEN : (n == 1) ? 73 : 41;
+    localparam int LENGTH = (FULL_SLOTS || n == 0) ? REF_LEN : (n == 1) ? 73 : 41;
 
     logic [LENGTH*SAMPLE_BITS-1:0] ref_bits;
     sample_t                       dc;
@@ -124,7 +127,7 @@ module imd_neighbour_slots
 
   // Chroma slots
   for (genvar n = 0; n < CHROMA_SLOTS; n++) begin : g_chroma
-    localparam int LENGTH = (n == 0) ? CREF_LEN : 33;
+    localparam int LENGTH = (FULL_SLOTS || n == 0) ? CREF_LEN : 33;
 
     logic [LENGTH*SAMPLE_BITS-1:0] cb_bits;
     logic [LENGTH*SAMPLE_BITS-1:0] cr_bits;
@@ -233,10 +236,10 @@ module imd_neighbour_slots
       assert (!build || (announced[build_slot] && announce_age <= 3'(SLOT_LEAD)))
         else $error("reference slot %0d built %0d cycles after its announcement, not within %0d", build_slot,
                     announce_age, SLOT_LEAD);
-      assert (!build || build_slot < 2'(LUMA_SLOTS)) else $error("reference slot %0d does not exist", build_slot);
-      assert (!build || !first_slot_only(build_block.shape) || build_slot == 2'd0)
+      assert (!build || int'(build_slot) < LUMA_SLOTS) else $error("reference slot %0d does not exist", build_slot);
+      assert (!build || FULL_SLOTS || !first_slot_only(build_block.shape) || build_slot == 2'd0)
         else $error("reference slot %0d is too short for shape %0d", build_slot, build_block.shape);
-      assert (!build || build_slot != 2'd2 || last_slot_fits(build_block.shape))
+      assert (!build || FULL_SLOTS || build_slot != 2'd2 || last_slot_fits(build_block.shape))
         else $error("reference slot 2 is too short for shape %0d", build_block.shape);
       assert (count_next <= 3'(DEPTH)) else $error("block descriptor queue overflow");
     end

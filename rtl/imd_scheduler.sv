@@ -39,6 +39,9 @@ module imd_scheduler
     SETTLE
   } state_t;
 
+  // Four reference slots of full length from two lanes up, else three of which only slot 0 is full
+  localparam int SLOTS = (LANES > 1) ? 4 : 3;
+
   state_t                  state;
   logic [TAG_BITS-1:0]     tag_next;
   logic [4:0]              width_units;
@@ -48,7 +51,7 @@ module imd_scheduler
   logic [4:0]              width_next;
   logic [4:0]              height_next;
   logic [6:0]              outstanding;
-  logic [2:0]              slot_free;
+  logic [SLOTS-1:0]        slot_free;
   logic [1:0]              slot_pick;
   logic [1:0]              middle_pick;
   logic [1:0]              small_pick;
@@ -119,17 +122,66 @@ module imd_scheduler
     );
   end
 
-  // Give shapes 0, 2 and 3 only slot 0, shapes 1 and 4 to 8 slot 1 or 0, and
-  // the smaller shapes slot 2, 1 or 0, each in that order, so that slot 0
-  // stays free for the largest shapes.
-  always_comb begin
-    for (int s = 0; s < NUM_SHAPES; s++) begin
-      if (s == 0 || s == 2 || s == 3) begin
-        startable[s] = ready[s] && slot_free[0];
-      end else if (s <= 8) begin
-        startable[s] = ready[s] && (slot_free[0] || slot_free[1]);
-      end else begin
+  // From two lanes up any shape takes the lowest free slot.
+  if (SLOTS == 4) begin : g_any_slot
+    always_comb begin
+      for (int s = 0; s < NUM_SHAPES; s++) begin
         startable[s] = ready[s];
+      end
+    end
+
+    always_comb begin
+      slot_pick = 2'd0;
+      for (int n = SLOTS - 1; n >= 0; n--) begin
+        if (slot_free[n]) begin
+          slot_pick = 2'(n);
+        end
+      end
+    end
+
+    assign middle_pick = 2'd0;
+    assign small_pick = 2'd0;
+    assign pick_large = 1'b0;
+    assign pick_middle = 1'b0;
+  end else begin : g_partition
+    // Give shapes 0, 2 and 3 only slot 0, shapes 1 and 4 to 8 slot 1 or 0, and
+    // the smaller shapes slot 2, 1 or 0, each in that order, so that slot 0
+    // stays free for the largest shapes.
+    always_comb begin
+      for (int s = 0; s < NUM_SHAPES; s++) begin
+        if (s == 0 || s == 2 || s == 3) begin
+          startable[s] = ready[s] && slot_free[0];
+        end else if (s <= 8) begin
+          startable[s] = ready[s] && (slot_free[0] || slot_free[1]);
+        end else begin
+          startable[s] = ready[s];
+        end
+      end
+    end
+
+    always_comb begin
+      if (slot_free[1]) begin
+        middle_pick = 2'd1;
+      end else begin
+        middle_pick = 2'd0;
+      end
+      if (slot_free[2]) begin
+        small_pick = 2'd2;
+      end else begin
+        small_pick = middle_pick;
+      end
+    end
+
+    assign pick_large = grant[0] || grant[2] || grant[3];
+    assign pick_middle = grant[1] || grant[8:4] != '0;
+
+    always_comb begin
+      if (pick_large) begin
+        slot_pick = 2'd0;
+      end else if (pick_middle) begin
+        slot_pick = middle_pick;
+      end else begin
+        slot_pick = small_pick;
       end
     end
   end
@@ -146,34 +198,8 @@ module imd_scheduler
     end
   end
 
-  always_comb begin
-    if (slot_free[1]) begin
-      middle_pick = 2'd1;
-    end else begin
-      middle_pick = 2'd0;
-    end
-    if (slot_free[2]) begin
-      small_pick = 2'd2;
-    end else begin
-      small_pick = middle_pick;
-    end
-  end
-
-  assign pick_large = grant[0] || grant[2] || grant[3];
-  assign pick_middle = grant[1] || grant[8:4] != '0;
-
-  always_comb begin
-    if (pick_large) begin
-      slot_pick = 2'd0;
-    end else if (pick_middle) begin
-      slot_pick = middle_pick;
-    end else begin
-      slot_pick = small_pick;
-    end
-  end
-
   // issue one block a cycle at most
-  assign issue = (state == RUN) && found && (slot_free != 3'd0) && (!gather_valid || gather_ready);
+  assign issue = (state == RUN) && found && (slot_free != '0) && (!gather_valid || gather_ready);
   assign shape_issue = issue ? grant : '0;
 
   // The CTU's last searched block is the last block of its shape issued
@@ -216,17 +242,17 @@ module imd_scheduler
   // reference slots
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_free <= 3'b111;
+      slot_free <= '1;
     end else if (issue) begin
-      slot_free <= (slot_free & ~(3'd1 << slot_pick)) | slot_release[2:0];
+      slot_free <= (slot_free & ~(SLOTS'(1) << slot_pick)) | slot_release[SLOTS-1:0];
     end else begin
-      slot_free <= slot_free | slot_release[2:0];
+      slot_free <= slot_free | slot_release[SLOTS-1:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!slot_release[3]) else $error("release of reference slot 3, which does not exist");
+      assert (SLOTS == 4 || !slot_release[3]) else $error("release of reference slot 3, which does not exist");
     end
   end
 
