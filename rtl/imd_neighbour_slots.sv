@@ -51,8 +51,6 @@ module imd_neighbour_slots
     logic        last;
   } descriptor_t;
 
-  localparam int DEPTH = 3;
-
   // At one lane, slot 0 holds arrays of every length, slot 1 those of up to 73
   // luma and 33 chroma entries (not shapes 0, 2 and 3), and slot 2 luma arrays
   // of up to 41 entries (shapes 9 to 13). Slot 3 does not exist. The scheduler
@@ -62,6 +60,9 @@ module imd_neighbour_slots
   localparam bit FULL_SLOTS = LANES > 1;
   localparam int LUMA_SLOTS = FULL_SLOTS ? 4 : 3;
   localparam int CHROMA_SLOTS = FULL_SLOTS ? 4 : 2;
+
+  // one descriptor for each slot that can be waiting for the search
+  localparam int DEPTH = LUMA_SLOTS;
 
   // Shapes that only slot 0 holds, and those that slot 2 holds
   function automatic logic first_slot_only(input logic [3:0] shape);
