@@ -7,9 +7,9 @@ cd "$(dirname "$0")/.."
 
 usage() {
   echo "usage: scripts/bench_lanes.sh [--jobs N] [--pending FILE] [lanes ...]"
-  echo "  builds the top-level bench at each lane count (default 2 to 6), runs the workload"
-  echo "  and holds ctu_cycles to 103936 / lanes + 2080; a miss passes only where FILE"
-  echo "  (default signoff/pending) lists ctu_cycles_lanes_N"
+  echo "  builds the top-level bench at each lane count (default 2 to 6), runs every run of"
+  echo "  scripts/bench.sh --list and holds the workload's ctu_cycles to 103936 / lanes + 2080;"
+  echo "  a miss passes only where FILE (default signoff/pending) lists ctu_cycles_lanes_N"
 }
 
 jobs=2
@@ -48,6 +48,7 @@ one() {
   local count=$1
   local build=build/tb/lanes-$count
   mkdir -p "$build"
+  rm -f "$build"/*.log "$build/runs" "$build/list"
 
   # Change LANES in a copy of the package, and stop if the line is not found.
   sed "s/^\(  localparam int LANES = \)[0-9]*;/\1$count;/" rtl/imd_pkg.sv > "$build/imd_pkg.sv"
@@ -57,6 +58,10 @@ one() {
   fi
 
   local start=$SECONDS
+  if ! bash scripts/bench.sh --list > "$build/list" || ! grep -q "^+test=workload$" "$build/list"; then
+    echo "bench-lanes: $count lanes: no run list from scripts/bench.sh --list" > "$build/result"
+    return
+  fi
   if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       --top-module lampanga_imd_tb -Mdir "$build/obj" -o bench -DWHITE_BOX -y rtl -y models -y views \
       "$build/imd_pkg.sv" tb/lampanga_imd_tb_pkg.sv rtl/lampanga_imd.sv tb/lampanga_imd_tb.sv \
@@ -64,8 +69,21 @@ one() {
     echo "bench-lanes: $count lanes: build failed, see $build/build.log" > "$build/result"
     return
   fi
+  # Run the workload for the figure, then every other run of the bench.
   "$build/obj/bench" +test=workload +period_ns=0.714 > "$build/workload.log" 2>&1 || true
-  echo "bench-lanes: $count lanes: built and ran in $((SECONDS - start)) s" > "$build/result"
+  : > "$build/runs"
+  while read -r line; do
+    if [ "$line" = "+test=workload" ]; then
+      continue
+    fi
+    local name
+    name=$(echo "$line" | tr -d '+' | tr ' =' '_-')
+    # shellcheck disable=SC2086
+    timeout 600 "$build/obj/bench" $line +period_ns=0.714 > "$build/$name.log" 2>&1 || true
+    echo "$name $line" >> "$build/runs"
+  done < "$build/list"
+  echo "bench-lanes: $count lanes: built and ran $(($(wc -l < "$build/runs") + 1)) runs in $((SECONDS - start)) s" \
+    > "$build/result"
 }
 
 # run the lane counts side by side
@@ -97,6 +115,20 @@ for count in "${lanes[@]}"; do
     failed=1
     continue
   fi
+  # every run but the workload must pass
+  if [ ! -f "$build/runs" ]; then
+    echo "bench-lanes: $count lanes: no runs besides the workload"
+    failed=1
+    continue
+  fi
+  while read -r name line; do
+    log="$build/$name.log"
+    tail_line=$(grep -v -E '^- |\$finish called at|^WARNING: .*readmem' "$log" 2>/dev/null | tail -n 1 || true)
+    if [ "$tail_line" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%Error|\$error' "$log"; then
+      echo "bench-lanes: $count lanes: $line FAIL, see $log"
+      failed=1
+    fi
+  done < "$build/runs"
   last=$(grep -v -E '^- |\$finish called at|^WARNING: .*readmem' "$build/workload.log" | tail -n 1 || true)
   figure=$(sed -n 's/^FIGURE ctu_cycles \([0-9]*\)$/\1/p' "$build/workload.log")
   seen=$(sed -n 's/^FIGURE lanes \([0-9]*\)$/\1/p' "$build/workload.log")
