@@ -131,7 +131,7 @@ finalist unit, sees stable arrays too. ``SLOT_LEAD`` (a parameter of
 ``blk_valid`` to its first read. If you shorten that path, lower
 ``SLOT_LEAD`` with it, or the lane reads the previous block's array.
 
-Three slots exist, and they differ in size:
+At one lane three slots exist, and they differ in size:
 
 ====  ============  =================  ===========================
 slot  luma entries  Cb and Cr entries  shapes
@@ -146,6 +146,15 @@ order 2, 1, 0 for shapes 9 to 13 and 1, 0 for shapes 1 and 4 to 8, so that
 slot 0 stays free for shapes 0, 2 and 3. A ready shape for which no such
 slot is free is passed over for the next one. Entries that a slot does not
 hold, and the whole of slot 3, read as 0.
+
+From two lanes up all four slots hold 97 luma and 49 Cb and Cr entries, and
+the scheduler gives any shape the lowest free slot. The search then holds a
+block on the lanes for a few cycles only, so more blocks are in flight
+between gather and their last prediction beat than three slots allow. At six
+lanes three partial slots left 5,984 cycles of a CTU with a ready block and
+no slot that could take it (run ``rounds-1``). The queue of descriptors
+waiting for the search has one entry for each slot, three at one lane and
+four from two lanes up.
 
 L-array layout: entry ``i`` is ``p[-1][2H-1-i]`` for ``i < 2H``, the corner
 ``p[-1][-1]`` for ``i = 2H``, and ``p[i-2H-1][-1]`` for ``2H < i <= 2H+2W``,
@@ -294,7 +303,25 @@ Search latency
 
 The issue unit puts a block's (mode, tile) items on the lanes one a cycle
 without gaps, round after round, so a block of T luma tiles takes R x T
-cycles on the lanes, with R = ceil(26 / LANES) rounds. With ``rank_ready``
+cycles on the lanes, with R = ceil(26 / LANES) rounds. A round is the T
+tiles of one block for ``LANES`` candidates, in raster order.
+
+At one lane (``imd_search_issue``) a block keeps the lanes for all of its
+rounds. From two lanes up ``imd_search_rounds`` changes blocks between
+rounds. It holds one waiting block for each slot, from its descriptor until
+its last round is issued, and whenever no round is running it starts the
+next round of one of them, or of the descriptor accepted in that cycle:
+
+* the smallest shape (the highest shape index) goes first,
+* of two blocks of one shape, the one accepted first goes first,
+* the block that carries ``blk_last`` waits until no other block is waiting.
+
+A round starts in the cycle after the previous round's last tile, so the
+lanes do not idle while a block waits. The ranker keeps the running best
+three of each slot, so results leave in the order in which blocks finish
+their last round, and the CTU's last block still gives the CTU's last rank
+beat. The latency below holds for a block whose rounds are not interleaved
+with those of another block. With ``rank_ready``
 high and the result queue empty, the block's rank beat follows its first item
 out of the lane by
 

@@ -222,7 +222,10 @@ The issue unit runs the lanes in rounds. A round puts up to ``LANES``
 candidates of one block on the lanes, one candidate a lane, and steps all
 lanes together through the block's tiles, one tile a cycle, so all lanes read
 the same original tile. A block takes ``ceil(26 / LANES)`` rounds, and the idle lanes of a
-block's last round are counted as packing loss by the cycle model.
+block's last round are counted as packing loss by the cycle model. At one
+lane a block keeps the lanes for all of its rounds. From two lanes up the
+issue changes blocks between rounds, smallest shape first, and every
+reference slot takes every shape.
 
 For every shape the lanes read the block's L-shaped reference array (left
 column bottom to top, corner, top row) and cut from it a 24-sample window for

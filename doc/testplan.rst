@@ -100,9 +100,14 @@ The sign-off command takes at most twelve runs, so its list in
 ``late_return`` with seeds 2 and 3. ``make bench`` runs all sixteen, and CI
 runs it as a step of its own.
 
-``make bench-lanes`` builds the bench at two to six lanes and runs the
-workload at each. It holds ``ctu_cycles`` to the specification's formula and
-fails on a miss that ``signoff/pending`` does not list.
+``make bench-lanes`` builds the bench at two to six lanes and runs all
+sixteen runs at each. It fails on any run that does not pass, holds the
+workload's ``ctu_cycles`` to the specification's formula and fails on a miss
+that ``signoff/pending`` does not list. From two lanes up the search takes
+its rounds from the interleaving issue and the scheduler uses four slots, so
+these runs are the only top-level runs of that logic. They were seen to
+fail on the three-entry slot queue of commit ``7208ec4`` (``stalls`` and
+``narrow``, queue overflow assertion).
 
 Pictures are kept small, and most CTUs are only partly inside their picture,
 because the whole bench must run in under 40 seconds. A CTU takes about

@@ -132,19 +132,17 @@ before the release, and the loop attempts after it.
 
 In short (the figures are in `signoff/pending`):
 
-- Throughput from three lanes up misses the specification's formula. The
-  finalist lane now has four rows and 16 credits from two lanes up and no
-  longer holds the search back, which meets the goal at two lanes (53,195
-  cycles against 54,048, run `lanes-1`). At three to six lanes the search
-  issue is the limit (39,376, 33,722, 31,305 and 28,534 cycles against
-  36,725, 28,064, 22,867 and 19,402), because it keeps a block on the lanes
-  for all of its rounds, and a ready block then waits for those rounds, for
-  a reference slot and for its gather. The figures are within 2% of the cycle
-  model's block-at-a-time schedule. Meeting the goal needs rounds of several
-  blocks interleaved on the lanes and a shorter neighbour wait, a redesign
-  of the search issue and the scheduler that was not attempted
-  (`runs/resets_and_lanes.rst`). The design is built at one lane, where the
-  goal is met.
+- Throughput at five and six lanes misses the specification's formula
+  (25,369 and 24,365 cycles a CTU against 22,867 and 19,402, run
+  `rounds-3`); two to four lanes meet it. Three attempts are merged: the
+  four-row finalist lane (run `lanes-1`), rounds of several blocks
+  interleaved on the search lanes and four full-length reference slots from
+  two lanes up (`runs/rounds.rst`). The rounds alone take 21,504 and 17,920
+  cycles, which leaves 1,363 and 1,482 cycles for every wait, while the
+  dependency chains of the small shapes through the neighbour loop, and
+  CTUs that do not overlap, leave about 6,400 idle cycles at six lanes. The
+  cycle model misses six lanes even with a 10-cycle loop. The design is
+  built at one lane, where the goal is met.
 - The neighbour loop takes 26 cycles at release 1.0 and 21 on main (run
   `full-9`), against 10 (bench run `neighbour_loop`, judged by the limits'
   goal). Three attempts, now merged, moved the recon report, the gather's
@@ -197,8 +195,10 @@ In short (the figures are in `signoff/pending`):
   more than the CTUs sent since), so a skipped tag there would pass; the
   held return is sent only in the cycle after the new CTU's first beat;
   with ready high through a fabric reset, a second beat of a discarded CTU
-  offered just before the reset takes effect would pass; `make bench-lanes`
-  runs only the workload at two to six lanes; and the interface's bound of
+  offered just before the reset takes effect would pass; the scheduler and
+  neighbour unit benches run at one lane only, so the four slots and the
+  four-entry slot queue of two lanes and up are seen only through the
+  top-level runs of `make bench-lanes`; and the interface's bound of
   10 cycles for `recon_ready` is reached only by a directed test of the
   neighbour unit outside the project, while the top-level runs reach 8.
 
@@ -219,7 +219,7 @@ The test command is:
 
 It runs the model's tests, the approved-cell list and its failing case,
 `signoff run --only lock,design,bench,coverage,mutants` (twelve bench runs,
-the command's limit), all sixteen bench runs (`make bench`), the workload at
+the command's limit), all sixteen bench runs (`make bench`), all sixteen at
 two to six lanes (`make bench-lanes`), synthesis, placement,
 clock tree, routing, fill and GDS at full size with scan, the cell, floorplan,
 slack and router-violation checks with their failing cases, the clock check
@@ -245,7 +245,7 @@ that is met, so that its row goes.
 (with `--record`, which writes `runs/signoff.csv`) and then the project's own
 checks (`make check-own`: scan shift simulation,
 four-state reset check, clock check, approved cells, floorplan and the
-workload at two to six lanes). Other
+bench at two to six lanes). Other
 targets: `make synth`, `make place`, `make cts`, `make route`, `make final`,
 `make bench`, `make bench-lanes`, `make check-floorplan`, `make check-cells`, `make early`,
 `make equivalence`, `make picture-final`, `make views` (block LEF, Liberty at
