@@ -181,3 +181,26 @@ Each was seen to fail once: the slot check and the search bench with
 ``SLOT_LEAD`` of 5, the order check with ``recon_done`` a cycle too early,
 the latency bound when set to 6, and the scheduler check when it asked for
 one cycle more than the rule.
+
+Search issue from two lanes up
+------------------------------
+
+The search unit bench (``scripts/unit_search.sh``, at one, two and six
+lanes) follows every block by its slot. From two lanes up it checks that a
+round's tiles are consecutive and in raster order, that a block's rounds
+come in order, that no tile of another block cuts into a round, that the
+lanes do not idle while a block waits, and at every round start the order
+of the microarchitecture (``blk_last`` block last, then the smallest shape,
+then the older block). Result and rank beats are matched to the block they
+name, each block exactly once and in the order in which blocks finish. The
+``crowd`` run keeps up to four blocks waiting, and ``slow_res`` and
+``slow_rank`` hold one port at 10% ready, which is needed to show a port
+that takes a later result first. The ranker bench adds 4,000 blocks whose
+rounds come from up to four slots in random order.
+
+Each check was seen to fail on a scratch copy of the RTL: the three parts of
+the order flipped, tiles stepped by column, a round skipped, an idle cycle
+between rounds, a round cut short, the ranker's per-slot load dropped and
+the result and rank ports taking a later entry first. The bench does not
+check ``blk_ready`` against the result credits cycle by cycle, and nothing
+bounds how long one block may wait beyond the watchdog.

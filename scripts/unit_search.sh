@@ -113,6 +113,9 @@ for lanes in $lanes_list; do
     run search_$lanes imd_search_tb stalls +blocks=300 +rank_ready=30 +res_ready=50 +release_delay=20 +seed=2
     run search_$lanes imd_search_tb long +blocks=150 +long=100 +seed=3
     run search_$lanes imd_search_tb short +blocks=400 +long=0 +release_delay=0 +seed=4
+    run search_$lanes imd_search_tb crowd +blocks=400 +long=10 +release_delay=0 +seed=7
+    run search_$lanes imd_search_tb slow_res +blocks=300 +long=0 +res_ready=10 +seed=2
+    run search_$lanes imd_search_tb slow_rank +blocks=300 +long=0 +rank_ready=10 +seed=2
     run search_$lanes imd_search_tb reset +blocks=300 +reset_at=4000 +rank_ready=60 +seed=5
   fi
 done

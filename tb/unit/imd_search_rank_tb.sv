@@ -69,10 +69,8 @@ module imd_search_rank_tb #(
     end
   end
 
-  // one block of costs drawn from a small range, so that ties are common
-  task automatic send_block(input int range, input int gap_percent);
-    int      cost [NUM_CANDS];
-    expect_t entry;
+  // costs drawn from a small range, so that ties are common
+  function automatic void draw_costs(input int range, output int cost [NUM_CANDS]);
     for (int c = 0; c < NUM_CANDS; c++) begin
       if (range == 0) begin
         cost[c] = 33554431 - ($urandom % 2);
@@ -80,6 +78,36 @@ module imd_search_rank_tb #(
         cost[c] = $urandom % range;
       end
     end
+  endfunction
+
+  function automatic int pick_range(input int n);
+    case (n % 5)
+      0: return 2;
+      1: return 4;
+      2: return 30;
+      3: return 1 << 25;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic drive_round(input logic [1:0] slot, input int r, input int cost [NUM_CANDS]);
+    in_valid <= 1'b1;
+    in_slot <= slot;
+    in_round <= 5'(r);
+    for (int i = 0; i < LANES; i++) begin
+      int cand;
+      cand = r * LANES + i;
+      in_lane_valid[i] <= cand < NUM_CANDS;
+      in_cost[i] <= (cand < NUM_CANDS) ? COST_BITS'(cost[cand]) : COST_BITS'($urandom);
+    end
+    @(posedge clk);
+  endtask
+
+  // one block with all of its rounds in a row
+  task automatic send_block(input int range, input int gap_percent);
+    int      cost [NUM_CANDS];
+    expect_t entry;
+    draw_costs(range, cost);
     best_three(cost, entry.cand);
     for (int k = 0; k < 3; k++) begin
       entry.cost[k] = cost[entry.cand[k]];
@@ -91,16 +119,69 @@ module imd_search_rank_tb #(
         in_valid <= 1'b0;
         @(posedge clk);
       end
-      in_valid <= 1'b1;
-      in_slot <= entry.slot;
-      in_round <= 5'(r);
-      for (int i = 0; i < LANES; i++) begin
-        int cand;
-        cand = r * LANES + i;
-        in_lane_valid[i] <= cand < NUM_CANDS;
-        in_cost[i] <= (cand < NUM_CANDS) ? COST_BITS'(cost[cand]) : COST_BITS'($urandom);
+      drive_round(entry.slot, r, cost);
+    end
+    in_valid <= 1'b0;
+  endtask
+
+  // Blocks in up to four slots, a round of a random slot at a time. A block's result is due in
+  // the order that its last round goes in.
+  task automatic send_interleaved(input int count, input int gap_percent);
+    int cost [4][NUM_CANDS];
+    int round [4];
+    bit active [4];
+    int started;
+    int slots [$];
+    started = 0;
+    for (int s = 0; s < 4; s++) begin
+      active[s] = 1'b0;
+    end
+
+    while (1) begin
+      int s;
+
+      // fill free slots now and then
+      for (int f = 0; f < 4; f++) begin
+        if (!active[f] && started < count && ($urandom % 3) != 0) begin
+          draw_costs(pick_range(started), cost[f]);
+          round[f] = 0;
+          active[f] = 1'b1;
+          started++;
+        end
       end
-      @(posedge clk);
+
+      slots.delete();
+      for (int f = 0; f < 4; f++) begin
+        if (active[f]) begin
+          slots.push_back(f);
+        end
+      end
+      if (slots.size() == 0) begin
+        if (started == count) begin
+          break;
+        end
+        continue;
+      end
+
+      while (($urandom % 100) < gap_percent) begin
+        in_valid <= 1'b0;
+        @(posedge clk);
+      end
+
+      // send one round of a random slot
+      s = slots[$urandom % slots.size()];
+      if (round[s] == ROUNDS - 1) begin
+        expect_t entry;
+        best_three(cost[s], entry.cand);
+        for (int k = 0; k < 3; k++) begin
+          entry.cost[k] = cost[s][entry.cand[k]];
+        end
+        entry.slot = 2'(s);
+        expected.push_back(entry);
+        active[s] = 1'b0;
+      end
+      drive_round(2'(s), round[s], cost[s]);
+      round[s]++;
     end
     in_valid <= 1'b0;
   endtask
@@ -113,15 +194,17 @@ module imd_search_rank_tb #(
 
     $display("imd_search_rank_tb: %0d lanes, %0d rounds a block", LANES, ROUNDS);
     for (int n = 0; n < 4000; n++) begin
-      int range;
-      case (n % 5)
-        0: range = 2;
-        1: range = 4;
-        2: range = 30;
-        3: range = 1 << 25;
-        default: range = 0;
-      endcase
-      send_block(range, (n % 2) ? 25 : 0);
+      send_block(pick_range(n), (n % 2) ? 25 : 0);
+    end
+    repeat (4) @(posedge clk);
+    $display("imd_search_rank_tb: %0d blocks one at a time", checked);
+
+    // interleave slots from two lanes up
+    if (LANES > 1) begin
+      send_interleaved(2000, 0);
+      send_interleaved(2000, 30);
+      repeat (10) @(posedge clk);
+      $display("imd_search_rank_tb: %0d blocks after interleaved rounds", checked);
     end
 
     repeat (10) @(posedge clk);

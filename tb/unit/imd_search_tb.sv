@@ -108,6 +108,7 @@ module imd_search_tb #(
     logic                            last;
     logic [REF_LEN*SAMPLE_BITS-1:0]  ref_array;
     logic [SAMPLE_BITS-1:0]          dc;
+    int                              accepted;
   } block_t;
 
   block_t  sent [$];
@@ -117,6 +118,80 @@ module imd_search_tb #(
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
+
+  // lane inputs from the issue in use
+  logic [LANES-1:0]                issue_valid;
+  logic [6:0]                      issue_mode [LANES];
+  logic [REF_LEN*SAMPLE_BITS-1:0]  issue_ref;
+  logic [SAMPLE_BITS-1:0]          issue_dc;
+  logic [2:0]                      issue_log2w;
+  logic [2:0]                      issue_log2h;
+  logic [2:0]                      issue_tx;
+  logic [2:0]                      issue_ty;
+  logic [1:0]                      issue_slot;
+  logic [4:0]                      issue_round;
+
+  // one block at a time
+  if (LANES == 1) begin : g_one_block
+    assign issue_valid = dut.lane_valid;
+    assign issue_ref = dut.lane_ref;
+    assign issue_dc = dut.lane_dc;
+    assign issue_log2w = dut.lane_log2w;
+    assign issue_log2h = dut.lane_log2h;
+    assign issue_tx = dut.lane_tx;
+    assign issue_ty = dut.lane_ty;
+    assign issue_slot = dut.lane_slot;
+    assign issue_round = dut.lane_round;
+    for (genvar i = 0; i < LANES; i++) begin : g_mode
+      assign issue_mode[i] = dut.lane_mode[i];
+    end
+
+  // blocks interleaved between rounds
+  end else begin : g_interleaved
+    assign issue_valid = dut.g_rounds.u_rounds.lane_valid;
+    assign issue_ref = dut.g_rounds.u_rounds.lane_ref;
+    assign issue_dc = dut.g_rounds.u_rounds.lane_dc;
+    assign issue_log2w = dut.g_rounds.u_rounds.lane_log2w;
+    assign issue_log2h = dut.g_rounds.u_rounds.lane_log2h;
+    assign issue_tx = dut.g_rounds.u_rounds.lane_tx;
+    assign issue_ty = dut.g_rounds.u_rounds.lane_ty;
+    assign issue_slot = dut.g_rounds.u_rounds.lane_slot;
+    assign issue_round = dut.g_rounds.u_rounds.lane_round;
+    for (genvar i = 0; i < LANES; i++) begin : g_mode
+      assign issue_mode[i] = dut.g_rounds.u_rounds.lane_mode[i];
+    end
+  end
+
+  // each slot's block, round and next tile
+  int slot_block [4] = '{-1, -1, -1, -1};
+  int slot_round [4] = '{0, 0, 0, 0};
+  int slot_tile [4] = '{0, 0, 0, 0};
+  int admitted = 0;
+  int waiting [$];
+  int running_slot = -1;
+  int previous_block = -1;
+
+  // blocks in the order they finish their last round
+  int res_order [$];
+  int rank_order [$];
+
+  // tiles on their way through the prediction lanes
+  typedef struct {
+    int block;
+    int slot;
+    int round;
+    int tile;
+  } tile_t;
+
+  tile_t issued [$];
+
+  int busy_cycles = 0;
+  int first_issue = -1;
+  int last_issue = 0;
+  int round_starts = 0;
+  int contested = 0;
+  int most_waiting = 0;
+  int overtaken = 0;
 
   function automatic int tiles_wide(input int shape);
     return 1 << (int'(shape_log2w(4'(shape))) - 2);
@@ -217,6 +292,7 @@ module imd_search_tb #(
         entry.last = blk_last;
         entry.ref_array = fill_ref[blk_slot];
         entry.dc = fill_dc[blk_slot];
+        entry.accepted = cycle;
         sent.push_back(entry);
         blk_valid <= 1'b0;
       end else if (!blk_valid && offered < blocks && busy != 4'b1111) begin
@@ -259,16 +335,35 @@ module imd_search_tb #(
 
       res_ready <= ($urandom % 100) < res_ready_percent;
       if (res_valid && res_ready) begin
-        int     cand [3];
-        int     value [3];
-        block_t entry;
-        entry = sent[taken];
-        expected_best(taken, cand, value);
-        if (res_slot != entry.slot || res_id != entry.id || int'(res_cand[0]) != cand[0]
-            || int'(res_cand[1]) != cand[1] || int'(res_cand[2]) != cand[2]) begin
-          $error("block %0d: result slot %0d candidates %0d %0d %0d, expected slot %0d %0d %0d %0d", taken,
-                 res_slot, res_cand[0], res_cand[1], res_cand[2], entry.slot, cand[0], cand[1], cand[2]);
+        int cand [3];
+        int value [3];
+        int index;
+        int block;
+
+        // find the finished block that the result names
+        index = -1;
+        foreach (res_order[n]) begin
+          if (index < 0 && sent[res_order[n]].slot == res_slot && sent[res_order[n]].id == res_id) begin
+            index = n;
+          end
+        end
+
+        if (index < 0) begin
+          $error("cycle %0d: result for slot %0d id %h, which no finished block awaits", cycle, res_slot, res_id);
           errors++;
+        end else begin
+          block = res_order[index];
+          if (index != 0) begin
+            $error("block %0d: result ahead of block %0d, which finished first", block, res_order[0]);
+            errors++;
+          end
+          res_order.delete(index);
+          expected_best(block, cand, value);
+          if (int'(res_cand[0]) != cand[0] || int'(res_cand[1]) != cand[1] || int'(res_cand[2]) != cand[2]) begin
+            $error("block %0d: result slot %0d candidates %0d %0d %0d, expected %0d %0d %0d", block, res_slot,
+                   res_cand[0], res_cand[1], res_cand[2], cand[0], cand[1], cand[2]);
+            errors++;
+          end
         end
         release_time[res_slot] <= cycle + release_delay;
         taken <= taken + 1;
@@ -296,104 +391,250 @@ module imd_search_tb #(
                entry.slot, cycle, stable_from[entry.slot]);
         errors++;
       end
-      if (dut.lane_ref != entry.ref_array || dut.lane_dc != entry.dc) begin
+      if (issue_ref != entry.ref_array || issue_dc != entry.dc) begin
         $error("block %0d: lane reference array is not the slot's", entry.block);
         errors++;
       end
     end
   end
 
-  // lane inputs in the expected order
-  int input_block = 0;
-  int input_round = 0;
-  int input_tile = 0;
-  int busy_cycles = 0;
-  int first_issue = -1;
-  int last_issue = 0;
+  // Block a takes the lanes ahead of block b: a CTU's last block after every other, then the
+  // smaller shape (higher index), then the block accepted first.
+  function automatic bit goes_first(input int a, input int b);
+    if (sent[a].last != sent[b].last) begin
+      return !sent[a].last;
+    end else if (sent[a].id.shape != sent[b].id.shape) begin
+      return sent[a].id.shape > sent[b].id.shape;
+    end else begin
+      return a < b;
+    end
+  endfunction
 
-  always @(posedge clk) begin
-    if (!rst && dut.lane_valid[0]) begin
-      block_t entry;
-      int     shape;
-      int     tx;
-      int     ty;
-      entry = sent[input_block];
-      shape = int'(entry.id.shape);
-      tx = input_tile % tiles_wide(shape);
-      ty = input_tile / tiles_wide(shape);
-      busy_cycles++;
-      if (first_issue < 0) begin
-        first_issue = cycle;
-      end
-      last_issue = cycle;
-      for (int i = 0; i < LANES; i++) begin
-        int cand;
-        cand = input_round * LANES + i;
-        if (dut.lane_valid[i] != (cand < NUM_CANDS)) begin
-          $error("block %0d round %0d lane %0d valid %0b", input_block, input_round, i, dut.lane_valid[i]);
-          errors++;
-        end else if (cand < NUM_CANDS && dut.lane_mode[i] != cand_mode(5'(cand))) begin
-          $error("block %0d lane %0d mode %0d, expected %0d", input_block, i, dut.lane_mode[i], cand_mode(5'(cand)));
-          errors++;
+  // The one-lane issue keeps its block for all rounds and then takes the oldest.
+  function automatic int expected_pick();
+    int pick;
+    if (LANES == 1) begin
+      foreach (waiting[w]) begin
+        if (waiting[w] == previous_block) begin
+          return previous_block;
         end
       end
-      if (int'(dut.lane_tx) != tx || int'(dut.lane_ty) != ty
-          || dut.lane_log2w != shape_log2w(entry.id.shape) || dut.lane_log2h != shape_log2h(entry.id.shape)) begin
-        $error("block %0d round %0d tile %0d: lane tile (%0d,%0d) size %0d/%0d", input_block, input_round,
-               input_tile, dut.lane_tx, dut.lane_ty, dut.lane_log2w, dut.lane_log2h);
-        errors++;
+      return waiting[0];
+    end
+    pick = waiting[0];
+    foreach (waiting[w]) begin
+      if (goes_first(waiting[w], pick)) begin
+        pick = waiting[w];
       end
-      arrays.push_back('{due: cycle + REF_DELAY, block: input_block, slot: int'(entry.slot),
-                         ref_array: entry.ref_array, dc: entry.dc});
-      input_tile++;
-      if (input_tile == tiles_wide(shape) * tiles_high(shape)) begin
-        input_tile = 0;
-        input_round++;
-        if (input_round == ROUNDS) begin
-          input_round = 0;
-          input_block++;
+    end
+    return pick;
+  endfunction
+
+  function automatic string waiting_list();
+    string text;
+    text = "";
+    foreach (waiting[w]) begin
+      int b;
+      b = waiting[w];
+      text = {text, $sformatf(" %0d(slot %0d shape %0d round %0d last %0b)", b, sent[b].slot, sent[b].id.shape,
+                              slot_round[sent[b].slot], sent[b].last)};
+    end
+    return text;
+  endfunction
+
+  // Each view shows the tile picked in the cycle before. Blocks accepted up to that cycle can
+  // take it, so admit a block only once the cycle counter has passed its acceptance.
+  always @(posedge clk) begin
+    if (rst) begin
+      waiting.delete();
+      issued.delete();
+      admitted = sent.size();
+      running_slot = -1;
+      previous_block = -1;
+      for (int s = 0; s < 4; s++) begin
+        slot_block[s] = -1;
+      end
+    end else begin
+
+      // admit accepted blocks
+      while (admitted < sent.size() && sent[admitted].accepted < cycle) begin
+        int s;
+        s = int'(sent[admitted].slot);
+        if (slot_block[s] >= 0) begin
+          $error("block %0d: accepted into slot %0d, still held by block %0d", admitted, s, slot_block[s]);
+          errors++;
+        end
+        slot_block[s] = admitted;
+        slot_round[s] = 0;
+        slot_tile[s] = 0;
+        waiting.push_back(admitted);
+        admitted++;
+      end
+
+      if (issue_valid[0]) begin
+        int slot;
+        int block;
+        slot = int'(issue_slot);
+        block = slot_block[slot];
+        busy_cycles++;
+        if (first_issue < 0) begin
+          first_issue = cycle;
+        end
+        last_issue = cycle;
+
+        if (block < 0) begin
+          $error("cycle %0d: tile for slot %0d, which holds no waiting block", cycle, slot);
+          errors++;
+          running_slot = -1;
+        end else begin
+          block_t entry;
+          int     shape;
+          int     tiles;
+          int     tx;
+          int     ty;
+          entry = sent[block];
+          shape = int'(entry.id.shape);
+          tiles = tiles_wide(shape) * tiles_high(shape);
+
+          // check that a running round keeps the lanes
+          if (running_slot >= 0 && running_slot != slot) begin
+            $error("cycle %0d: block %0d round %0d cut after tile %0d by block %0d", cycle, slot_block[running_slot],
+                   slot_round[running_slot], slot_tile[running_slot], block);
+            errors++;
+          end
+
+          // check the choice at a round start
+          if (running_slot != slot) begin
+            int pick;
+            pick = expected_pick();
+            round_starts++;
+            if (waiting.size() > 1) begin
+              contested++;
+            end
+            if (waiting.size() > most_waiting) begin
+              most_waiting = waiting.size();
+            end
+            if (pick != waiting[0] && LANES > 1) begin
+              overtaken++;
+            end
+            if (slot_tile[slot] != 0) begin
+              $error("block %0d: round %0d resumes at tile %0d", block, slot_round[slot], slot_tile[slot]);
+              errors++;
+            end
+            if (block != pick) begin
+              $error("cycle %0d: round %0d of block %0d starts, expected round %0d of block %0d; waiting:%s", cycle,
+                     slot_round[slot], block, slot_round[sent[pick].slot], pick, waiting_list());
+              errors++;
+            end
+          end
+
+          // check the round order
+          if (int'(issue_round) != slot_round[slot]) begin
+            $error("block %0d: round %0d on the lanes, expected round %0d", block, issue_round, slot_round[slot]);
+            errors++;
+          end
+
+          // check candidates and tile
+          for (int i = 0; i < LANES; i++) begin
+            int cand;
+            cand = slot_round[slot] * LANES + i;
+            if (issue_valid[i] != (cand < NUM_CANDS)) begin
+              $error("block %0d round %0d lane %0d valid %0b", block, slot_round[slot], i, issue_valid[i]);
+              errors++;
+            end else if (cand < NUM_CANDS && issue_mode[i] != cand_mode(5'(cand))) begin
+              $error("block %0d lane %0d mode %0d, expected %0d", block, i, issue_mode[i], cand_mode(5'(cand)));
+              errors++;
+            end
+          end
+
+          tx = slot_tile[slot] % tiles_wide(shape);
+          ty = slot_tile[slot] / tiles_wide(shape);
+          if (int'(issue_tx) != tx || int'(issue_ty) != ty
+              || issue_log2w != shape_log2w(entry.id.shape) || issue_log2h != shape_log2h(entry.id.shape)) begin
+            $error("block %0d round %0d tile %0d: lane tile (%0d,%0d) size %0d/%0d", block, slot_round[slot],
+                   slot_tile[slot], issue_tx, issue_ty, issue_log2w, issue_log2h);
+            errors++;
+          end
+
+          arrays.push_back('{due: cycle + REF_DELAY, block: block, slot: slot, ref_array: entry.ref_array,
+                             dc: entry.dc});
+          issued.push_back('{block: block, slot: slot, round: slot_round[slot], tile: slot_tile[slot]});
+
+          // step to the next tile, round or block
+          previous_block = block;
+          slot_tile[slot]++;
+          if (slot_tile[slot] == tiles) begin
+            slot_tile[slot] = 0;
+            slot_round[slot]++;
+            running_slot = -1;
+            if (slot_round[slot] == ROUNDS) begin
+              foreach (waiting[w]) begin
+                if (waiting[w] == block) begin
+                  waiting.delete(w);
+                  break;
+                end
+              end
+              slot_block[slot] = -1;
+              res_order.push_back(block);
+              rank_order.push_back(block);
+            end
+          end else begin
+            running_slot = slot;
+          end
+        end
+
+      end else begin
+        if (running_slot >= 0) begin
+          $error("cycle %0d: block %0d round %0d stops after tile %0d", cycle, slot_block[running_slot],
+                 slot_round[running_slot], slot_tile[running_slot]);
+          errors++;
+          running_slot = -1;
+        end
+        if (LANES > 1 && waiting.size() != 0) begin
+          $error("cycle %0d: lanes idle with blocks waiting:%s", cycle, waiting_list());
+          errors++;
         end
       end
     end
   end
 
-  // SATD of every lane output in the expected order
-  int output_block = 0;
-  int output_round = 0;
-  int output_tile = 0;
+  // SATD of every lane output, for the block that its tile belongs to
   int costs [int];
 
   always @(posedge clk) begin
     if (!rst && dut.pred_valid[0]) begin
-      block_t entry;
-      int     shape;
-      int     tx;
-      int     ty;
-      int     address;
-      entry = sent[output_block];
-      shape = int'(entry.id.shape);
-      tx = output_tile % tiles_wide(shape);
-      ty = output_tile / tiles_wide(shape);
-      address = morton(int'(entry.id.bx) + tx, int'(entry.id.by) + ty);
-      if (output_round == 0 && output_tile == 0) begin
-        for (int c = 0; c < NUM_CANDS; c++) begin
-          costs[output_block * NUM_CANDS + c] = 0;
+      if (issued.size() == 0) begin
+        $error("cycle %0d: lane output without a tile issued", cycle);
+        errors++;
+      end else begin
+        tile_t  record;
+        block_t entry;
+        int     shape;
+        int     tx;
+        int     ty;
+        int     address;
+        record = issued.pop_front();
+        entry = sent[record.block];
+        shape = int'(entry.id.shape);
+        tx = record.tile % tiles_wide(shape);
+        ty = record.tile / tiles_wide(shape);
+        address = morton(int'(entry.id.bx) + tx, int'(entry.id.by) + ty);
+        if (int'(dut.pred_tag[8:7]) != record.slot || int'(dut.pred_tag[6:2]) != record.round) begin
+          $error("block %0d: lane output tagged slot %0d round %0d, expected slot %0d round %0d", record.block,
+                 dut.pred_tag[8:7], dut.pred_tag[6:2], record.slot, record.round);
+          errors++;
         end
-      end
-      for (int i = 0; i < LANES; i++) begin
-        int cand;
-        cand = output_round * LANES + i;
-        if (cand < NUM_CANDS) begin
-          costs[output_block * NUM_CANDS + cand] += satd(ctu[address], dut.pred_tile[i]);
+        if (record.round == 0 && record.tile == 0) begin
+          for (int c = 0; c < NUM_CANDS; c++) begin
+            costs[record.block * NUM_CANDS + c] = 0;
+          end
         end
-      end
-      output_tile++;
-      if (output_tile == tiles_wide(shape) * tiles_high(shape)) begin
-        output_tile = 0;
-        output_round++;
-        if (output_round == ROUNDS) begin
-          output_round = 0;
-          output_block++;
+        for (int i = 0; i < LANES; i++) begin
+          int cand;
+          cand = record.round * LANES + i;
+          if (cand < NUM_CANDS) begin
+            costs[record.block * NUM_CANDS + cand] += satd(ctu[address], dut.pred_tile[i]);
+          end
         end
       end
     end
@@ -423,25 +664,47 @@ module imd_search_tb #(
     end else begin
       rank_ready <= ($urandom % 100) < rank_ready_percent;
       if (rank_valid && rank_ready) begin
-        int     cand [3];
-        int     value [3];
-        block_t entry;
-        entry = sent[ranked];
-        expected_best(ranked, cand, value);
-        for (int k = 0; k < 3; k++) begin
-          if (rank_data[32*k+25 +: 7] != cand_mode(5'(cand[k])) || int'(rank_data[32*k +: 25]) != value[k]) begin
-            $error("block %0d rank %0d: mode %0d cost %0d, expected mode %0d cost %0d", ranked, k,
-                   rank_data[32*k+25 +: 7], rank_data[32*k +: 25], cand_mode(5'(cand[k])), value[k]);
-            errors++;
+        int cand [3];
+        int value [3];
+        int index;
+        int block;
+
+        // find the finished block that the beat names
+        index = -1;
+        foreach (rank_order[n]) begin
+          block_id_t id;
+          id = sent[rank_order[n]].id;
+          if (index < 0 && rank_info == {id.by, id.bx, id.shape, id.tag}) begin
+            index = n;
           end
         end
-        if (from_model && rank_data != model_rank[ranked]) begin
-          $error("block %0d: rank_data %h, reference model %h", ranked, rank_data, model_rank[ranked]);
+
+        if (index < 0) begin
+          $error("cycle %0d: rank beat for rank_info %h, which no finished block awaits", cycle, rank_info);
           errors++;
-        end
-        if (rank_info != {entry.id.by, entry.id.bx, entry.id.shape, entry.id.tag} || rank_last != entry.last) begin
-          $error("block %0d: rank_info %h last %0b", ranked, rank_info, rank_last);
-          errors++;
+        end else begin
+          block = rank_order[index];
+          if (index != 0) begin
+            $error("block %0d: rank beat ahead of block %0d, which finished first", block, rank_order[0]);
+            errors++;
+          end
+          rank_order.delete(index);
+          expected_best(block, cand, value);
+          for (int k = 0; k < 3; k++) begin
+            if (rank_data[32*k+25 +: 7] != cand_mode(5'(cand[k])) || int'(rank_data[32*k +: 25]) != value[k]) begin
+              $error("block %0d rank %0d: mode %0d cost %0d, expected mode %0d cost %0d", block, k,
+                     rank_data[32*k+25 +: 7], rank_data[32*k +: 25], cand_mode(5'(cand[k])), value[k]);
+              errors++;
+            end
+          end
+          if (from_model && rank_data != model_rank[block]) begin
+            $error("block %0d: rank_data %h, reference model %h", block, rank_data, model_rank[block]);
+            errors++;
+          end
+          if (rank_last != sent[block].last) begin
+            $error("block %0d: rank_info %h last %0b", block, rank_info, rank_last);
+            errors++;
+          end
         end
         ranked <= ranked + 1;
       end
@@ -522,8 +785,15 @@ module imd_search_tb #(
         $error("results beyond the blocks sent");
         errors++;
       end
+      if (res_order.size() != 0 || rank_order.size() != 0 || waiting.size() != 0) begin
+        $error("%0d blocks waiting, %0d without a result, %0d without a rank beat", waiting.size(), res_order.size(),
+               rank_order.size());
+        errors++;
+      end
       $display("imd_search_tb: %0d lane cycles busy of %0d from first to last issue", busy_cycles,
                last_issue - first_issue + 1);
+      $display("imd_search_tb: %0d round starts, %0d with two or more blocks waiting (at most %0d), %0d ahead of an older block",
+               round_starts, contested, most_waiting, overtaken);
     end
     if (errors == 0) begin
       $display("imd_search_tb: PASS, %0d blocks", ranked);
