@@ -303,6 +303,22 @@ Every CTU counts at the full figure, including the partial CTUs of the
 bottom row. One engine takes pictures up to 4,096 luma samples wide, so an
 8K picture must reach the engines as tiles of at most that width.
 
+On main the same run gives 100,126 cycles (run ``full-10``). If you build
+the block with more lanes (``LANES`` in ``imd_pkg``), the workload gives
+these figures (run ``rounds-3``). Only the one-lane build has been laid out.
+
+=====  ==========  ========  ==================
+lanes  ctu_cycles  goal      4K, one engine
+=====  ==========  ========  ==================
+2      50,783      54,048    13.5 pictures/s
+3      33,897      36,725    20.2 pictures/s
+4      27,582      28,064    24.9 pictures/s
+5      25,369      22,867    27.1 pictures/s
+6      24,365      19,402    28.2 pictures/s
+=====  ==========  ========  ==================
+
+Five and six lanes miss the goal, which is an open item of the block.
+
 Estimates
 ---------
 

@@ -74,4 +74,7 @@ mutants-8    10c29fa, in full-9          sources: 27 of 30, 18 of 20 caught     
 rounds-1     5a75824, 2 to 6 lanes       bench: ctu_cycles 53,340 to 28,265                                                                          ``rounds.rst``
 rounds-2     7208ec4, 2 to 6 lanes       bench: ctu_cycles 50,783 to 24,365                                                                          ``rounds.rst``
 rounds-3     70c223a, 2 to 6 lanes       bench: 80 runs pass, 50,783 to 24,365                                                                       ``rounds.rst``
+final-13     caf39b6, clean checkout     GDS                                    +5.0 (+261.8)   0         4.2        1,396     0         34,422 um2  ``signoff.rst``
+full-10      caf39b6, layout final-13    whole sign-off: OPEN (loop goal)                                                                            ``signoff.rst``
+mutants-9    caf39b6, in full-10         sources: 27 of 30, 18 of 20 caught                                                                          ``mutants.rst``
 ===========  ==========================  =====================================  ==============  ========  =========  ========  ========  ==========  ====================

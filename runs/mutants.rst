@@ -285,3 +285,19 @@ all modules, ``imd_scheduler.sv:268``, before ``:259``, and
   ``pred_valid`` is low, which the interface leaves undefined and no check
   at the ports can see. It stays listed as a survivor.
 
+
+Run mutants-9
+-------------
+
+The mutation check of the whole sign-off run ``full-10`` (a clean checkout
+of commit ``caf39b6``) drew its mutants from the RTL with the interleaving
+search issue and the four slots of two lanes and up. Those modules and
+generate blocks are not built at one lane, so no mutant was drawn in them.
+It caught 27 of 30 over all modules (4 others proved equivalent) and 18 of
+20 in control logic, with the survivors of ``mutants-8``:
+``imd_neighbour_ref.sv:97``, ``imd_pred_lane_window.sv:111`` and
+``imd_finalist.sv:250`` over all modules, ``imd_scheduler.sv:294`` (the same
+``ctu_valid`` enable, moved from ``:268`` by the slot change) and
+``imd_scheduler_shape.sv:178`` in control logic. The interleaving issue is
+tested by the search unit bench and the top-level runs at two to six lanes,
+which the sign-off command does not run.

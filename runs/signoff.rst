@@ -6,6 +6,73 @@ final layout of ``make final`` (DEF and GDS), the synthesized netlist, both
 modes (``func`` and ``shift``) and the SS, TT and FF corners. Times are the
 command's, from its start.
 
+Run full-10
+-----------
+
+Run full-10 is the sign-off of main with the interleaving search issue and
+the four reference slots of two lanes and up (``runs/rounds.rst``). ``make
+signoff THREADS=8 SIGNOFF_JOBS=4`` ran from a clean checkout of commit
+``caf39b6`` in a folder beside the locked limits. At one lane its
+synthesized netlist is byte-identical to that of ``625b790``, and the
+layout it rebuilt (run ``final-13``) has a final DEF byte-identical to that
+of ``final-11``, with the same figures (route ECO: 30 cells to SLVT, setup
++5.0 ps, hold +4.2 ps, 1,396 overflowed tracks before detailed routing).
+The whole run took 8,985 s, from about 01:52 to 04:22, and ended with
+**SIGNOFF OPEN**::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  size         2 of 2 items passed, 119 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 152 s
+    PASS  placement    4 of 4 items passed, 172 s
+    PASS  bench        16 of 16 items passed, 467 s
+    PASS  crossings    6 of 6 items passed, 565 s
+    PASS  equiv        6 of 6 items passed, 740 s
+    PASS  lvs          7 of 7 items passed, 1286 s
+    PASS  grid         7 of 7 items passed, 2361 s
+    PASS  coverage     3 of 3 items passed, 2830 s
+    PASS  electrical   13 of 13 items passed, 3574 s
+    PASS  parasitics   3 of 3 items passed, 3578 s
+    PASS  slack        36 of 36 items passed, 3587 s
+    PASS  corners      11 of 11 items passed, 3587 s
+    PASS  power        4 of 4 items passed, 3981 s
+    PASS  macros       15 of 15 items passed, 4458 s
+    PASS  ir           2 of 2 items passed, 5351 s
+    PASS  exceptions   3 of 3 items passed, 6025 s
+    PASS  constrained  19 of 19 items passed, 6027 s
+    PASS  clocks       16 of 16 items passed, 6027 s
+    PASS  sdc          21 of 21 items passed, 6029 s
+    PASS  rtl          7 of 7 items passed, 6582 s
+    PASS  routing      6 of 6 items passed, 7290 s
+    PASS  gatesim      24 of 24 items passed, 7327 s
+    PASS  drc          3 of 3 items passed, 8568 s
+    PASS  mutants      2 of 2 items passed, 8985 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        5 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN lampanga_imd (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure of the command's report is that of ``full-9`` to the last
+digit: setup +10.6 / +156.8 / +203.9 ps and hold +23.3 / +14.0 / +3.8 ps in
+``func`` at SS / TT / FF, shift setup +7,166.0 ps at SS, IR drop 1.08% on
+VDD and 1.49% on VSS, 111.7 mW at TT, coverage 99.6% of lines and 99.0% of
+branches, mutants 27 of 30 and 18 of 20 (run ``mutants-9``), and the
+neighbour loop 21 against 10, the open goal. The project's own checks
+passed as in ``full-9``: scan 32 of 32 chains, the four-state reset check,
+the clock check (core_clk insertion 276.0 / 211.9 / 178.8 ps, skew 37.8 ps
+at SS, port spread 7.8 ps), the approved cells and the floorplan with its
+listed utilisation. The workload at two to six lanes gave 50,783, 33,897
+and 27,582 cycles at two to four lanes (met) and 25,369 and 24,365 at five
+and six (missed and listed); that checkout's ``bench-lanes`` ran the
+workload only, and all sixteen runs at each lane count are run ``rounds-3``.
+All passed (``own checks: all passed``, exit 0). The local CI run from a
+clean checkout of ``33f9ca9`` (``.ci/run`` with an empty HOME on four
+threads) passed 23 of 23 steps in 63 minutes beside it.
+
 Run full-9
 ----------
 

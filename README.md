@@ -10,7 +10,8 @@ with the yield-approved cell list, at a 1.4 GHz core clock, with 30 SRAMs.
 
 ![Routed layout](runs/layout_final12.png)
 
-The picture shows the routed layout of main, run `final-12`: the twelve
+The picture shows the routed layout of main, run `final-12` (the final DEF
+of run `final-13` is byte-identical): the twelve
 two-clock original SRAMs in two columns at the west, the ten above-line
 SRAMs in five N/FN pairs along the north, and the eight recon stores at the
 east edge. Release 1.0's layout is `runs/layout.png`.
@@ -21,16 +22,18 @@ The table gives two layouts, and neither is signed off. Release 1.0 is
 commit `62b25d4` (layout `final-9`, whole sign-off run `full-7`). Main
 holds the neighbour-loop change since and the mend of three RTL faults
 (late returns after resets, waiting beats withdrawn by a fabric reset, the
-finalist lane at two to six lanes). A clean checkout of commit `10c29fa`
-was rebuilt and taken through the whole sign-off (layout `final-12`, run
-`full-9`). Each figure comes from the run that its column or row names.
+finalist lane at two to six lanes), and from two lanes up an interleaving
+search issue with four reference slots. A clean checkout of commit
+`caf39b6` was rebuilt and taken through the whole sign-off (layout
+`final-13`, run `full-10`). Each figure comes from the run that its column
+or row names.
 
-| Target | Limit | Release 1.0, `final-9` / `full-7` | Main, `final-12` / `full-9` |
+| Target | Limit | Release 1.0, `final-9` / `full-7` | Main, `final-13` / `full-10` |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 groups passed, open: goals (neighbour loop) | SIGNOFF OPEN, 27 groups passed, open: goals (neighbour loop) |
 | Prediction | H.266 8.4.5 with PDPC, luma and chroma | lane unit bench 12,012 of 12,012 tiles at 4, 2 and 1 rows; 12 top-level runs on cases from the model with PDPC (`pdpc-1`, `narrow-1`) | the same lanes; 16 of 16 top-level runs (`make bench`), 12 of them in the sign-off |
-| Function: bench | BENCH PASS | 12 of 12 pass (16 of 16 items; 59 s, over the command's 40 s note) | 12 of 12 pass (16 of 16 items; 57 s, over the 40 s note) |
-| Throughput, `ctu_cycles` | at most 103,936 / lanes + 2,080 (106,016 at 1 lane) | 100,334 at 1 lane | 100,126 at 1 lane; 53,195 at 2 (met), 39,376 / 33,722 / 31,305 / 28,534 at 3 to 6 (open, run `lanes-1`) |
+| Function: bench | BENCH PASS | 12 of 12 pass (16 of 16 items; 59 s, over the command's 40 s note) | 12 of 12 pass (16 of 16 items; 60 s, over the 40 s note) |
+| Throughput, `ctu_cycles` | at most 103,936 / lanes + 2,080 (106,016 at 1 lane) | 100,334 at 1 lane | 100,126 at 1 lane; 50,783 / 33,897 / 27,582 at 2 to 4 (met), 25,369 / 24,365 at 5 and 6 (open, run `rounds-3`) |
 | Neighbour loop | 10 cycles | 26, the worst of eight cases at 23 to 26 (open) | 21 (open, after three attempts, `runs/neighbour_loop.rst`) |
 | Lanes | 2 to 6, or fewer where sign-off can't hold the size | 1 (below the range, see the specification's Size; `runs/lanes.rst`) | 1 |
 | Setup, flow's report | met | core_clk +5.6 ps after the route ECO (-0.6 ps before), fabric_clk +229.2 ps | core_clk +5.0 ps after the route ECO (-5.6 ps before), fabric_clk +261.8 ps |
@@ -50,14 +53,14 @@ was rebuilt and taken through the whole sign-off (layout `final-12`, run
 | Reset, four-state | no unknown control output | passes on RTL and routed netlist | passes on RTL and routed netlist |
 | Equivalence, routed netlist | proved | equal to the RTL in functional mode (6 of 6 items; 36 compare points by random cycles only); glitches and crossings unchecked | the same (34 of 86,259 compare points by random cycles only) |
 | Coverage | 90% of lines and branches | lines 99.4%, branches 98.8% | lines 99.6% (3,011 of 3,024), branches 99.0% (1,192 of 1,204) |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | 27 of 30 / 18 of 20 (`runs/mutants.rst`) |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | 27 of 30 / 18 of 20 (run `mutants-9`, `runs/mutants.rst`) |
 | Power, workload at 714 ps | reported | 110.9 mW at TT (62.2 mW of cells, 48.6 mW of SRAMs, an estimate) | 111.7 mW at TT (63.1 mW of cells, 48.6 mW of SRAMs, an estimate) |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS | built and checked (`make views check-views`; sizes in `runs/release.rst`) | built and checked by CI from a clean checkout of `10c29fa` (23 of 23 steps); not released |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS | built and checked (`make views check-views`; sizes in `runs/release.rst`) | built and checked by CI from a clean checkout of `33f9ca9` (23 of 23 steps); not released |
 
 The requirements estimate the size; the specification's Size section
 corrects the plan for one lane with PDPC:
 
-| Size | Requirements' estimate | Corrected plan | Release 1.0 (`final-9`) | Main (`final-12`) |
+| Size | Requirements' estimate | Corrected plan | Release 1.0 (`final-9`) | Main (`final-13`) |
 |---|---|---|---|---|
 | Synthesized cells | | about 126,000 | 125,252 | 125,341 |
 | SRAMs | 30 | 30 | 30 | 30 |
@@ -121,6 +124,19 @@ the project's own checks (`runs/signoff.rst`). No ECO script or patch became
 unused: the route ECO stage (`flow/route_eco.tcl`) is part of the flow and
 ran on the new layout.
 
+From two lanes up, main then interleaves the rounds of several blocks on
+the search lanes and gives the scheduler four full-length reference slots
+with a four-entry slot queue (commits `5a75824` to `caf39b6`,
+`runs/rounds.rst`). Two to four lanes now meet the throughput goal, and five
+and six stay open. At one lane the synthesized netlist is byte-identical to
+that of `625b790`, so the layout is unchanged. From a clean checkout of
+commit `caf39b6`, `make signoff` rebuilt it (run `final-13`, final DEF
+byte-identical to that of `final-11`) and ran the whole sign-off (run
+`full-10`: SIGNOFF OPEN, 27 groups passed, the neighbour-loop goal alone
+open, every figure as in `full-9`), then the project's own checks
+(`runs/signoff.rst`). The RTL of two lanes and up was not synthesized or
+laid out.
+
 The RTL was frozen at commit `a165c02`. Since then it changed where sign-off
 runs or the specification called for it: `0aea898` after a failing
 four-state check, `7b77ef8` after the mutation check could not read the RTL,
@@ -144,7 +160,7 @@ In short (the figures are in `signoff/pending`):
   cycle model misses six lanes even with a 10-cycle loop. The design is
   built at one lane, where the goal is met.
 - The neighbour loop takes 26 cycles at release 1.0 and 21 on main (run
-  `full-9`), against 10 (bench run `neighbour_loop`, judged by the limits'
+  `full-10`), against 10 (bench run `neighbour_loop`, judged by the limits'
   goal). Three attempts, now merged, moved the recon report, the gather's
   build and the block's issue earlier (`runs/neighbour_loop.rst`). From the
   build to the first predicted tile now takes the 9 cycles that the lane
@@ -161,18 +177,18 @@ In short (the figures are in `signoff/pending`):
   limits' goal judges it, because a run that failed above 10 lost the
   figure and stopped coverage and mutants (run `assert-1`).
 - The global router ends with 1,396 overflowed tracks before detailed
-  routing on main (run `final-12`; 1,840 in `final-10`, 1,887 at release
+  routing on main (runs `final-12` and `final-13`; 1,840 in `final-10`, 1,887 at release
   1.0), mostly M6 over the reference builder and the window cuts. Three
   structural attempts (halved rail stacks, density caps over the reference
   builder, clock wires from M2) did not lower it (`runs/overflow.rst`); the
   cause left is the wiring of the reference path itself. The detailed router
   finishes with no violation.
 - Utilisation is 59.6% at the start and 65.0% placed on main (run
-  `final-12`), against 56% and the floorplan check's 64%, since PDPC grew
+  `final-13`), against 56% and the floorplan check's 64%, since PDPC grew
   the netlist inside the outline that the limits freeze.
 - The synthesized count (125,252 at release 1.0, 125,341 on main) is above
   the 110,000 or so that one sign-off run was thought to hold. The whole
-  runs `full-6` to `full-9` held it on four jobs, and `release-1` on six.
+  runs `full-6` to `full-10` held it on four jobs, and `release-1` on six.
 - The sign-off DRC samples windows (111 of 551), so some windows of the die
   were never checked.
 - The equivalence of the routed netlist rests on random cycles for 36
@@ -184,7 +200,7 @@ In short (the figures are in `signoff/pending`):
 - The sign-off command takes at most twelve bench runs, so its list leaves
   out four of the sixteen (`reset_phases` seed 2, `bottom_1080`,
   `late_return` seeds 2 and 3), which `make bench` runs in CI. The twelve
-  take about 79 s, over the 40 s that the command notes as slowing the
+  take 60 s in run `full-10`, over the 40 s that the command notes as slowing the
   gate-level and mutation checks.
 - Mutants that survive are listed with a reading of the RTL in
   `runs/mutants.rst`; no prover settled them.
@@ -198,7 +214,10 @@ In short (the figures are in `signoff/pending`):
   offered just before the reset takes effect would pass; the scheduler and
   neighbour unit benches run at one lane only, so the four slots and the
   four-entry slot queue of two lanes and up are seen only through the
-  top-level runs of `make bench-lanes`; and the interface's bound of
+  top-level runs of `make bench-lanes`; the search unit bench does not
+  check `blk_ready` against the result credits cycle by cycle, and nothing
+  but its watchdog bounds how long one block may wait in the interleaving
+  issue; and the interface's bound of
   10 cycles for `recon_ready` is reached only by a directed test of the
   neighbour unit outside the project, while the top-level runs reach 8.
 
@@ -237,7 +256,9 @@ passed 21 of 21 in 41 min from a clean checkout of commit `9cd75a1` and in
 40 min from one of commit `5f58ae7`, each with an empty HOME on eight
 threads. From a clean checkout of commit `10c29fa`, `.ci/run` passed 23 of
 23 steps in 68 minutes with an empty HOME on four threads, beside the
-sign-off run `full-9`. The slack and floorplan checks report a miss that
+sign-off run `full-9`, and from a clean checkout of commit `33f9ca9` it
+passed 23 of 23 in 63 minutes the same way, beside run `full-10`. The slack
+and floorplan checks report a miss that
 `signoff/pending` lists as open and pass on it, and fail on a listed item
 that is met, so that its row goes.
 
