@@ -116,7 +116,7 @@ port registers of `pred_*` and `rank_*` hold a waiting beat through a
 fabric reset. The finalist lane has four rows and 16 credits from two lanes
 up. New bench runs (`late_return`, `held_beats`) and `make bench-lanes` fail
 on the RTL before the mend and pass on it, except the throughput at three to
-six lanes, which stays open (Open items). From a clean checkout of commit
+six lanes, which the next change took further. From a clean checkout of commit
 `10c29fa`, `make signoff` rebuilt the layout (run `final-12`, the figures of
 run `final-11` to the last digit) and ran the whole sign-off (run `full-9`:
 SIGNOFF OPEN, 27 groups passed, the neighbour-loop goal alone open), then
