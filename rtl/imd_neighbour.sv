@@ -3,6 +3,7 @@
 module imd_neighbour
   import imd_pkg::*;
 #(
+  parameter int LANES = imd_pkg::LANES,
   parameter int SLOT_LEAD = 4
 ) (
   input  logic                             clk,
@@ -484,6 +485,7 @@ module imd_neighbour
 
   // Fill slots, send descriptors
   imd_neighbour_slots #(
+    .LANES     (LANES),
     .SLOT_LEAD (SLOT_LEAD)
   ) u_slots (
     .clk              (clk),

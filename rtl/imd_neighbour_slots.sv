@@ -3,6 +3,7 @@
 module imd_neighbour_slots
   import imd_pkg::*;
 #(
+  parameter int LANES = imd_pkg::LANES,
   // cycles from a block's first cycle on blk_valid to its stable arrays, at most
   parameter int SLOT_LEAD = 4
 ) (

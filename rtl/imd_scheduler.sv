@@ -2,7 +2,9 @@
 
 module imd_scheduler
   import imd_pkg::*;
-(
+#(
+  parameter int LANES = imd_pkg::LANES
+) (
   input  logic                clk,
   input  logic                rst,
 
@@ -265,8 +267,8 @@ module imd_scheduler
     end
   end
 
-  // Number the CTUs through resets of one domain, so that a late return of a discarded CTU never
-  // matches a later tag. Only a reset of both domains starts the count again.
+  // Number the CTUs through resets of one domain, so that a late return of a discarded CTU matches
+  // no later tag until 64 CTUs have started after it. Only a reset of both domains starts the count again.
   always_ff @(posedge clk) begin
     if (tag_clear) begin
       tag_next <= '0;

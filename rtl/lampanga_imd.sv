@@ -146,7 +146,9 @@ module lampanga_imd
   logic [3:0]          recon_done_by;
   logic [3:0]          slot_release;
 
-  imd_scheduler u_scheduler (
+  imd_scheduler #(
+    .LANES (LANES)
+  ) u_scheduler (
     .clk              (core_clk),
     .rst              (core_rst),
     .ctu_valid        (ctu_valid),
@@ -185,7 +187,9 @@ module lampanga_imd
   logic [15:0]                     blk_lambda;
   logic                            blk_last;
 
-  imd_neighbour u_neighbour (
+  imd_neighbour #(
+    .LANES (LANES)
+  ) u_neighbour (
     .clk              (core_clk),
     .rst              (core_rst),
     .test_en          (test_en),
