@@ -9,7 +9,8 @@ usage() {
   echo "usage: scripts/bench_lanes.sh [--jobs N] [--pending FILE] [lanes ...]"
   echo "  builds the top-level bench at each lane count (default 2 to 6), runs every run of"
   echo "  scripts/bench.sh --list and holds the workload's ctu_cycles to 103936 / lanes + 2080;"
-  echo "  a miss passes only where FILE (default signoff/pending) lists ctu_cycles_lanes_N"
+  echo "  a miss passes only where FILE (default signoff/pending) lists ctu_cycles_lanes_N;"
+  echo "  the workload built through the top's LANES parameter must give the package build's figure"
 }
 
 jobs=2
@@ -48,7 +49,7 @@ one() {
   local count=$1
   local build=build/tb/lanes-$count
   mkdir -p "$build"
-  rm -f "$build"/*.log "$build/runs" "$build/list"
+  rm -rf "$build"/*.log "$build/runs" "$build/list" "$build/param"
 
   # Change LANES in a copy of the package, and stop if the line is not found.
   sed "s/^\(  localparam int LANES = \)[0-9]*;/\1$count;/" rtl/imd_pkg.sv > "$build/imd_pkg.sv"
@@ -82,6 +83,25 @@ one() {
     timeout 600 "$build/obj/bench" $line +period_ns=0.714 > "$build/$name.log" 2>&1 || true
     echo "$name $line" >> "$build/runs"
   done < "$build/list"
+
+  # Build the workload again through the top's parameter, with the package unchanged.
+  mkdir -p "$build/param"
+  sed -e "s/^\(  import lampanga_imd_tb_pkg::\*;\)$/\1\n  localparam int LANES = $count;/" \
+      -e "s/^  lampanga_imd dut ($/  lampanga_imd #(.LANES(LANES)) dut (/" \
+      tb/lampanga_imd_tb.sv > "$build/param/lampanga_imd_tb.sv"
+  if ! grep -q "^  localparam int LANES = $count;" "$build/param/lampanga_imd_tb.sv" \
+      || ! grep -q "^  lampanga_imd #(.LANES(LANES)) dut ($" "$build/param/lampanga_imd_tb.sv"; then
+    echo "bench-lanes: $count lanes: no dut instance or package import in tb/lampanga_imd_tb.sv" > "$build/result"
+    return
+  fi
+  if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      --top-module lampanga_imd_tb -Mdir "$build/param/obj" -o bench -DWHITE_BOX -y rtl -y models -y views \
+      rtl/imd_pkg.sv tb/lampanga_imd_tb_pkg.sv rtl/lampanga_imd.sv "$build/param/lampanga_imd_tb.sv" \
+      > "$build/param/build.log" 2>&1; then
+    echo "bench-lanes: $count lanes: parameter build failed, see $build/param/build.log" > "$build/result"
+    return
+  fi
+  "$build/param/obj/bench" +test=workload +period_ns=0.714 > "$build/param/workload.log" 2>&1 || true
   echo "bench-lanes: $count lanes: built and ran $(($(wc -l < "$build/runs") + 1)) runs in $((SECONDS - start)) s" \
     > "$build/result"
 }
@@ -132,6 +152,20 @@ for count in "${lanes[@]}"; do
   last=$(grep -v -E '^- |\$finish called at|^WARNING: .*readmem' "$build/workload.log" | tail -n 1 || true)
   figure=$(sed -n 's/^FIGURE ctu_cycles \([0-9]*\)$/\1/p' "$build/workload.log")
   seen=$(sed -n 's/^FIGURE lanes \([0-9]*\)$/\1/p' "$build/workload.log")
+  param_log=$build/param/workload.log
+  param_last=$(grep -v -E '^- |\$finish called at|^WARNING: .*readmem' "$param_log" 2>/dev/null | tail -n 1 || true)
+  param_figure=$(sed -n 's/^FIGURE ctu_cycles \([0-9]*\)$/\1/p' "$param_log" 2>/dev/null || true)
+  param_seen=$(sed -n 's/^FIGURE lanes \([0-9]*\)$/\1/p' "$param_log" 2>/dev/null || true)
+  if [ "$param_last" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%Error|\$error' "$param_log"; then
+    echo "bench-lanes: $count lanes: workload through the top's parameter FAIL, see $param_log"
+    failed=1
+  elif [ -z "$param_figure" ] || [ "$param_seen" != "$count" ] || [ "$param_figure" != "$figure" ]; then
+    echo "bench-lanes: $count lanes: ctu_cycles ${param_figure:-none} through the top's parameter," \
+      "${figure:-none} through the package, see $param_log"
+    failed=1
+  else
+    echo "bench-lanes: $count lanes: ctu_cycles $param_figure through the top's parameter, as through the package"
+  fi
   if [ "$last" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%Error|\$error' "$build/workload.log"; then
     echo "bench-lanes: $count lanes: workload FAIL, see $build/workload.log"
     failed=1
