@@ -503,10 +503,6 @@ def signature_step(signature, folded, info):
     return rotated ^ folded ^ (info & 0xFFFFFFFF)
 
 
-def make_tag(epoch, count):
-    return ((epoch & 3) << 4) | (count & 15)
-
-
 def ctu_tag(number):
     return number & 63
 

@@ -285,20 +285,18 @@ def main():
     cut_picture, cut_blocks = RESET_CUT.get(arguments.case, (None, None))
     for number, (width, height, lam) in enumerate(CASES[arguments.case]):
         state = model.PictureState(width, height)
-        if number > 0 and cut_picture is not None:
-            count = 0
         ctus_x = -(-width // model.CTU_SIZE)
         ctus_y = -(-height // model.CTU_SIZE)
         for ctu_y in range(ctus_y):
             for ctu_x in range(ctus_x):
-                tag = model.make_tag(number, count)
+                tag = model.ctu_tag(count)
                 writer.ctu(width, height, lam, ctu_x, ctu_y,
                            1 if ctu_x == 0 and ctu_y == 0 else 0, tag)
                 cut = cut_blocks if number == cut_picture and ctu_x == 1 else None
                 blocks = run_ctu(writer, rng, state, tag, ctu_x, ctu_y, cut, arguments.case in CHASE)
                 print("  picture {} CTU ({}, {}): {} blocks".format(number, ctu_x, ctu_y, blocks),
                       flush=True)
-                count = (count + 1) & 15
+                count += 1
                 if cut is not None:
                     break
             if cut_picture == number:
