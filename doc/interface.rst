@@ -143,10 +143,9 @@ are counted as in Predictions: 0x00 for the first CTU after power-up or
 after a reset of both domains, and after a reset of one domain alone the tag
 after that of the last CTU that the core started.
 
-``recon_ready`` is low from at most 5 core cycles after ``core_rst_n``
-falls, or 4 fabric cycles plus 4 core cycles after ``fabric_rst_n`` falls,
-until the reset's round trip has ended, and otherwise for at most 10 cycles
-in a row while the frontier write queue is full.
+``recon_ready`` is low during a reset of either domain and while the
+frontier write queue is full, as the rows for a core reset, a fabric reset
+and a busy frontier port in Where requests meet give.
 
 Ranked modes
 ------------
@@ -174,10 +173,8 @@ case                                         outcome
 recon write and neighbour read of one       A block is issued only after every neighbour block it reads has
 frontier word                                been reconstructed and written, so the read returns the new
                                              samples. Reads of unrelated words are served in either order.
-recon tile while the frontier port is busy  ``recon_ready`` is low from at most 5 core cycles after ``core_rst_n``
-                                             falls, or 4 fabric cycles plus 4 core cycles after ``fabric_rst_n``
-                                             falls, until the reset's round trip has ended, and otherwise for at
-                                             most 10 cycles in a row while the frontier write queue is full.
+recon tile while the frontier port is busy  The tile waits with ``recon_valid`` high. ``recon_ready`` is low for
+                                             at most 10 cycles in a row while the frontier write queue is full.
 both original banks full                    ``s_axis_tready`` stays low until the core releases a bank. It rises at
                                              most 21 core cycles plus 4 fabric cycles after the core takes the last
                                              return of its CTU.
@@ -193,7 +190,7 @@ configuration beat between CTUs             Applies to the CTUs whose first tile
 core reset alone                            Every CTU in the engine is discarded, and both banks return to the
                                              fabric side after the reset-status round trip. ``pred_valid``,
                                              ``rank_valid`` and ``recon_ready`` are low from at most 5 core
-                                             cycles after ``core_rst_n`` falls.
+                                             cycles after ``core_rst_n`` falls until the round trip has ended.
 fabric reset alone                          Every CTU in the engine is discarded, as for a core reset. A beat
                                              that waits on ``pred_*`` or ``rank_*`` when the reset reaches the
                                              core stays valid until it is taken, and no other beat of the
