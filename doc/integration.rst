@@ -304,8 +304,10 @@ bottom row. One engine takes pictures up to 4,096 luma samples wide, so an
 8K picture must reach the engines as tiles of at most that width.
 
 On main the same run gives 100,126 cycles (run ``full-10``). If you build
-the block with more lanes (``LANES`` in ``imd_pkg``), the workload gives
-these figures (run ``rounds-3``). Only the one-lane build has been laid out.
+the block with more lanes, set the top's parameter ``LANES`` or ``LANES`` in
+``imd_pkg``, which gives its default. Either setting gives the same design,
+and the workload gives these figures (runs ``rounds-3`` and ``param-2``).
+Only the one-lane build has been laid out.
 
 =====  ==========  ========  ==================
 lanes  ctu_cycles  goal      4K, one engine

@@ -5,6 +5,9 @@ This document fixes the units of the RTL and the signals between them. Shared
 types and tables are in ``rtl/imd_pkg.sv``. Every unit is clocked by
 ``core_clk`` unless stated, resets synchronously on an active-high ``rst``
 (the synchronised core reset), and has one module per file named as below.
+The lane count is the top's parameter ``LANES``, whose default is ``LANES``
+in ``imd_pkg``. The top passes it to the scheduler, the neighbour path, the
+search and the finalist unit, the only units that depend on it.
 
 Units
 -----

@@ -103,7 +103,11 @@ runs it as a step of its own.
 ``make bench-lanes`` builds the bench at two to six lanes and runs all
 sixteen runs at each. It fails on any run that does not pass, holds the
 workload's ``ctu_cycles`` to the specification's formula and fails on a miss
-that ``signoff/pending`` does not list. From two lanes up the search takes
+that ``signoff/pending`` does not list. At each lane count it builds the
+workload a second time through the top's parameter ``LANES``, with the
+package unchanged, and fails unless ``ctu_cycles`` is the same. That check
+was seen to fail on commit ``a2455c9``, whose scheduler and reference slots
+read the package (run ``param-1``). From two lanes up the search takes
 its rounds from the interleaving issue and the scheduler uses four slots, so
 these runs are the only top-level runs of that logic. They were seen to
 fail on the three-entry slot queue of commit ``7208ec4`` (``stalls`` and
