@@ -77,4 +77,9 @@ rounds-3     70c223a, 2 to 6 lanes       bench: 80 runs pass, 50,783 to 24,365  
 final-13     caf39b6, clean checkout     GDS                                    +5.0 (+261.8)   0         4.2        1,396     0         34,422 um2  ``signoff.rst``
 full-10      caf39b6, layout final-13    whole sign-off: OPEN (loop goal)                                                                            ``signoff.rst``
 mutants-9    caf39b6, in full-10         sources: 27 of 30, 18 of 20 caught                                                                          ``mutants.rst``
+param-1      a2455c9 + ea5258a check     bench: parameter build differs                                                                              ``lanes_parameter.rst``
+param-2      ea5258a, 2 to 6 lanes       bench: 80 runs pass, figures equal                                                                          ``lanes_parameter.rst``
+final-14     21afa9c, clean checkout     GDS                                    +5.0 (+261.8)   0         4.2        1,396     0         34,422 um2  ``signoff.rst``
+full-11      21afa9c, layout final-14    whole sign-off: OPEN (loop goal)                                                                            ``signoff.rst``
+mutants-10   21afa9c, in full-11         sources: 27 of 30, 18 of 20 caught                                                                          ``mutants.rst``
 ===========  ==========================  =====================================  ==============  ========  =========  ========  ========  ==========  ====================

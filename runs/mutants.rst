@@ -301,3 +301,13 @@ It caught 27 of 30 over all modules (4 others proved equivalent) and 18 of
 ``imd_scheduler_shape.sv:178`` in control logic. The interleaving issue is
 tested by the search unit bench and the top-level runs at two to six lanes,
 which the sign-off command does not run.
+
+Run mutants-10
+--------------
+
+The mutation check of the whole sign-off run ``full-11`` (a clean checkout
+of commit ``21afa9c``) caught 27 of 30 over all modules (4 others proved
+equivalent) and 18 of 20 in control logic, with the survivors of
+``mutants-9``. The ``ctu_valid`` enable of the scheduler is now named by
+``imd_scheduler.sv:296``, two lines further down since the scheduler took
+its ``LANES`` parameter.

@@ -1,10 +1,72 @@
 Whole sign-off runs
 ===================
 
-Each run is ``signoff run signoff/lampanga_imd.toml -j 8 --record`` on the
-final layout of ``make final`` (DEF and GDS), the synthesized netlist, both
+Each run is ``signoff run signoff/lampanga_imd.toml --record``, with ``-j``
+set by ``SIGNOFF_JOBS``, on the final layout of ``make final`` (DEF and
+GDS), the synthesized netlist, both
 modes (``func`` and ``shift``) and the SS, TT and FF corners. Times are the
 command's, from its start.
+
+Run full-11
+-----------
+
+Run full-11 is the sign-off of main with the top's ``LANES`` parameter
+passed to the scheduler and the neighbour path (``runs/lanes_parameter.rst``).
+``make signoff THREADS=8 SIGNOFF_JOBS=4`` ran from a clean checkout of
+commit ``21afa9c`` in a folder beside the locked limits. Its synthesized
+netlist is byte-identical to that of ``625b790`` (md5
+``852d7df144fb6dafced81fd122063322``), and the layout it rebuilt (run
+``final-14``) has a final DEF byte-identical to that of ``final-13``. Its
+GDS differs from that of ``final-13`` only in the write dates of 303 library
+and structure records. The signoff command took 6,520 s, from about 06:40
+to 08:29, and ended with **SIGNOFF OPEN**::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 85 s
+    PASS  structure    7 of 7 items passed, 106 s
+    PASS  placement    4 of 4 items passed, 132 s
+    PASS  grid         7 of 7 items passed, 253 s
+    PASS  equiv        6 of 6 items passed, 258 s
+    PASS  crossings    6 of 6 items passed, 467 s
+    PASS  coverage     3 of 3 items passed, 489 s
+    PASS  lvs          7 of 7 items passed, 887 s
+    PASS  bench        16 of 16 items passed, 1098 s
+    PASS  electrical   13 of 13 items passed, 2391 s
+    PASS  parasitics   3 of 3 items passed, 2394 s
+    PASS  slack        36 of 36 items passed, 2403 s
+    PASS  corners      11 of 11 items passed, 2403 s
+    PASS  macros       15 of 15 items passed, 2434 s
+    PASS  power        4 of 4 items passed, 2703 s
+    PASS  rtl          7 of 7 items passed, 3547 s
+    PASS  ir           2 of 2 items passed, 3961 s
+    PASS  exceptions   3 of 3 items passed, 4195 s
+    PASS  constrained  19 of 19 items passed, 4197 s
+    PASS  clocks       16 of 16 items passed, 4197 s
+    PASS  sdc          21 of 21 items passed, 4198 s
+    PASS  routing      6 of 6 items passed, 4682 s
+    PASS  gatesim      24 of 24 items passed, 5213 s
+    PASS  drc          3 of 3 items passed, 6043 s
+    PASS  mutants      2 of 2 items passed, 6520 s
+    OPEN  goals        5 of 6 items passed, 0 s
+    SIGNOFF OPEN lampanga_imd (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The groups not applicable are those of ``full-10``. Every figure of the
+command's report equals that of ``full-10``, except two. The bench runs
+took 41 s in all against 60 s, still over the command's 40 s note. One
+survivor of the mutation check is now named by line 296 of
+``imd_scheduler.sv``, since the new parameter moved its line (run
+``mutants-10``). ``runs/signoff.csv``, which ``--record`` wrote, is the
+committed file unchanged. The project's own checks passed with the figures
+of ``full-10``: scan 32 of 32 chains (27,710 flops), the four-state reset
+check on RTL and the routed netlist, the clock check (core_clk insertion
+276.0 / 211.9 / 178.8 ps, skew 37.8 / 32.0 / 29.0 ps, port spread 7.8 / 9.0
+/ 10.0 ps at SS / TT / FF), the approved cells in four files, the floorplan
+with its listed utilisation, and ``bench-lanes`` with all sixteen runs at
+two to six lanes and the parameter build at each, which gave the package
+figures (``own checks: all passed``, exit 0). The local CI run from a clean
+checkout of ``21afa9c`` (``.ci/run`` with an empty HOME on four threads)
+passed 23 of 23 steps in 52 minutes beside it.
 
 Run full-10
 -----------
