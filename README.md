@@ -10,8 +10,8 @@ with the yield-approved cell list, at a 1.4 GHz core clock, with 30 SRAMs.
 
 ![Routed layout](runs/layout_final12.png)
 
-The picture shows the routed layout of main, run `final-12` (the final DEF
-of run `final-13` is byte-identical): the twelve
+The picture shows the routed layout of main, run `final-12` (the final DEFs
+of runs `final-13` and `final-14` are byte-identical): the twelve
 two-clock original SRAMs in two columns at the west, the ten above-line
 SRAMs in five N/FN pairs along the north, and the eight recon stores at the
 east edge. Release 1.0's layout is `runs/layout.png`.
@@ -22,18 +22,18 @@ The table gives two layouts, and neither is signed off. Release 1.0 is
 commit `62b25d4` (layout `final-9`, whole sign-off run `full-7`). Main
 holds the neighbour-loop change since and the mend of three RTL faults
 (late returns after resets, waiting beats withdrawn by a fabric reset, the
-finalist lane at two to six lanes), and from two lanes up an interleaving
-search issue with four reference slots. A clean checkout of commit
-`caf39b6` was rebuilt and taken through the whole sign-off (layout
-`final-13`, run `full-10`). Each figure comes from the run that its column
-or row names.
+finalist lane at two to six lanes), from two lanes up an interleaving
+search issue with four reference slots, and the top's `LANES` parameter
+passed to every unit that uses it. A clean checkout of commit `21afa9c` was
+rebuilt and taken through the whole sign-off (layout `final-14`, run
+`full-11`). Each figure comes from the run that its column or row names.
 
-| Target | Limit | Release 1.0, `final-9` / `full-7` | Main, `final-13` / `full-10` |
+| Target | Limit | Release 1.0, `final-9` / `full-7` | Main, `final-14` / `full-11` |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 groups passed, open: goals (neighbour loop) | SIGNOFF OPEN, 27 groups passed, open: goals (neighbour loop) |
 | Prediction | H.266 8.4.5 with PDPC, luma and chroma | lane unit bench 12,012 of 12,012 tiles at 4, 2 and 1 rows; 12 top-level runs on cases from the model with PDPC (`pdpc-1`, `narrow-1`) | the same lanes; 16 of 16 top-level runs (`make bench`), 12 of them in the sign-off |
-| Function: bench | BENCH PASS | 12 of 12 pass (16 of 16 items; 59 s, over the command's 40 s note) | 12 of 12 pass (16 of 16 items; 60 s, over the 40 s note) |
-| Throughput, `ctu_cycles` | at most 103,936 / lanes + 2,080 (106,016 at 1 lane) | 100,334 at 1 lane | 100,126 at 1 lane; 50,783 / 33,897 / 27,582 at 2 to 4 (met), 25,369 / 24,365 at 5 and 6 (open, run `rounds-3`) |
+| Function: bench | BENCH PASS | 12 of 12 pass (16 of 16 items; 59 s, over the command's 40 s note) | 12 of 12 pass (16 of 16 items; 41 s, over the 40 s note) |
+| Throughput, `ctu_cycles` | at most 103,936 / lanes + 2,080 (106,016 at 1 lane) | 100,334 at 1 lane | 100,126 at 1 lane; 50,783 / 33,897 / 27,582 at 2 to 4 (met), 25,369 / 24,365 at 5 and 6 (open, run `rounds-3`); the same through the top's parameter (run `param-2`) |
 | Neighbour loop | 10 cycles | 26, the worst of eight cases at 23 to 26 (open) | 21 (open, after three attempts, `runs/neighbour_loop.rst`) |
 | Lanes | 2 to 6, or fewer where sign-off can't hold the size | 1 (below the range, see the specification's Size; `runs/lanes.rst`) | 1 |
 | Setup, flow's report | met | core_clk +5.6 ps after the route ECO (-0.6 ps before), fabric_clk +229.2 ps | core_clk +5.0 ps after the route ECO (-5.6 ps before), fabric_clk +261.8 ps |
@@ -41,7 +41,7 @@ or row names.
 | Sign-off setup, func, SS / TT / FF | met | +9.5 / +155.4 / +202.3 ps | +10.6 / +156.8 / +203.9 ps |
 | Sign-off hold, func, SS / TT / FF | met | +20.0 / +10.4 / +1.3 ps | +23.3 / +14.0 / +3.8 ps |
 | Sign-off setup, shift, SS / TT / FF | met | +7,153.9 / +7,264.0 / +7,324.2 ps (hold as func) | +7,166.0 / +7,272.0 / +7,328.1 ps (hold as func) |
-| Clocks (16 items: insertion, skew, port spread) | at most 380 ps insertion and 60 ps skew at SS, ports within 25 ps | core_clk 271.2 ps insertion and 29.5 ps skew at SS, ports 10.0 ps | 16 of 16: core_clk 252.6 ps mean arrival at the port registers and 28.2 ps skew at SS, ports within 8.8 ps of their mean; own clock check: insertion 276.0 / 211.9 / 178.8 ps and skew 37.8 / 32.0 / 29.0 ps at SS / TT / FF, port spread 7.8 / 9.0 / 10.0 ps |
+| Clocks (16 items: insertion, skew, port spread) | at most 380 ps insertion and 60 ps skew at SS, ports within 25 ps | core_clk 271.2 ps insertion and 29.5 ps skew at SS, ports 10.0 ps | 16 of 16: core_clk 252.6 ps mean arrival at the port registers and 27.6 ps skew at SS, ports within 8.8 ps of their mean at every corner; own clock check: insertion 276.0 / 211.9 / 178.8 ps and skew 37.8 / 32.0 / 29.0 ps at SS / TT / FF, port spread 7.8 / 9.0 / 10.0 ps |
 | Global routing overflow | none before detailed routing | 1,887 tracks (3,742 after the first route; open) | 1,396 tracks (2,938 after the first route; open, `runs/overflow.rst`) |
 | Router violations | none | 0 | 0 |
 | Static IR drop, per rail | at most 3% | VDD 1.07% (7.5 mV), VSS 1.43% (10.0 mV) | VDD 1.08% (7.6 mV), VSS 1.49% (10.5 mV) |
@@ -52,15 +52,15 @@ or row names.
 | Scan | 32 chains, full scan | shift simulation 32 of 32 chains (27,682 flops) on the routed netlist | 32 of 32 chains (27,710 flops) |
 | Reset, four-state | no unknown control output | passes on RTL and routed netlist | passes on RTL and routed netlist |
 | Equivalence, routed netlist | proved | equal to the RTL in functional mode (6 of 6 items; 36 compare points by random cycles only); glitches and crossings unchecked | the same (34 of 86,259 compare points by random cycles only) |
-| Coverage | 90% of lines and branches | lines 99.4%, branches 98.8% | lines 99.6% (3,011 of 3,024), branches 99.0% (1,192 of 1,204) |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | 27 of 30 / 18 of 20 (run `mutants-9`, `runs/mutants.rst`) |
+| Coverage | 90% of lines and branches | lines 99.4%, branches 98.8% | lines 99.6% (3,015 of 3,028), branches 99.0% (1,196 of 1,208) |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | 27 of 30 / 18 of 20 (run `mutants-10`, `runs/mutants.rst`) |
 | Power, workload at 714 ps | reported | 110.9 mW at TT (62.2 mW of cells, 48.6 mW of SRAMs, an estimate) | 111.7 mW at TT (63.1 mW of cells, 48.6 mW of SRAMs, an estimate) |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS | built and checked (`make views check-views`; sizes in `runs/release.rst`) | built and checked by CI from a clean checkout of `33f9ca9` (23 of 23 steps); not released |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS | built and checked (`make views check-views`; sizes in `runs/release.rst`) | built and checked by CI from a clean checkout of `21afa9c` (23 of 23 steps); not released |
 
 The requirements estimate the size; the specification's Size section
 corrects the plan for one lane with PDPC:
 
-| Size | Requirements' estimate | Corrected plan | Release 1.0 (`final-9`) | Main (`final-13`) |
+| Size | Requirements' estimate | Corrected plan | Release 1.0 (`final-9`) | Main (`final-14`) |
 |---|---|---|---|---|
 | Synthesized cells | | about 126,000 | 125,252 | 125,341 |
 | SRAMs | 30 | 30 | 30 | 30 |
@@ -111,7 +111,8 @@ of `62b25d4`.
 Main then mended three RTL faults in one change (commits `625b790` to
 `d46d427`, `runs/resets_and_lanes.rst`). The CTU tag is now a count of
 started CTUs that only a reset of both domains clears, so a late return of a
-discarded CTU is dropped after any sequence of resets of one domain. The
+discarded CTU is dropped after any sequence of resets of one domain, as long
+as it comes before the core has started 64 CTUs after its own. The
 port registers of `pred_*` and `rank_*` hold a waiting beat through a
 fabric reset. The finalist lane has four rows and 16 credits from two lanes
 up. New bench runs (`late_return`, `held_beats`) and `make bench-lanes` fail
@@ -137,6 +138,20 @@ open, every figure as in `full-9`), then the project's own checks
 (`runs/signoff.rst`). The RTL of two lanes and up was not synthesized or
 laid out.
 
+Main then passes the top's `LANES` parameter to the scheduler and the
+neighbour path as well as to the search and the finalist unit (commit
+`d9a55b0`, `runs/lanes_parameter.rst`), so that the parameter and `LANES`
+in `imd_pkg` give one design. `make bench-lanes` checks it at each lane
+count by a second workload build through the parameter. At one lane the
+synthesized netlist is byte-identical to that of `625b790`, so the layout
+is unchanged and needs no ECO. From a clean checkout of commit `21afa9c`,
+`make signoff` rebuilt it (run `final-14`, final DEF byte-identical to that
+of `final-13`) and ran the whole sign-off (run `full-11`: SIGNOFF OPEN, 27
+groups passed, the neighbour-loop goal alone open, every figure as in
+`full-10` but the bench time), then the project's own checks, all passed
+(`runs/signoff.rst`). No ECO script or patch became unused: the route ECO
+stage (`flow/route_eco.tcl`) is part of the flow and ran on the new layout.
+
 The RTL was frozen at commit `a165c02`. Since then it changed where sign-off
 runs or the specification called for it: `0aea898` after a failing
 four-state check, `7b77ef8` after the mutation check could not read the RTL,
@@ -160,7 +175,7 @@ In short (the figures are in `signoff/pending`):
   cycle model misses six lanes even with a 10-cycle loop. The design is
   built at one lane, where the goal is met.
 - The neighbour loop takes 26 cycles at release 1.0 and 21 on main (run
-  `full-10`), against 10 (bench run `neighbour_loop`, judged by the limits'
+  `full-11`), against 10 (bench run `neighbour_loop`, judged by the limits'
   goal). Three attempts, now merged, moved the recon report, the gather's
   build and the block's issue earlier (`runs/neighbour_loop.rst`). From the
   build to the first predicted tile now takes the 9 cycles that the lane
@@ -177,18 +192,18 @@ In short (the figures are in `signoff/pending`):
   limits' goal judges it, because a run that failed above 10 lost the
   figure and stopped coverage and mutants (run `assert-1`).
 - The global router ends with 1,396 overflowed tracks before detailed
-  routing on main (runs `final-12` and `final-13`; 1,840 in `final-10`, 1,887 at release
+  routing on main (runs `final-12` to `final-14`; 1,840 in `final-10`, 1,887 at release
   1.0), mostly M6 over the reference builder and the window cuts. Three
   structural attempts (halved rail stacks, density caps over the reference
   builder, clock wires from M2) did not lower it (`runs/overflow.rst`); the
   cause left is the wiring of the reference path itself. The detailed router
   finishes with no violation.
 - Utilisation is 59.6% at the start and 65.0% placed on main (run
-  `final-13`), against 56% and the floorplan check's 64%, since PDPC grew
+  `final-14`), against 56% and the floorplan check's 64%, since PDPC grew
   the netlist inside the outline that the limits freeze.
 - The synthesized count (125,252 at release 1.0, 125,341 on main) is above
   the 110,000 or so that one sign-off run was thought to hold. The whole
-  runs `full-6` to `full-10` held it on four jobs, and `release-1` on six.
+  runs `full-6` to `full-11` held it on four jobs, and `release-1` on six.
 - The sign-off DRC samples windows (111 of 551), so some windows of the die
   were never checked.
 - The equivalence of the routed netlist rests on random cycles for 36
@@ -200,8 +215,8 @@ In short (the figures are in `signoff/pending`):
 - The sign-off command takes at most twelve bench runs, so its list leaves
   out four of the sixteen (`reset_phases` seed 2, `bottom_1080`,
   `late_return` seeds 2 and 3), which `make bench` runs in CI. The twelve
-  take 60 s in run `full-10`, over the 40 s that the command notes as slowing the
-  gate-level and mutation checks.
+  take 41 s in run `full-11` (60 s in `full-10`), over the 40 s that the
+  command notes as slowing the gate-level and mutation checks.
 - Mutants that survive are listed with a reading of the RTL in
   `runs/mutants.rst`; no prover settled them.
 - Weaknesses of the bench that are known and not mended: the 8x8 pictures
@@ -214,7 +229,10 @@ In short (the figures are in `signoff/pending`):
   offered just before the reset takes effect would pass; the scheduler and
   neighbour unit benches run at one lane only, so the four slots and the
   four-entry slot queue of two lanes and up are seen only through the
-  top-level runs of `make bench-lanes`; the search unit bench does not
+  top-level runs of `make bench-lanes`; the build through the top's `LANES`
+  parameter runs the workload alone and is compared by its `ctu_cycles`
+  only, while the other fifteen runs at two to six lanes are built through
+  the package; the search unit bench does not
   check `blk_ready` against the result credits cycle by cycle, and nothing
   but its watchdog bounds how long one block may wait in the interleaving
   issue; and the interface's bound of
@@ -256,8 +274,9 @@ passed 21 of 21 in 41 min from a clean checkout of commit `9cd75a1` and in
 40 min from one of commit `5f58ae7`, each with an empty HOME on eight
 threads. From a clean checkout of commit `10c29fa`, `.ci/run` passed 23 of
 23 steps in 68 minutes with an empty HOME on four threads, beside the
-sign-off run `full-9`, and from a clean checkout of commit `33f9ca9` it
-passed 23 of 23 in 63 minutes the same way, beside run `full-10`. The slack
+sign-off run `full-9`, from a clean checkout of commit `33f9ca9` it
+passed 23 of 23 in 63 minutes the same way, beside run `full-10`, and from
+one of commit `21afa9c` in 52 minutes, beside run `full-11`. The slack
 and floorplan checks report a miss that
 `signoff/pending` lists as open and pass on it, and fail on a listed item
 that is met, so that its row goes.
